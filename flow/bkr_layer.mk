@@ -70,6 +70,10 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT = 0.25
 export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# Views
+# Supply pins are written in pieces of about one M7 strap pitch of the top.
+export SUPPLY_PIN_PIECE = 5.4
+
 # Pictures
 PICTURE_RESOLUTION = 0.1
 PICTURE_WIDTH = 1000

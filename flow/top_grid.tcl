@@ -6,25 +6,25 @@ open_stage 3_taps
 # Strap sizes from the peak current
 # The drop is judged at the typical corner (0.70 V). The limit here is 1.7% of 0.70 V,
 # 11.9 mV a rail, from the bumps to the partitions' M6 pins and to the top's own cells.
-# The grid is sized for 2.0 W/mm2 over the whole die, 2.86 uA/um2 a rail, above the ring
-# banks' own 1.71 W/mm2. M8 and M9 carry no signals.
-# Wire values: M7 0.40 ohm/sq, M8 and M9 taken as 0.4 ohm/sq, which the kit leaves open.
-#   M9, four 1.6 um straps under each pad column (0.063 ohm/um together), gathering
-#     2.86 x 100 = 286 uA/um between pads 50 um apart, 34 um of it uncovered:
-#     286e-6 x 0.063 x 34^2 / 8                                               2.6 mV
-#   M8, 2.0 um straps every 6 um a rail (1.2 ohm/sq in all), between columns of one rail
-#     100 um apart: 2.86e-6 x 1.2 x 100^2 / 8                                 4.3 mV
-#   M7, 0.544 um straps every 5.4 um (0.74 ohm/um), gathering 2.86 x 5.4 = 15 uA/um
-#     between M8 straps 6 um apart                                           0.05 mV
-#   vias M9 down to M6 at each crossing, multi-cut                           about 1 mV
-#   the partitions' M6 pins, 12 um to an M7 strap                             1.6 mV
-#   total                                                                     9.6 mV
+# The partitions draw about 80 mW each over 220 x 124.5 um, 4.2 uA/um2 a rail, which sizes the
+# mesh. M8 and M9 carry no signals. M7 to M9 are taken as 0.4 ohm/sq.
+#   M9, six 1.6 um straps under each 22 um pad column (0.042 ohm/um together), gathering
+#     4.2 x 100 = 420 uA/um between pads 50 um apart, 28 um of it uncovered:
+#     420e-6 x 0.042 x 28^2 / 8                                               1.7 mV
+#   M8, 2.0 um straps every 6 um a rail (1.2 ohm/sq in all), fed from both sides between
+#     bundles 21.6 um wide and 100 um apart, so 39.2 um from the middle to a bundle:
+#     4.2e-6 x 1.2 x 39.2^2 / 2                                               3.9 mV
+#   M7, 0.544 um straps every 5.4 um (0.74 ohm/um), gathering 4.2 x 5.4 = 23 uA/um
+#     between M8 straps 6 um apart                                           0.1 mV
+#   vias M9 down to M6 at each crossing, multi-cut                           about 1.5 mV
+#   total                                                                     7.2 mV
 # The bump columns are centred on the die as the bump map places them, and the rails
 # alternate, so one rail's outermost columns stand a bump pitch further in than the other's.
-# Between such a column and the die edge M8 is fed from one side only, which costs
-# 2.86e-6 x 1.2 x L^2 / 2, 6.3 mV at L = 60.4 um on the present die. M8 cannot be widened at
+# Between such a column and the die edge M8 is fed from one side only. The top's own strips
+# lie there, sized at 2.0 W/mm2 (2.86 uA/um2), which costs 2.86e-6 x 1.2 x L^2 / 2 for a span
+# of L from the bundle's edge, 4.4 mV at L = 50.6 um on the present die. M8 cannot be widened at
 # this pitch (2.0 um is its widest, with the 1 um spacing of long wide wires), so the script
-# derives L from the die and stops if that term takes more than the 6.7 mV that the other
+# derives L from the die and stops if that term takes more than the 4.7 mV that the other
 # terms leave of 11.9 mV.
 # Below M7, the top's own areas take the partition's straps: M5 0.216 um about every 4 um
 # and M6 0.288 um every 5.4 um, since their logic is as dense as a bank channel's.
@@ -39,12 +39,12 @@ set m8_width 2.0
 set m8_pitch 6.0
 set m8_sheet 1.2
 set m9_width 1.6
-set m9_bundle 4
+set m9_bundle 6
 set m9_step 4.0
 set bump_pitch 50.0
-set bump_pad 16.0
+set bump_pad 22.0
 set rail_current_density 2.86e-6
-set m8_edge_budget 6.7e-3
+set m8_edge_budget 4.7e-3
 
 # Centre the bump columns on the die, as the bump map does
 set die_width [to_microns [[[ord::get_db_block] getDieArea] dx]]
@@ -56,6 +56,8 @@ foreach rail {0 1} {
   set east [expr {$first_column + ($columns - 1 - (($columns - 1 - $rail) % 2)) * $bump_pitch}]
   set edge_span [expr {max($edge_span, $west, $die_width - $east)}]
 }
+set bundle_half [expr {(($m9_bundle - 1) * $m9_step + $m9_width) / 2}]
+set edge_span [expr {$edge_span - $bundle_half}]
 set m8_edge_drop [expr {$rail_current_density * $m8_sheet * $edge_span * $edge_span / 2}]
 puts [format "bump columns: %d from x = %.3f um, widest M8 span to the die edge %.1f um, %.2f mV" \
   $columns $first_column $edge_span [expr {$m8_edge_drop * 1000}]]

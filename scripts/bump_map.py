@@ -11,10 +11,11 @@ from pathlib import Path
 RAILS = ("VDD", "VSS")
 PITCH_UM = 50.0
 
-# A 16 um pad covers the four M9 straps bundled under each column (up to 14 um across) and
-# leaves 34 um between pads of the two rails. The drop along a strap grows with the square of
-# the uncovered length between pads, so 34 um of 50 roughly halves it against a point feed.
-PAD_UM = 16.0
+# A 22 um pad covers the six M9 straps bundled under each column (21.6 um across) and leaves
+# 28 um between pads of the two rails. The drop along a strap grows with the square of the
+# uncovered length between pads, so 28 um of 50 takes it to about a third of a point feed's.
+# Eleven such columns fit the present die, 0.36 um from its edges.
+PAD_UM = 22.0
 
 # Feed points along each strap under a pad, as fractions of the pad's height
 FEED_FRACTIONS = (-0.4, -0.2, 0.0, 0.2, 0.4)
