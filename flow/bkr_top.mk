@@ -61,8 +61,10 @@ export MACRO_MASTER = fakeram_256x64
 export MACRO_CLOCK_PIN = clk
 
 # Repair after the tree
+# The reset port is timed for hold as shift mode times it.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
+export TEST_RESET_PORT = rst_n
 
 # Routing
 # Signals stay on M2 to M7, and M8 and M9 carry only the grid.

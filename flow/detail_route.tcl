@@ -17,8 +17,10 @@ detailed_route -output_drc $drc_report \
 
 # Set the macros' clock lead on the extracted wires and route the changed buffers again
 # The estimates of global routing still read the upper tier's lead at FF some 10 ps high.
+# The top's delay macros have no lead, so it runs no round.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-for {set round 1} {$round <= $::env(MACRO_RETUNE_ROUNDS)} {incr round} {
+set rounds [expr {[info exists ::env(MACRO_RETUNE_ROUNDS)] ? $::env(MACRO_RETUNE_ROUNDS) : 0}]
+for {set round 1} {$round <= $rounds} {incr round} {
   extract_parasitics -for_timing
   global_route -start_incremental
   set changed [retune_macro_buffers none MACRO_ROUTED_LEAD]

@@ -11,13 +11,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $::env(RESULTS_DIR)/8_global_route_congestion.rpt -verbose
 
-# Set the macros' clock lead again on the routed wires
+# Set the ring macros' clock lead again on the routed wires
+# The top's delay macros hang on its register tree and have no lead to keep.
 global_route -start_incremental
-retune_macro_buffers -global_routing MACRO_LEAD
+if {[info exists ::env(MACRO_ROUTED_LEAD_AIM)]} {
+  retune_macro_buffers -global_routing MACRO_LEAD
+}
 
 # Repair setup and hold on the routed wires
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 time_scan_port_hold
+time_test_reset_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

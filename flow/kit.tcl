@@ -104,6 +104,19 @@ proc time_scan_port_hold {} {
   set_false_path -setup -to [get_ports scan_out*]
 }
 
+# Time hold on the core reset as shift mode does
+# In shift mode the tester drives the reset past the bypassed synchroniser, timed from the mean
+# clock arrival like the scan inputs. The functional constraints check no hold on it, so the
+# hold repair of the functional mode takes it in here.
+proc time_test_reset_hold {} {
+  if {![info exists ::env(TEST_RESET_PORT)]} {
+    return
+  }
+  set port [get_ports $::env(TEST_RESET_PORT)]
+  unset_path_exceptions -hold -from $port
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $port
+}
+
 # Estimate clock wires on the low-resistance layer that the tree is routed on
 proc set_clock_wires {} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

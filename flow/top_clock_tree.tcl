@@ -234,6 +234,8 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+time_scan_port_hold
+time_test_reset_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
