@@ -12,7 +12,7 @@ include tools/sim.mk
 .PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
 	route-layer clock-layer signoff-layer \
-	xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top ci clean
+	xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
 
 help:
 	@echo "make ci            the checks of continuous integration (the test command)"
@@ -35,6 +35,8 @@ help:
 	@echo "make route-top     clock tree, routing and GDS of the top, against the routed partition"
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
+	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
+	@echo "                   and floorplan checks"
 
 # Reference model
 model-test:
@@ -185,6 +187,18 @@ IR_TOP_REPORT ?= build/signoff/top_full/report.json
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py --layer $(IR_LAYER_REPORT) --top $(IR_TOP_REPORT)
+
+# Every level from synthesis to GDS, its sign-off and the project's own checks
+# Each step runs even when one before it fails, and the target fails if any of them does.
+SIGNOFF_STEPS = signoff-layer signoff-top flat-timing ir-sum scan-layer scan-top check-layer check-top
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Continuous integration
 ci:

@@ -1,4 +1,4 @@
-# Placed netlist for the scan shift run
+# Netlist of a layout for the scan shift run
 
 source $::env(FLOW_DIR)/kit.tcl
 
@@ -6,6 +6,6 @@ source $::env(FLOW_DIR)/kit.tcl
 read_kit_lefs
 read_def $::env(SCAN_DEF)
 
-# Write it without the taps, which carry no logic
-write_verilog -remove_cells $::env(TAP_CELL_NAME) $::env(SCAN_NETLIST)
+# Write it without the taps and fillers, which carry no logic
+write_verilog -remove_cells $::env(SCAN_PLAIN_CELLS) $::env(SCAN_NETLIST)
 puts "wrote $::env(SCAN_NETLIST)"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift run on a placed level
+# Scan shift run on a laid-out level
 
 set -u
 level=${1:-}
@@ -23,14 +23,19 @@ esac
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 mkdir -p $work || fail "cannot make $work"
 
-# Write the placed netlists from their layouts
+# Write the netlists from the final layouts, or from the placed ones with SCAN_LAYOUT=placed
 export FLOW_DIR=$PWD/flow
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-export TAP_CELL_NAME=TAPCELL_ASAP7_75t_L
+export SCAN_PLAIN_CELLS="TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL"
+case ${SCAN_LAYOUT:-final} in
+  final) stage=final ;;
+  placed) stage=6_detail_place ;;
+  *) fail "SCAN_LAYOUT must be final or placed" ;;
+esac
 write_netlist() {
   local name=$1
-  local def=build/pnr/$name/6_detail_place.def
-  [ -f "$def" ] || fail "no placed layout $def"
+  local def=build/pnr/$name/$stage.def
+  [ -f "$def" ] || fail "no layout $def"
   echo "scan shift: writing $work/$name.v from $def"
   SCAN_DEF=$def SCAN_NETLIST=$work/$name.v openroad -threads 4 -no_splash -exit \
     scripts/scan_netlist.tcl > $work/$name.netlist.log 2>&1 || fail "netlist of $name: see $work/$name.netlist.log"
