@@ -68,4 +68,10 @@ can catch it.
        error are completed with filler slots and flush rows are whole. Column 255's end impulse
        falls past the row, so nothing is pending to discard. The logic is redundant.
    * - ``bkr_evaluator``: ``prepare`` stuck at 1
-     - Not yet analysed; it appeared with the assertion change of commit 1029b30.
+     - The enable only gates the clocks of the multiplier's operand and partial-product
+       registers. With it stuck, both load every cycle, so the multiply-add result in cycle c
+       always comes from the operands selected in cycle c - 2, as it does in the design whenever
+       c - 2 is an enabled offset. Every reader of the result (the ramp input at offset 4, the
+       Horner steps at 6, 8, 9 and 11, the defocus result at 10 and the ramp result at 13) reads
+       it exactly two offsets after an enabled one, and the operand select does not depend on
+       the enable, so every value that is read is unchanged. Only power changes.
