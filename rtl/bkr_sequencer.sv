@@ -85,7 +85,7 @@ module bkr_sequencer #(
 
   // Pixel FIFO
   // Places are reserved when the evaluator takes an entry, so its fixed pipeline never stalls.
-  entry_t       fifo [FIFO_DEPTH];
+  entry_t       entries [FIFO_DEPTH];
   entry_t       head;
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
@@ -95,7 +95,7 @@ module bkr_sequencer #(
   logic         head_valid;
   logic         pop;
 
-  assign head = fifo[read_pointer];
+  assign head = entries[read_pointer];
   assign head_valid = fill != 3'd0;
   assign reserved_next = reserved + 3'(eval_take) - 3'(pop);
 
@@ -115,8 +115,11 @@ module bkr_sequencer #(
     end
   end
 
+  // Keep each entry in its own register, so that no tool reads the places as one memory with
+  // four write clocks.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    logic gclk;
+    logic   gclk;
+    entry_t entry;
 
     bkr_clock_gate u_gate (
       .clk    (clk),
@@ -127,10 +130,12 @@ module bkr_sequencer #(
     );
 
     always_ff @(posedge gclk) begin
-      fifo[i] <= {result_marker, result_first, result_end_row, result_end_stripe, result_cut, result_row_phase,
+      entry <= {result_marker, result_first, result_end_row, result_end_stripe, result_cut, result_row_phase,
                   result_rows_below, result_rows_above, result_depth, result_color, result_radius, result_bound,
                   result_front, result_back};
     end
+
+    assign entries[i] = entry;
   end
 
   // Row and stripe state
