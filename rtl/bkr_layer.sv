@@ -200,11 +200,20 @@ module bkr_layer (
   end
 
   // Check that a sum reaches the pin exactly 4 cycles after its ring read
-  // ring_read marks the cycle in which the retiring word leaves the macro.
+  // ring_read marks the cycle in which the retiring word leaves the macro. Checking starts with
+  // the first reset, because a two-state simulation of the top's netlist starts the register that
+  // drives this partition's reset at a random value. Only the check reads reset_seen.
   logic read_seen;
+  bit   reset_seen = 1'b0;
 
   assign read_seen = |ring_read;
 
-  sum_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0) sum_valid == $past(read_seen, 4));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sum_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) sum_valid == $past(read_seen, 4));
 
 endmodule
