@@ -12,6 +12,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set clock_port $::env(CLOCK_PORT)
 
+# Buffer the ports, so that none meets logic directly
+buffer_ports -inputs -outputs
+
 # Find a pin's place in microns
 proc pin_location {iterm} {
   set box [$iterm getBBox]

@@ -50,3 +50,44 @@ input_ns = [0.0, 1.0]
 module = "bkr_compositor"
 text = ["assign read_wait = (~out_valid & stored) ? read_next : store_read;"]
 reason = "The store holds a word only while out_valid is high, because a result is stored only behind a full output register and the register is refilled from the store whenever it empties. The store is therefore never read with out_valid low, and no input selects this arm."
+
+# Crossings between clk, tck and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_parser.errors", "u_tap.bist_start"]
+reason = "each error bit crosses into tck on its own two-stage synchroniser, and the TAP's start bit into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_status"]
+to = ["u_tap.g_done_sync[*].u_sync.stage"]
+reason = "each BIST controller's done bit crosses into tck on its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bist_status"]
+to = ["u_tap.dr"]
+reason = "a controller's status holds from its done until its start falls, and the TAP captures it only while its synchronised done bit is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.bist_mask"]
+to = ["u_sequencer.mask"]
+reason = "the sequencer loads the controller select on the grant that follows the synchronised start, and the select is held while the start is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n enters only the two-stage reset synchroniser outside test mode"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.bist_start", "u_tap.ir", "u_tap.ir_shift", "u_tap.state", "u_tap.tdo"]
+reason = "trst_n is the TAP's asynchronous reset and clears its flops directly; its wire is bounded to half a tck period"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_layer*.scan_in"]
+reason = "the scan inputs reach only the scan inputs of the partitions' flops, which are selected only with scan_en high in shift mode; scan_en is held low in the functional and BIST modes"
