@@ -1,7 +1,8 @@
 # Four-state run with poppy: no control output unknown after reset
 
 XPROP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	models/bkr_sram_fault_pkg.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv tb/bkr_xprop_tb.sv
+	models/bkr_sram_fault_pkg.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv \
+	models/AND2x2_ASAP7_75t_L.sv tb/bkr_xprop_tb.sv
 
 .PHONY: xprop
 

@@ -59,6 +59,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the kit cells that the RTL places behind its wrappers, such as the reset bypass's gate
+set wrapped [get_cells -quiet -hierarchical *u_cell]
+puts "wrapped cells kept: [llength $wrapped]"
+if {[llength $wrapped]} {
+  set_dont_touch $wrapped
+}
+
 # Aim at 90% of the period
 # Placement wires, scan flops and repair buffers take about a tenth of the period, which the
 # estimate alone does not leave free.
