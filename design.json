@@ -4,6 +4,7 @@
     "rtl/bkr_pkg.sv",
     "rtl/bkr_tables_pkg.sv",
     "rtl/bkr_sync.sv",
+    "rtl/bkr_reset_bypass.sv",
     "rtl/bkr_clock_gate.sv",
     "rtl/bkr_sram_256x64.sv",
     "rtl/bkr_mbist.sv",

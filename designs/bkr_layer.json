@@ -3,6 +3,7 @@
   "files": [
     "rtl/bkr_pkg.sv",
     "rtl/bkr_sync.sv",
+    "rtl/bkr_reset_bypass.sv",
     "rtl/bkr_clock_gate.sv",
     "rtl/bkr_sram_256x64.sv",
     "rtl/bkr_mbist.sv",

@@ -53,7 +53,12 @@ module bkr_top (
     .q  (rst_sync_n)
   );
 
-  assign core_rst_n = test_mode ? rst_n : rst_sync_n;
+  bkr_reset_bypass u_rst_bypass (
+    .test_mode (test_mode),
+    .rst_n     (rst_n),
+    .rst_sync_n(rst_sync_n),
+    .core_rst_n(core_rst_n)
+  );
 
   // Registered reset tree, one stage to every unit and partition
   logic                rst_parser;

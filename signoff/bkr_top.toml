@@ -78,7 +78,7 @@ reason = "the sequencer loads the controller select on the grant that follows th
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "rst_n enters only the two-stage reset synchroniser outside test mode"
+reason = "rst_n enters only the two-stage reset synchroniser outside test mode, and reaches the bypass only through a gate that test_mode closes"
 
 [[crossing]]
 scheme = "other"
