@@ -238,6 +238,9 @@ proc check {side delay} {
   foreach line [split $table \n] {
     set line [string trim $line]
     if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Startpoint\s+Endpoint\s+Slack$} $line]} continue
+    # The timer finds no common period for the crossings between clk and tck, which the
+    # constraints bound by maximum delays alone, and says so once.
+    if {[regexp {^Warning 1010: No common period was found between clocks (tck and clk|clk and tck)\.$} $line]} continue
     if {![regexp {^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?[0-9.]+)$} $line -> from to slack_path]} {
       fail "unparsed line in ${side}_summary.txt: $line"
     }
