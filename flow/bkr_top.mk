@@ -55,6 +55,11 @@ export CLOCK_MAX_SLEW = 50
 export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_BUFFER_GAP = 1.0
 export CLOCK_MACRO_REACH = 200
+# Port registers stay within 20 ps of the mean arrival, half the 42 ps that the ports allow,
+# moved if need be onto leaves of at most 30 sinks
+export PORT_SKEW_AIM = 20
+export PORT_SKEW_PORTS = in_valid in_data* in_ready out_valid out_data* out_ready
+export PORT_LEAF_FANOUT = 30
 export PARTITION_MASTER = bkr_layer
 export PARTITION_CLOCK_PIN = clk
 export MACRO_MASTER = fakeram_256x64

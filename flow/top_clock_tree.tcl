@@ -223,10 +223,89 @@ while {abs($gap) > $limit && $added < $::env(CLOCK_BALANCE_MOST)} {
 }
 puts "balance: $added buffers added"
 
-# Legalize the tree and report it at both corners
+# Legalize the tree
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Move port registers that the tree clocks far from the mean onto a leaf near the mean
+# A register only moves to a leaf below the same clock gate or root.
+# The port budgets count from the registers' mean arrival, and a port register may stand 5% of
+# the period from it. The tree builder can hang a leaf buffer below another leaf, which put 15
+# output registers 50 ps late in one build.
+# Find the first cell above a clock net that is not a clock buffer, such as a clock gate
+proc clock_source {net} {
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return [get_full_name $net]
+    }
+    set inst [$driver instance]
+    if {![string match $::env(CLOCK_BUFFER_MASTERS) [get_property $inst ref_name]]} {
+      return [get_full_name $inst]
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+  }
+}
+
+set pins_of_net [dict create]
+set arrival [dict create]
+set total 0.0
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_port]] {
+  set at [get_property $pin arrival_max_rise]
+  dict set arrival [get_full_name $pin] $at
+  dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $at
+  set total [expr {$total + $at}]
+}
+set mean [expr {$total / [dict size $arrival]}]
+set aim $::env(PORT_SKEW_AIM)
+set leaves {}
+dict for {net times} $pins_of_net {
+  set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {abs($net_mean - $mean) < $aim / 2 && [llength $times] < $::env(PORT_LEAF_FANOUT)} {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    lappend leaves [list $net [$box xCenter] [$box yCenter] [llength $times] [clock_source [get_nets $net]]]
+  }
+}
+set data_ports [get_ports $::env(PORT_SKEW_PORTS)]
+set port_registers [concat \
+  [get_fanout -from [get_ports $data_ports -filter "direction == input"] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports $data_ports -filter "direction == output"] -startpoints_only -only_cells]]
+set moved 0
+foreach register [lsort -unique $port_registers] {
+  set pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {![llength $pin] || ![dict exists $arrival [get_full_name $pin]]} continue
+  if {abs([dict get $arrival [get_full_name $pin]] - $mean) <= $aim} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  set source [clock_source [get_nets -of_objects $pin]]
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] net x y count leaf_source
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$leaf_source eq $source && $count < $::env(PORT_LEAF_FANOUT)
+        && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "no leaf near the mean arrival has room for [get_full_name $register]"
+  }
+  lassign [lindex $leaves $best] net x y count leaf_source
+  puts "port registers: [get_full_name $register] from [get_full_name [get_nets -of_objects $pin]] to $net, below $source"
+  $iterm disconnect
+  $iterm connect [$block findNet $net]
+  lset leaves $best 3 [expr {$count + 1}]
+  incr moved
+}
+puts [format "port registers: %d moved to leaves within %.1f ps of the mean arrival %.1f ps" \
+  $moved [expr {$aim / 2}] $mean]
+estimate_parasitics -placement
+
+# Report the tree at both corners
 report_clock_tree $::env(RESULTS_DIR)/7_clock_tree_clock.txt $clock_port {slow fast}
 
 # Time the ports from the mean arrival of the built tree
