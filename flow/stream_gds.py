@@ -48,5 +48,8 @@ if missing:
     print("no layout for: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(out)
+# Leave the dates out, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"wrote {out}")
