@@ -62,6 +62,7 @@ export MACRO_ROUTED_LEAD_SLOW_MAX = 76
 export MACRO_ROUTED_LEAD_FAST_MIN = 34
 
 # Repair after the tree
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 15
 

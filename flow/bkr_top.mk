@@ -67,6 +67,7 @@ export MACRO_CLOCK_PIN = clk
 
 # Repair after the tree
 # The reset port is timed for hold as shift mode times it.
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 export TEST_RESET_PORT = rst_n

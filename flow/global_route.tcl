@@ -23,6 +23,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 time_scan_port_hold
 time_test_reset_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_ports $::env(PORT_BUFFER_CELL)
 detailed_placement
 global_route -end_incremental
 check_placement

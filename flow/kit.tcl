@@ -117,6 +117,44 @@ proc time_test_reset_hold {} {
   set_input_delay {*}[at_mean_arrival clk] -min 0 $port
 }
 
+# Buffer each port that meets logic directly
+# Setup repair can take out the buffer that buffer_ports put on a port once hold repair has put
+# another beside it, which left one port of the top meeting a gate.
+proc buffer_bare_ports {cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set bare {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} continue
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        lappend bare [get_pins [$iterm getName]]
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend bare [get_pins [$iterm getName]]
+      }
+    }
+    if {![llength $bare]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $cell -load_pins $bare -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer \
+        -net_name port_net
+    }
+    puts "port [$bterm getName]: buffered [llength $bare] pins"
+    incr added
+  }
+  puts "ports buffered again: $added"
+}
+
 # Estimate clock wires on the low-resistance layer that the tree is routed on
 proc set_clock_wires {} {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
