@@ -681,7 +681,10 @@ Jyvaskyla-BKR interface, Resets at the ports.
 
 ``rst_n`` is synchronised by a two-stage ``bkr_sync`` and applied
 synchronously, so ``clk`` must run while it is low. In ``test_mode`` the
-synchroniser is bypassed so that the tester controls the reset. The
+synchroniser is bypassed so that the tester controls the reset. The bypass
+(``bkr_reset_bypass``) takes the raw reset through a kit AND cell that
+``test_mode`` closes, so that outside test mode no logic reads ``rst_n``
+but the synchroniser. The
 synchronised reset passes one more register stage on its way to each unit of
 the top and to the partitions, and each partition captures it in a flop at
 its pin. A reset of ``rst_n`` alone clears the parser (its error bits and
@@ -882,21 +885,24 @@ script places those itself.
 Power grid
 ==========
 
-Bumps stand on a 50 um grid over the whole die as 16 um pads on M9, in 11
+Bumps stand on a 50 um grid over the whole die as 22 um pads on M9, in 11
 columns and 5 rows centred on the die. VDD columns stand at
-x = 10.442 + 100k um and VSS columns at x = 60.442 + 100k um, and the rows
-at y = 29.195 + 50j um. The rails alternate by column, so each pad column
+x = 11.36 + 100k um and VSS columns at x = 61.36 + 100k um, and the rows
+at y = 29.06 + 50j um. The rails alternate by column, so each pad column
 sits on M9 straps of its own rail. A checkerboard would put both rails on
 one vertical M9 strap. VDD has 30 bumps in 6 columns and VSS 25 in 5. The
-outermost VDD straps stand 10.4 um from the east and west edges and the
-outermost VSS straps 60.4 um, so no point is more than 60.4 um from its
-rail's nearest M9 strap. The sources for the drop analysis are points along
-the straps under each pad, not one point a bump.
+outermost VDD straps stand 11.4 um from the east and west edges and the
+outermost VSS straps 61.4 um. The sources for the drop analysis are points
+along the six straps under each pad, not one point a bump.
 
-The grid is sized for 2.0 W/mm2 over the whole die, 269 mW or 385 mA a rail
-at 0.7 V (12.8 mA a VDD bump and 15.4 mA a VSS bump). That is above the
-ring banks' own density of 1.71 W/mm2 (1.2 mW on 702 um2). The logic's
-density is known only once the workload runs on the netlist.
+The partitions set the grid. Each draws about 80 mW at the workload over
+220 x 124.5 um, 4.2 uA/um2 a rail at 0.7 V, which is more than twice the
+ring banks' own density (1.2 mW on 702 um2). The top's own strips are sized
+at 2.0 W/mm2. The partition's view gives each of its M6 supply straps as
+abutting pieces of about 5.4 um, because the top's drop analysis draws a
+block's current from the middle of each pin shape. With whole straps the
+four partitions' current would enter on their centre lines, while their
+cells draw it evenly.
 
 .. list-table::
    :header-rows: 1
@@ -911,9 +917,9 @@ density is known only once the workload runs on the netlist.
    * - top
      - M9
      - vertical
-     - 4 x 1.6 um
+     - 6 x 1.6 um
      - 100 um
-     - a bundle of four straps under each pad column
+     - a bundle of six straps under each pad column
    * - top
      - M8
      - horizontal
@@ -959,13 +965,12 @@ peak workload's power, with both levels' drops added. Drop is linear in
 current, so at the workload's own power the partition is held to 0.7% and
 the top to 1.7%, which sum to 2.4% = 3% / 1.25.
 
-The figures below are an estimate until the routed sign-off run measures the
-drop. Each strap is treated as uniformly loaded between its feed points, with
-the kit's resistances (0.4 to 0.46 ohm a square from M5 to M9). The partition
-is taken at 6.9 uA/um2 where its cells stand, because the placer packs them
-at half density. The top is taken at 2.0 W/mm2 on the VSS rail at the east
-or west edge, which is the worst point. VDD reaches 9.4 mV (1.35%) at the
-top, because its outermost straps stand near the edges.
+The figures below are the estimate that sized the straps. Each strap is
+treated as uniformly loaded between its feed points, with the kit's
+resistances (0.4 to 0.46 ohm a square from M5 to M9). The partition is taken
+at 6.9 uA/um2 where its cells stand, because the placer packs them at half
+density. The top is taken over a partition at 4.2 uA/um2, midway between two
+bundles of one rail.
 
 .. list-table::
    :header-rows: 1
@@ -990,32 +995,58 @@ top, because its outermost straps stand near the edges.
      - 1.5 mV
      - 0.22%, limit 0.7%
    * - partition M6, 5.4 um between M7 straps
-     - 0.08 mV
+     - 0.1 mV
      -
    * - M7, 6 um between M8 straps
-     - 0.05 mV
+     - 0.1 mV
      -
-   * - M8, 60.4 um from the die edge to a VSS strap
-     - 6.26 mV
+   * - M8, 39.2 um from the middle between bundles to a bundle
+     - 3.9 mV
      -
-   * - M9, 21.2 um from the die edge to a pad
-     - 4.43 mV
+   * - M9, 28 um between pads
+     - 1.7 mV
      -
    * - vias from M6 to M9
-     - 1.0 mV
+     - 1.5 mV
      -
    * - top total
-     - 11.8 mV
-     - 1.69%, limit 1.7%
+     - 7.3 mV
+     - 1.04%, limit 1.7%
 
-M8 between the die edge and the outermost VSS straps takes most of the top's
-share, and the top leaves almost no margin on VSS. The M6 straps are the
-partition's pins, so their drop is counted at the top. The ring banks and
-delay macros draw 1.2 mW and 0.5 mW each in the analysis, and the workload
-run gives the activity of the logic.
+Between the outermost VSS bundles and the die edge, M8 is fed from one side
+over 50.6 um of the top's own strips, which costs 4.4 mV. The grid script
+stops if that term grows past 4.7 mV. The M6 straps are the partition's pins,
+so their drop is counted at the top. The ring banks and delay macros draw
+1.2 mW and 0.5 mW each in the analysis, and the workload run gives the
+activity of the logic.
 
-PLACEHOLDER: peak workload power of each level and the measured drop per
-rail, with the run that made them.
+The whole sign-off runs of commit 988e223 measured the drop below, at the
+workload's power. The top's worst point is on VSS beside a delay macro at
+the east edge, where M8 is fed from one side, as the estimate expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD
+     - VSS
+     - Limit
+   * - partition
+     - 80.5 mW
+     - 0.52%
+     - 0.35%
+     - 0.7%
+   * - top, partitions included
+     - 361.5 mW
+     - 0.52%
+     - 1.27%
+     - 1.7%
+   * - both levels at 1.25 times the peak
+     -
+     - 1.30%
+     - 2.02%
+     - 3%
 
 Clock tree
 ==========
@@ -1135,3 +1166,27 @@ The RTL is frozen at commit eef9293. The reports, reviews and tests of the first
 called for no further RTL change: the partition's whole sign-off run on that RTL failed only on
 flow items. From now on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
+
+Three changes followed from the top's first whole sign-off runs. None changes the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Report
+     - Change
+   * - 57faef3
+     - The sign-off reader of the top's RTL took the sequencer's four FIFO entries, each behind
+       its own clock gate, as one memory with four write clocks and could not map it.
+     - Each entry is its own register, read through a multiplexer.
+   * - f83a0bc
+     - Every gate simulation of the top failed at 0 ns, because a two-state simulator starts the
+       register that drives a partition's reset at a random value and the partition's latency
+       assertion fired.
+     - The assertion waits for the partition's first reset. The partition's netlist is unchanged.
+   * - a8ddb05
+     - The crossings check found the raw reset reaching the reset registers around the
+       synchroniser, through a redundant term that synthesis gave the bypass multiplexer.
+     - The bypass is a wrapper, ``bkr_reset_bypass``, whose raw reset passes an AND cell that
+       ``test_mode`` closes.

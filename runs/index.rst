@@ -131,3 +131,58 @@ fix that followed.
      - --
      - --
      - `Routed partition and first sign-off runs <first-signoff.rst>`_
+   * - first whole sign-off
+     - bkr_top
+     - 2bbc9e2
+     - routed, GDS, whole sign-off
+     - +41
+     - 0
+     - +3.4
+     - 11 edges
+     - 6,513 (tool)
+     - 10,911
+     - `Routed top and its whole sign-off runs <top-signoff.rst>`_
+   * - second whole sign-off
+     - bkr_top
+     - 5b7f808
+     - routed, GDS, whole sign-off
+     - +21
+     - 0
+     - +3.2
+     - 1 edge
+     - 6,431 (tool)
+     - 10,880
+     - `Routed top and its whole sign-off runs <top-signoff.rst>`_
+   * - third whole sign-off
+     - bkr_top
+     - a8ddb05
+     - routed, GDS, whole sign-off
+     - +44
+     - 0
+     - +2.1
+     - 3 edges
+     - 6,637 (tool)
+     - 10,860
+     - `Routed top and its whole sign-off runs <top-signoff.rst>`_
+   * - final whole sign-off, partition
+     - bkr_layer
+     - 988e223
+     - routed, GDS, whole sign-off (PASS)
+     - +107
+     - 0
+     - +9.2
+     - 41 gcells
+     - 0
+     - 14,809
+     - `Routed top and its whole sign-off runs <top-signoff.rst>`_
+   * - final whole sign-off, top
+     - bkr_top
+     - 988e223
+     - routed, GDS, whole sign-off (OPEN)
+     - +31
+     - 0
+     - +1.2
+     - 3 edges
+     - 6,536 (tool)
+     - 11,080
+     - `Routed top and its whole sign-off runs <top-signoff.rst>`_
