@@ -63,7 +63,8 @@ passed 14 steps in 16 minutes.
   check; every bank is within 40 to 80 ps at SS). Three tree structures have missed it.
 - Hold at the top is +1.2 ps at FF, on the BIST write data into a delay macro whose timing view
   is typical only, so that margin is an estimate.
-- The partition's newest mutant draw leaves survivors that runs/mutants.rst does not yet answer.
+- Every mutant survivor is answered in runs/mutants.rst. Some answers rest on the project's ring
+  macro model, whose write replaces the word; the kit's behavioural model ORs the data in.
 - The top's equivalence proof lets the reference's unknown values take any value (tools/README.rst).
 
 ## Using the repository
