@@ -219,3 +219,17 @@ the flat run finds. The first flat run failed every session that reports paths b
 and ``tck``, because the timer's warning that the two clocks have no common period reached the
 summary, which the script rejects as an unparsed line. The script now skips that warning alone
 (commit 4782436).
+
+Rebuild from a clean checkout
+=============================
+
+``make signoff`` in a clean checkout of commit b663c08, with an empty build folder, rebuilt both
+levels from synthesis. The partition's GDS came out byte for byte as in the runs above. The
+partition gave SIGNOFF PASS and the top SIGNOFF OPEN on DRC alone, and flat timing, the drop sum,
+the scan shift of both levels and both floorplan checks passed. The target failed on one step::
+
+  clock check at FF: FAIL (lead window 30 to inf ps)
+  signoff: failed: signoff-layer
+
+That is the macro lead of bank 13 at FF, which stands in ``signoff/pending``. The lock check had
+no lock folder beside the checkout and gave N/A there. The run took 52 minutes on 6 threads.

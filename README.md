@@ -25,8 +25,10 @@ the plan's macro lead at FF on one bank. The design is **not signed off**.
 Figures come from the runs of commit 988e223 unless a row says otherwise (records in `runs/`,
 table in runs/index.rst): the partition's and the top's whole sign-off runs, flat timing
 (`make flat-timing`), the drop sum (`make ir-sum`), the clock check (`make clock-layer`) and the
-scan shift of both final netlists (`make scan-layer scan-top`). The CI run of commit 2e4fd0e
-passed 14 steps in 16 minutes.
+scan shift of both final netlists (`make scan-layer scan-top`). `make signoff` in a clean checkout
+of commit b663c08 rebuilt both levels to the same GDS, gave the same two verdicts and passed every
+step but the partition's clock check, in 52 minutes. The CI run of that commit passed 14 steps in
+15 minutes.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
