@@ -30,3 +30,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the planned 54% utilization, fixed at RTL freeze: standard cells
+# (3,577 um2) and sixteen 702.24 um2 ring macros over 0.54 give a core of about
+# 27,430 um2, and the die margin around the core brings it to about 28,200 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 28500

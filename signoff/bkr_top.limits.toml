@@ -100,3 +100,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 8.0
+
+# Outline at the planned 54% utilization, fixed at RTL freeze: four partitions
+# at their own outline (at most 28,500 um2 each), the top's cells and eight
+# delay macros over 0.54 in the west and east strips (about 20,500 um2), and
+# the two channels of at most 10 um (about 6,600 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 140000
