@@ -13,6 +13,12 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# Derate the macros' setup and hold by 10%, larger in both cases
+# Their checks too come from the typical view at every corner, so a fast or slow macro could need
+# more than the view says.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+
 # Drive and load every port
 # Timing views are written without drivers, which would be counted into every arc.
 if {![info exists ::env(SDC_VIEWS)]} {

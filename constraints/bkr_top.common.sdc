@@ -18,6 +18,12 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# Derate the macros' setup and hold by 10%, larger in both cases
+# Their checks too come from the typical view at every corner, so a fast or slow macro could need
+# more than the view says.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \
   [get_ports {clk rst_n in_valid in_data* out_ready tck trst_n scan_en test_mode}]
