@@ -11,8 +11,8 @@ include tools/sim.mk
 
 .PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
-	route-layer clock-layer signoff-layer \
-	xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
+	route-layer clock-layer signoff-layer figures \
+	macro-timing xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
 
 help:
 	@echo "make ci            the checks of continuous integration (the test command)"
@@ -35,8 +35,11 @@ help:
 	@echo "make route-top     clock tree, routing and GDS of the top, against the routed partition"
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
+	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
 	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
 	@echo "                   and floorplan checks"
+	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
+	@echo "                   both whole sign-off runs"
 
 # Reference model
 model-test:
@@ -181,6 +184,25 @@ flat-timing-placed:
 	$(MAKE) flat-timing FLAT_DIR=$(PLACED_DIR) FLAT_LAYER_OUT=$(PLACED_DIR)/bkr_layer \
 	  FLAT_TOP_OUT=$(PLACED_DIR)/bkr_top TIMER="FLAT_IDEAL_CLOCKS=1 $(TIMER)"
 
+# Worst setup and hold at the macro pins of each level, one session for each mode and corner
+.PHONY: macro-timing
+MACRO_DIR ?= build/macro_timing
+MACRO_LEVELS = bkr_layer bkr_top
+MACRO_CORNERS = SS TT FF
+MACRO_ENV = PLATFORM_DIR=$(KIT_DIR) MACRO_DIR=$(MACRO_DIR) MACRO_VIEWS=build/views \
+  MACRO_LEVELS="$(MACRO_LEVELS)" MACRO_MODES="$(FLAT_MODES)" MACRO_CORNERS="$(MACRO_CORNERS)"
+
+macro-timing:
+	@mkdir -p $(MACRO_DIR)
+	@for level in $(MACRO_LEVELS); do for mode in $(FLAT_MODES); do for corner in $(MACRO_CORNERS); do \
+	  echo "$$level $$mode $$corner"; done; done; done | \
+	  xargs -P $(JOBS) -L 1 sh -c 'mkdir -p $(MACRO_DIR)/$$0/$$1/$$2; \
+	    out=$$0; [ $$0 = bkr_layer ] && out=$(FLAT_LAYER_OUT) || out=$(FLAT_TOP_OUT); \
+	    $(MACRO_ENV) MACRO_LEVEL=$$0 MACRO_MODE=$$1 MACRO_CORNER=$$2 MACRO_OUT=$$out \
+	    sta -threads 1 -no_splash -exit scripts/macro_timing.tcl > $(MACRO_DIR)/$$0/$$1/$$2/session.log 2>&1; \
+	    grep "^macro_" $(MACRO_DIR)/$$0/$$1/$$2/session.log' || true
+	@$(MACRO_ENV) MACRO_SUMMARY=1 tclsh scripts/macro_timing.tcl
+
 # Supply drop of both levels added, against the specification's limit
 IR_LAYER_REPORT ?= build/signoff/layer_full/report.json
 IR_TOP_REPORT ?= build/signoff/top_full/report.json
@@ -199,6 +221,27 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Figures of the targets table from the final layouts and their whole sign-off runs
+# The floorplan check's own verdict is not the target's, so its exit status is ignored here, and
+# the figures script fails instead when the log lacks a verdict or a figure.
+FIGURES_PNR ?= build/pnr
+FIGURES_LAYER_REPORT ?= build/signoff/layer_full/report.json
+FIGURES_TOP_REPORT ?= build/signoff/top_full/report.json
+FIGURES_OUT ?= runs/figures.rst
+
+figures:
+	@mkdir -p build/figures
+	@for level in bkr_layer bkr_top; do \
+	  echo "figures: floorplan check of $(FIGURES_PNR)/$$level/final.def, log in build/figures/check_$$level.log"; \
+	  $(MAKE) -s -f tools/flow.mk LEVEL=$$level check_only CHECK_DEF=$(FIGURES_PNR)/$$level/final.def \
+	    > build/figures/check_$$level.log 2>&1; \
+	  grep '^check_floorplan:' build/figures/check_$$level.log; \
+	done; true
+	$(PYTHON) scripts/figures.py --command "make figures" --pnr $(FIGURES_PNR) \
+	  --partition-report $(FIGURES_LAYER_REPORT) --top-report $(FIGURES_TOP_REPORT) \
+	  --partition-check build/figures/check_bkr_layer.log --top-check build/figures/check_bkr_top.log \
+	  --out $(FIGURES_OUT)
 
 # Continuous integration
 ci:
