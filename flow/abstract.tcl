@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/kit.tcl
 # Open the routed partition at this session's corner alone
 # With several corners loaded, every view would get the slow clock-to-output.
 read_kit_liberty
-read_db $::env(RESULTS_DIR)/10_final.odb
+read_db $::env(RESULTS_DIR)/11_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -55,7 +55,8 @@ export MACRO_LEAD_CLOSE = 4
 export MACRO_HANG_PASSES = 3
 export MACRO_RETUNE_ROUNDS = 3
 
-# Window on extracted wires, a few ps inside the specification's 40 to 80 ps (SS) and 30 ps (FF)
+# Window on extracted wires, a few ps inside the specification's 40 to 80 ps at SS
+# The floor at FF is only an aim. It keeps the macros' inputs out of the hold repair.
 export MACRO_ROUTED_LEAD_AIM = 62
 export MACRO_ROUTED_LEAD_SLOW_MIN = 45
 export MACRO_ROUTED_LEAD_SLOW_MAX = 76
@@ -65,6 +66,12 @@ export MACRO_ROUTED_LEAD_FAST_MIN = 34
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 15
+
+# Hold ECO on the extracted routes
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so the partition keeps 8.
+export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+export ECO_ROUNDS = 3
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER = M4

@@ -72,6 +72,12 @@ export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 export TEST_RESET_PORT = rst_n
 
+# Hold ECO on the extracted routes
+# Sign-off reads the macros' hold up to 3 ps below these wires, so the top keeps 8 too.
+export ECO_HOLD_MARGIN = 8
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+export ECO_ROUNDS = 3
+
 # Routing
 # Signals stay on M2 to M7, and M8 and M9 carry only the grid.
 export MIN_CLOCK_ROUTING_LAYER = M4

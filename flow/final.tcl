@@ -14,14 +14,12 @@ check_placement
 
 # Save before extraction, which drops the router's patches
 save_stage 10_final
-file copy -force $::env(RESULTS_DIR)/10_final.def $::env(RESULTS_DIR)/final.def
-file copy -force $::env(RESULTS_DIR)/10_final.odb $::env(RESULTS_DIR)/final.odb
-write_verilog -remove_cells "$::env(TAP_CELL_NAME) $::env(FILL_CELLS)" $::env(RESULTS_DIR)/final.v
 
-# Extract the routed wires and time both corners
+# Extract the routed wires for the hold ECO and time both corners
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef $::env(RESULTS_DIR)/final.spef
+write_spef $::env(RESULTS_DIR)/10_final.spef
+read_spef -corner slow $::env(RESULTS_DIR)/10_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/10_final.spef
 report_clock_skew
 report_stage_timing 10_final 10 none

@@ -8,6 +8,12 @@ synth = "build/synth/bkr_top/synth.v"
 def = "build/pnr/bkr_top/final.def"
 gds = "build/pnr/bkr_top/final.gds"
 
+# The hold ECO on the routed database adds buffers only
+[frozen]
+start = "build/pnr/bkr_top/10_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "outline"]
+reason = "the hold ECO inserts one buffer ahead of each short endpoint and routes the split nets again"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bkr_top.func.sdc"]

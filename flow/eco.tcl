@@ -1,0 +1,93 @@
+# Hold ECO on the routed database
+
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/report.tcl
+open_clocked_stage 10_final
+
+# Find the hold endpoints under the margin on the extracted wires
+# Sign-off derates the macros' hold checks by 10%, and so do the constraints read here.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+time_scan_port_hold
+time_test_reset_hold
+set margin $::env(ECO_HOLD_MARGIN)
+proc short_endpoints {margin} {
+  extract_parasitics -for_timing
+  set short {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack] {
+    lappend short [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  return $short
+}
+set short [short_endpoints $margin]
+puts "eco: [llength $short] hold endpoints under $margin ps"
+
+# Delay each short endpoint by a buffer at its pin, round by round on new routes
+# Hold repair across the design put thousands of buffers on these few endpoints, so each gets
+# its own buffer, and a round adds another where one is not enough.
+set block [ord::get_db_block]
+set round 0
+set added 0
+if {[llength $short]} {
+  remove_fillers
+}
+while {[llength $short] && $round < $::env(ECO_ROUNDS)} {
+  incr round
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+  set nets {}
+  foreach item $short {
+    lassign $item pin slack
+    puts [format "eco: round %d, %-56s %6.1f ps" $round $pin $slack]
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr added
+  }
+  detailed_placement
+
+  # Route the split nets and the nets of every cell that moved again
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: round $round routes [dict size $nets] nets again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS_DIR)/11_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set short [short_endpoints $margin]
+}
+puts "eco: $added buffers in $round rounds, [llength $short] hold endpoints left under $margin ps"
+
+# Fill the rows again
+if {$added} {
+  filler_placement $::env(FILL_CELLS)
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+check_placement
+save_stage 11_eco
+
+# Write the final database and netlist
+file copy -force $::env(RESULTS_DIR)/11_eco.def $::env(RESULTS_DIR)/final.def
+file copy -force $::env(RESULTS_DIR)/11_eco.odb $::env(RESULTS_DIR)/final.odb
+write_verilog -remove_cells "$::env(TAP_CELL_NAME) $::env(FILL_CELLS)" $::env(RESULTS_DIR)/final.v
+
+# Extract the final wires and time both corners
+extract_parasitics
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef -corner slow $::env(RESULTS_DIR)/final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/final.spef
+report_stage_timing 11_eco 10 none
