@@ -658,7 +658,9 @@ Clocks
 Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast corners, with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV
 in all modes. The fakeram view is typical only, so the macros get a 10%
-derate.
+derate on their delays, and their setup and hold checks are taken 10% larger
+at every corner. The flow's repair, its hold ECO and sign-off all read these
+derates from the constraints.
 
 TAP control crosses into ``clk`` through two-stage ``bkr_sync``
 synchronisers, and multi-bit BIST settings are held stable while the
@@ -1062,9 +1064,16 @@ balanced to the partitions' internal insertion delay, read from their timing
 views, and flat timing across both levels checks that.
 
 Inside a partition each macro's clock pin is taken from an earlier branch
-than its bank's flops, 40 to 80 ps ahead at the slow corner and at least
-30 ps at the fast one. That time adds to the read-accumulate path, and it
-gives the macros' 50 ps input hold without chains of hold buffers.
+than its bank's flops, 40 to 80 ps ahead at the slow corner. That time adds
+to the read-accumulate path, and it gives most of the macros' 50 ps input
+hold without chains of hold buffers.
+
+The lead has no floor at the fast corner. An earlier plan asked for 30 ps
+there, but only as a means to the macros' input hold, and a larger lead makes
+hold on the macro outputs harder. Sign-off hold at the fast corner judges the
+macro pins directly, with the macros' checks derated (Clocks), and
+the clock check (``make clock-layer``) reports each bank's lead at FF as a
+figure.
 
 .. list-table::
    :header-rows: 1

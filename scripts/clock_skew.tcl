@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/kit.tcl
 
 # Load the layout at one corner
-foreach name {CLOCK_DEF CORNER LEAD_SLOW_MIN LEAD_SLOW_MAX LEAD_FAST_MIN} {
+foreach name {CLOCK_DEF CORNER LEAD_SLOW_MIN LEAD_SLOW_MAX} {
   if {![info exists ::env($name)]} {
     puts "FAIL: $name is not set"
     exit 1
@@ -73,8 +73,9 @@ puts [format "corner %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, 
   $::env(CORNER) [llength $times] $least $most $mean [expr {$most - $least}]]
 
 # Compare each macro with the flops of its bank
+# The lead has a window at SS only. At FF it is reported, and sign-off hold judges the macro pins.
 if {$::env(CORNER) eq "FF"} {
-  set window [list $::env(LEAD_FAST_MIN) inf]
+  set window [list -inf inf]
 } else {
   set window [list $::env(LEAD_SLOW_MIN) $::env(LEAD_SLOW_MAX)]
 }
@@ -104,12 +105,13 @@ foreach macro [lsort -dictionary [dict keys $macros]] {
     set failed 1
   }
   puts [format "%-36s %6d %8.1f %8.1f %8.1f %8.1f  %s" $macro [llength $bank_times] \
-    [dict get $macros $macro] $bank_mean $lead $spread [expr {$pass ? "pass" : "FAIL"}]]
+    [dict get $macros $macro] $bank_mean $lead $spread [expr {!$pass ? "FAIL" : $::env(CORNER) eq "FF" ? "figure" : "pass"}]]
 }
 
 # Give the verdict against the lead window of this corner
+set leads [expr {$::env(CORNER) eq "FF" ? "lead reported, no window" : "lead window [lindex $window 0] to [lindex $window 1] ps"}]
 if {$failed} {
-  puts "clock check at $::env(CORNER): FAIL (lead window [lindex $window 0] to [lindex $window 1] ps)"
+  puts "clock check at $::env(CORNER): FAIL ($leads)"
   exit 1
 }
-puts "clock check at $::env(CORNER): PASS (lead window [lindex $window 0] to [lindex $window 1] ps)"
+puts "clock check at $::env(CORNER): PASS ($leads)"
