@@ -133,6 +133,23 @@ def flavour(cell):
     return None
 
 
+def sort_cells(totals):
+    """Standard cells by flavour, macros by name, and the number of physical-only cells."""
+    by_flavour = collections.Counter()
+    macros = collections.Counter()
+    physical = 0
+    for cell, count in totals.items():
+        if cell.startswith(PHYSICAL):
+            physical += count
+            continue
+        name = flavour(cell)
+        if name:
+            by_flavour[name] += count
+        else:
+            macros[cell] += count
+    return by_flavour, macros, physical
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -150,19 +167,7 @@ def main():
         print(f"vt_mix: {args.netlist}: {error}", file=sys.stderr)
         return 2
 
-    by_flavour = collections.Counter()
-    macros = collections.Counter()
-    physical = 0
-    for cell, count in totals.items():
-        if cell.startswith(PHYSICAL):
-            physical += count
-            continue
-        name = flavour(cell)
-        if name:
-            by_flavour[name] += count
-        else:
-            macros[cell] += count
-
+    by_flavour, macros, physical = sort_cells(totals)
     standard = sum(by_flavour.values())
     print(f"netlist {args.netlist}, top {top}")
     print(f"{'Vt':8}{'cells':>10}{'share':>9}")
