@@ -72,6 +72,10 @@ export HOLD_MARGIN = 15
 export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_ROUNDS = 3
+# Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF
+# (9.5 to 9.7 ps for BUFx2 on the top's extracted wires).
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_BUFFER_DELAY = 12
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER = M4

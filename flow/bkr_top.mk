@@ -77,6 +77,10 @@ export TEST_RESET_PORT = rst_n
 export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_ROUNDS = 3
+# Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF
+# (9.5 to 9.7 ps for BUFx2 on the top's extracted wires).
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_BUFFER_DELAY = 12
 
 # Routing
 # Signals stay on M2 to M7, and M8 and M9 carry only the grid.

@@ -22,15 +22,67 @@ proc short_endpoints {margin} {
 set short [short_endpoints $margin]
 puts "eco: [llength $short] hold endpoints under $margin ps"
 
+# Find the setup endpoints under the margin at SS
+proc late_endpoints {margin} {
+  return [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+}
+set late [late_endpoints $::env(ECO_SETUP_MARGIN)]
+puts "eco: [llength $late] setup endpoints under $::env(ECO_SETUP_MARGIN) ps"
+set block [ord::get_db_block]
+if {[llength $short] || [llength $late]} {
+  remove_fillers
+}
+
+# Take surplus hold buffers off the late paths
+# Hold repair after the tree, on placement estimates, can leave a chain of hold buffers on a path
+# that the extracted wires time with ample hold, and at SS the path then misses setup. A buffer
+# goes when the worst hold through it keeps the margin after its delay at FF.
+set removed 0
+if {[llength $late]} {
+  global_route -start_incremental
+  set nets {}
+  set candidates {}
+  foreach end $late {
+    set buffers {}
+    foreach point [[$end path] pins] {
+      if {[regexp {^(\S*hold\S*)/Y$} [get_full_name $point] -> buffer]} { lappend buffers $buffer }
+    }
+    lappend candidates [get_full_name [get_property $end endpoint]] $buffers
+  }
+  foreach {pin buffers} $candidates {
+    foreach buffer $buffers {
+      if {![llength [get_cells -quiet $buffer]]} continue
+      set slack [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] 0] slack]
+      if {$slack >= $::env(ECO_SETUP_MARGIN)} break
+      set hold [get_property [lindex [find_timing_paths -through [get_pins $buffer/Y] -path_delay min \
+        -corner fast] 0] slack]
+      if {$hold - $::env(ECO_HOLD_BUFFER_DELAY) < $margin} continue
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $buffer/A]]] 1
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]] 1
+      puts [format "eco: %-48s setup %6.1f ps, hold through %-12s %6.1f ps, buffer taken off" \
+        $pin $slack $buffer $hold]
+      remove_buffers $buffer
+      incr removed
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: $removed hold buffers taken off late paths, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(RESULTS_DIR)/11_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set short [short_endpoints $margin]
+  puts "eco: [llength $short] hold endpoints under $margin ps"
+}
+
 # Delay each short endpoint by a buffer at its pin, round by round on new routes
 # Hold repair across the design put thousands of buffers on these few endpoints, so each gets
 # its own buffer, and a round adds another where one is not enough.
-set block [ord::get_db_block]
 set round 0
 set added 0
-if {[llength $short]} {
-  remove_fillers
-}
 while {[llength $short] && $round < $::env(ECO_ROUNDS)} {
   incr round
   set before {}
@@ -39,9 +91,10 @@ while {[llength $short] && $round < $::env(ECO_ROUNDS)} {
   }
   global_route -start_incremental
   set nets {}
+  set listed 0
   foreach item $short {
     lassign $item pin slack
-    puts [format "eco: round %d, %-56s %6.1f ps" $round $pin $slack]
+    if {[incr listed] <= 20} { puts [format "eco: round %d, %-56s %6.1f ps" $round $pin $slack] }
     dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
       -buffer_name eco_hold -net_name eco_hold_net
@@ -71,7 +124,7 @@ while {[llength $short] && $round < $::env(ECO_ROUNDS)} {
 puts "eco: $added buffers in $round rounds, [llength $short] hold endpoints left under $margin ps"
 
 # Fill the rows again
-if {$added} {
+if {$added || $removed} {
   filler_placement $::env(FILL_CELLS)
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
