@@ -7,11 +7,6 @@ synth = "build/synth/bkr_layer/synth.v"
 def = "build/pnr/bkr_layer/final.def"
 gds = "build/pnr/bkr_layer/final.gds"
 
-# The hold ECO on the routed database adds buffers only
-[frozen]
-start = "build/pnr/bkr_layer/10_final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "outline"]
-reason = "the hold ECO inserts one buffer ahead of each short endpoint and routes the split nets again"
 
 [[mode]]
 name = "func"
