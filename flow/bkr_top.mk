@@ -56,10 +56,12 @@ export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t
 export CLOCK_MACRO_BUFFER_GAP = 1.0
 export CLOCK_MACRO_REACH = 200
 # Port registers stay within 20 ps of the mean arrival, half the 42 ps that the ports allow,
-# moved if need be onto leaves of at most 30 sinks
+# moved if need be onto leaves of at most 30 sinks, or onto a copy of the leaf's buffer beside them
+# when the leaf is over 20 um away
 export PORT_SKEW_AIM = 20
 export PORT_SKEW_PORTS = in_valid in_data* in_ready out_valid out_data* out_ready
 export PORT_LEAF_FANOUT = 30
+export PORT_LEAF_REACH = 20
 export PARTITION_MASTER = bkr_layer
 export PARTITION_CLOCK_PIN = clk
 export MACRO_MASTER = fakeram_256x64
@@ -71,6 +73,7 @@ export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 5
 export TEST_RESET_PORT = rst_n
+export CASE_PORTS = scan_en test_mode
 
 # Hold ECO on the extracted routes
 # Sign-off reads the macros' hold up to 3 ps below these wires, so the top keeps 8 too.

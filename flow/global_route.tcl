@@ -23,7 +23,18 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 time_scan_port_hold
 time_test_reset_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-buffer_bare_ports $::env(PORT_BUFFER_CELL)
+
+# Repair slew on the nets of new port buffers, which come after the repairs above
+# The new nets have no routes yet, so they are estimated from the placement. Case analysis would
+# hold the test ports still and hide their slew, so it is lifted for the repair.
+if {[buffer_bare_ports $::env(PORT_BUFFER_CELL)]} {
+  unset_case_analysis [get_ports $::env(CASE_PORTS)]
+  estimate_parasitics -placement
+  repair_design
+  read_sdc $::env(SDC_FILE)
+  time_scan_port_hold
+  time_test_reset_hold
+}
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -144,7 +144,12 @@ proc buffer_bare_ports {cell} {
     }
     if {![llength $bare]} continue
     if {[$bterm getIoType] eq "INPUT"} {
-      insert_buffer -buffer_cell $cell -load_pins $bare -buffer_name port_buffer -net_name port_net
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $bare -buffer_name port_buffer -net_name port_net]
+
+      # Stand the buffer at its port
+      # Put beside a far load, it left the port's own driver a wire of 300 um.
+      set box [$bterm getBBox]
+      [sta::sta_to_db_inst $buffer] setLocation [$box xCenter] [$box yCenter]
     } else {
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer \
         -net_name port_net
@@ -153,6 +158,7 @@ proc buffer_bare_ports {cell} {
     incr added
   }
   puts "ports buffered again: $added"
+  return $added
 }
 
 # Estimate clock wires on the low-resistance layer that the tree is routed on

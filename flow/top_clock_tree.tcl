@@ -260,9 +260,14 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_port]] {
 set mean [expr {$total / [dict size $arrival]}]
 set aim $::env(PORT_SKEW_AIM)
 set leaves {}
+# A delay macro's own clock buffer is no leaf: it stands beside the macro, sized for one pin.
 dict for {net times} $pins_of_net {
   set net_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  if {abs($net_mean - $mean) < $aim / 2 && [llength $times] < $::env(PORT_LEAF_FANOUT)} {
+  set macro_net 0
+  foreach pin [get_pins -of_objects [get_nets $net]] {
+    if {[get_property [$pin instance] ref_name] eq $::env(MACRO_MASTER)} { set macro_net 1 }
+  }
+  if {!$macro_net && abs($net_mean - $mean) < $aim / 2 && [llength $times] < $::env(PORT_LEAF_FANOUT)} {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
     set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
     lappend leaves [list $net [$box xCenter] [$box yCenter] [llength $times] [clock_source [get_nets $net]]]
@@ -273,6 +278,8 @@ set port_registers [concat \
   [get_fanout -from [get_ports $data_ports -filter "direction == input"] -endpoints_only -only_cells] \
   [get_fanin -to [get_ports $data_ports -filter "direction == output"] -startpoints_only -only_cells]]
 set moved 0
+set copies [dict create]
+set copy_names [dict create]
 foreach register [lsort -unique $port_registers] {
   set pin [get_pins -quiet [get_full_name $register]/CLK]
   if {![llength $pin] || ![dict exists $arrival [get_full_name $pin]]} continue
@@ -295,12 +302,42 @@ foreach register [lsort -unique $port_registers] {
     error "no leaf near the mean arrival has room for [get_full_name $register]"
   }
   lassign [lindex $leaves $best] net x y count leaf_source
+  lset leaves $best 3 [expr {$count + 1}]
+
+  # Hang a far register on a copy of the leaf's buffer beside it
+  # The copy hangs on the leaf's own input net, so its arrival is the leaf's. A register 60 um
+  # from the leaf added that much wire to it and broke the clock slew limit.
+  if {$best_distance > [to_dbu $::env(PORT_LEAF_REACH)]} {
+    set copy ""
+    foreach {copy_net copy_x copy_y} [expr {[dict exists $copies $net] ? [dict get $copies $net] : {}}] {
+      if {abs($copy_x - [$box xCenter]) + abs($copy_y - [$box yCenter]) <= [to_dbu $::env(PORT_LEAF_REACH)]} {
+        set copy $copy_net
+        break
+      }
+    }
+    if {$copy eq ""} {
+      set leaf_buffer [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0] instance]]
+      set name port_leaf_[dict size $copy_names]
+      set copy_inst [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+      set copy [odb::dbNet_create $block ${name}_net]
+      $copy setSigType CLOCK
+      [$copy_inst findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+      [$copy_inst findITerm Y] connect $copy
+      $copy_inst setLocation [$box xCenter] [$box yCenter]
+      $copy_inst setPlacementStatus PLACED
+      dict set copy_names $name 1
+      dict lappend copies $net [$copy getName] [$box xCenter] [$box yCenter]
+      set copy [$copy getName]
+      puts "port registers: $name copies the buffer of $net"
+    }
+    set net $copy
+  }
   puts "port registers: [get_full_name $register] from [get_full_name [get_nets -of_objects $pin]] to $net, below $source"
   $iterm disconnect
   $iterm connect [$block findNet $net]
-  lset leaves $best 3 [expr {$count + 1}]
   incr moved
 }
+global_connect
 puts [format "port registers: %d moved to leaves within %.1f ps of the mean arrival %.1f ps" \
   $moved [expr {$aim / 2}] $mean]
 estimate_parasitics -placement
