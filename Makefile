@@ -8,6 +8,7 @@ JOBS ?= 4
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 .PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
@@ -38,6 +39,11 @@ help:
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
 	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
 	@echo "                   and floorplan checks"
+	@echo "make size-table    doc/size.rst, cells and area by unit from the final netlists"
+	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
+	@echo "make scan-report   registers on and off the scan chains of the final netlists"
+	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
+	@echo "                   and runs/handoff-manifest.txt"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
 	@echo "                   both whole sign-off runs"
 
@@ -249,3 +255,46 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Size table of both levels by unit, from the final netlists and the kit's LEF
+# Point the SIZE_* paths at another build's layouts to tabulate them, and name it in SIZE_SOURCE.
+.PHONY: size-table size-table-selftest scan-report
+
+SIZE_PNR ?= build/pnr
+SIZE_VIEWS ?= build/views
+SIZE_SOURCE ?= commit $(shell git rev-parse --short HEAD)
+SIZE_LEFS = --lef "$(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(KIT_DIR)/lef/fakeram_256x64.lef \
+  --lef $(SIZE_VIEWS)/bkr_layer.lef
+
+size-table:
+	$(PYTHON) scripts/size_table.py \
+	  --level bkr_layer:$(SIZE_PNR)/bkr_layer/final.v:$(SIZE_PNR)/bkr_layer/final.def \
+	  --level bkr_top:$(SIZE_PNR)/bkr_top/final.v:$(SIZE_PNR)/bkr_top/final.def \
+	  $(SIZE_LEFS) --source "$(SIZE_SOURCE)" --notes doc/size_notes.rst --out doc/size.rst
+
+# Reject a netlist with a cell that no LEF holds, and an empty netlist
+define size_reject
+	@echo "size-table-selftest: $(1) must be rejected"
+	@$(PYTHON) scripts/size_table.py --level bkr_layer:$(1):/dev/null $(SIZE_LEFS) --source selftest \
+	  --out build/size/selftest.rst > build/size/selftest.log 2>&1; status=$$?; cat build/size/selftest.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL .*$(2)" build/size/selftest.log; then \
+	    echo "size-table-selftest: FAIL, $(1) was not rejected for: $(2)"; exit 1; fi
+endef
+
+size-table-selftest:
+	@mkdir -p build/size
+	@: > build/size/empty.v
+	$(call size_reject,tests/cases/netlists/size_unknown_cell.v,cell NOSUCHCELL_ASAP7_75t_L of u_prefix.odd is in no LEF)
+	$(call size_reject,build/size/empty.v,expected one module, found 0)
+	@echo "size-table-selftest: PASS"
+
+# Registers on and off the scan chains of the final netlists
+scan-report:
+	$(PYTHON) scripts/scan_report.py --netlist $(SIZE_PNR)/bkr_top/final.v \
+	  --partition-netlist $(SIZE_PNR)/bkr_layer/final.v
+
+# Pin list of the top, from its final layout
+.PHONY: pin-table
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py --def $(SIZE_PNR)/bkr_top/final.def --source "$(SIZE_SOURCE)" --out doc/pins.rst

@@ -25,10 +25,13 @@ set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \
-  [get_ports {clk rst_n in_valid in_data* out_ready tck trst_n scan_en test_mode}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {tms tdi}]
-set_driving_cell -lib_cell $scan_in_driver -pin Y [get_ports scan_in*]
+# Timing views are written without drivers, which would be counted into every arc.
+if {![info exists ::env(SDC_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \
+    [get_ports {clk rst_n in_valid in_data* out_ready tck trst_n scan_en test_mode}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {tms tdi}]
+  set_driving_cell -lib_cell $scan_in_driver -pin Y [get_ports scan_in*]
+}
 set_load 4 [get_ports in_ready]
 set_load 10 [get_ports {out_valid out_data*}]
 set_load 5 [get_ports {tdo scan_out*}]
