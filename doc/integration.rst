@@ -1,0 +1,827 @@
+===================================
+Jyvaskyla-BKR integration notes
+===================================
+
+``bkr_top`` renders synthetic depth of field for the camera pipeline. It takes
+a stream of 48-bit stripe pixels and in-band configuration words on its west
+edge, from the stripe reader that abuts it, and sends one composited pixel for
+each input pixel on its east edge, across a channel to the upsampler. Both
+streams run on ``clk`` at 1.188 GHz with one pixel every 8 cycles. A test
+access port on ``tck`` runs the memory BIST and reads the error bits, and 20
+scan chains cover the core. The block is a hard macro of ASAP7 cells with four
+hardened partitions (``bkr_layer``) and 72 SRAM macros inside, and it is
+powered through bumps on M9 over its whole area.
+
+These notes give what you need to place the block on the chip and to bring it
+up. The arithmetic and the internals are in the Jyvaskyla-BKR specification,
+and the full register and port reference in the Jyvaskyla-BKR interface.
+Figures that depend on the layout carry the commit of the run that made them,
+marked for refresh.
+
+Outline and pins
+================
+
+.. figure-from: 988e223
+
+The die is 522.72 x 258.12 um with its origin at the south-west corner (final
+layout of commit 988e223, ``make route-top``). Signal pins sit on the die edge,
+on M4 on the west and east edges and on M5 on the south edge, each shape
+0.084 um along the edge and 0.024 um wide. No pin is on the north edge. The
+position of every bit is given in the Jyvaskyla-BKR pin list, which
+``make pin-table`` writes from the top's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 30 24
+
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - Position of the pin centres (um)
+     - Placed by
+   * - ``in_data[47:0]``
+     - in
+     - west
+     - M4
+     - x = 0.042, y = 115.980 to 128.268
+     - pin placer
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - west
+     - M4
+     - x = 0.042, y = 123.660 and 122.796
+     - pin placer
+   * - ``out_data[47:0]``
+     - out
+     - east
+     - M4
+     - x = 522.678, y = 133.932 to 165.708
+     - pin placer
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - east
+     - M4
+     - x = 522.678, y = 133.836 and 137.484
+     - pin placer
+   * - ``clk``, ``rst_n``
+     - in
+     - south
+     - M5
+     - y = 0.042, x = 255.132 and 255.612
+     - floorplan (fixed)
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, out
+     - south
+     - M5
+     - y = 0.042, x = 253.740 to 256.428
+     - pin placer
+   * - ``scan_en``, ``test_mode``
+     - in
+     - south
+     - M5
+     - y = 0.042, x = 252.300 and 257.196
+     - pin placer
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - south
+     - M5
+     - y = 0.042, x = 250.764 to 259.500
+     - pin placer
+
+``clk`` and ``rst_n`` are fixed at the south end of the vertical channel
+between the partition columns. The floorplan confines the other pins to
+ranges, the stream pins to the middle half of the west and east edges
+(y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
+channel. The pin placer chooses the order of the bits inside those ranges, so a
+new layout of the top can move a bit. Take the positions from the pin list of
+the layout you receive, not from these notes.
+
+Port budgets
+------------
+
+The block was closed to the budgets below in every mode and at every corner. Delays count from the mean clock arrival at the block's own
+registers, not from the ``clk`` pin. Your clock must therefore reach the
+stripe reader's and the upsampler's registers at the same time as it reaches
+the block's registers, which is the block's insertion delay after the ``clk``
+pin (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 18 16
+
+   * - Ports
+     - Input delay, max / min
+     - Output delay, max / min
+     - Driver
+     - Load
+   * - ``in_valid``, ``in_data``
+     - 337 / 0 ps
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``in_ready``
+     -
+     - 337 / 0 ps
+     -
+     - 4 fF
+   * - ``out_valid``, ``out_data``
+     -
+     - 421 / 0 ps
+     -
+     - 10 fF
+   * - ``out_ready``
+     - 421 / 0 ps
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``tms``, ``tdi``
+     - 5 / 0 ns on rising ``tck``
+     -
+     - ``BUFx2_ASAP7_75t_L``
+     -
+   * - ``tdo``
+     -
+     - 5 / 0 ns, launched on falling ``tck``
+     -
+     - 5 fF
+   * - ``scan_in``
+     - 1 / 0 ns, in shift only
+     -
+     - ``BUFx2_ASAP7_75t_L`` in shift, ``BUFx4_ASAP7_75t_L`` otherwise
+     -
+   * - ``scan_out``
+     -
+     - 1 / 0 ns, in shift only
+     -
+     - 5 fF
+   * - ``rst_n``
+     - 1 / 0 ns in shift, otherwise asynchronous with its wire within one
+       ``clk`` period
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``trst_n``
+     - asynchronous, wire within 10 ns
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - ``clk``, ``tck``, ``scan_en``, ``test_mode``
+     -
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+
+``in_ready`` and ``out_valid`` come straight from registers and never depend
+on an input in the same cycle. ``scan_en`` and ``test_mode`` are static in each
+mode and are not timed as data.
+
+.. figure-from: 988e223
+
+The whole sign-off run of the top (``make signoff-top``, figures in
+runs/signoff.csv) measured the clock below. The worst setup path is
+``out_ready`` into the output register, the worst hold path a BIST write into
+a delay macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Register clock arrival after the ``clk`` pin (mean)
+     - 441 ps
+     - 337 ps
+     - 278 ps
+   * - ``tck`` arrival after the ``tck`` pin (mean)
+     - 76 ps
+     - 56 ps
+     - 45 ps
+   * - Worst setup slack, func and mbist
+     - +31.5 ps
+     - +129.9 ps
+     - +181.5 ps
+   * - Worst hold slack, every mode
+     - +12.1 ps
+     - +6.2 ps
+     - +1.2 ps
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 18 44
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``clk``
+     - ``clk`` pin, func and mbist
+     - 841.75 ps (1.188 GHz)
+     - every register but the TAP's, and the 72 macros
+   * - ``clk``
+     - ``clk`` pin, shift
+     - 4 ns (250 MHz)
+     - every scan flop
+   * - ``tck``
+     - ``tck`` pin, every mode
+     - 20 ns (50 MHz)
+     - the TAP only
+
+``clk`` and ``tck`` are asynchronous to each other, and you need no phase
+relation between them. Every signal that crosses enters a two-stage
+synchroniser or is data held stable while its synchronised qualifier is high
+(Jyvaskyla-BKR specification, Clocks). Timing used 25 ps of setup and 8 ps of
+hold uncertainty on both clocks, 5% on-chip variation on cells and wires and
+10% on the SRAM macros, whose timing view is typical only. Setup is signed off
+at SS (0.63 V, 100 C) and hold at SS, TT and FF.
+
+The block has three modes, set by two static pins. Hold each pin at its value
+for the whole mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - func
+     - 0
+     - 0
+     - the stream at 1.188 GHz and the TAP at 50 MHz
+   * - mbist
+     - 0
+     - 0
+     - as func, with memory BIST running at speed. Timing holds each BIST
+       controller's select at 1 (``u_mbist.bist_sel``, case 0 on its
+       register's inverted output), so the controllers own the macros.
+   * - shift
+     - 1
+     - 1
+     - the scan chains at 250 MHz. ``rst_n`` bypasses its synchroniser
+       and is driven by the tester like a scan input.
+
+Reset
+=====
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the TAP. Neither touches
+the other's domain, and you can release them in either order.
+
+``rst_n`` is asynchronous at the pin and is synchronised inside, so ``clk``
+must run while it is low. Hold it low for at least 8 ``clk`` cycles.
+``in_ready`` and ``out_valid`` are low by the fourth rising edge after
+``rst_n`` falls, or the second in ``test_mode``, where the synchroniser is
+bypassed. Everything in flight is lost, the error bits clear and the
+configuration registers return to their reset values.
+
+After ``rst_n`` rises, the reset passes the two-stage synchroniser and one
+register stage to every unit. Each partition then clears its 16 ring banks by
+writing zero to every address, 256 cycles, and the sequencer refuses input for
+320 cycles, which covers the clear with 61 cycles to spare. ``in_ready`` first
+rises on the 324th rising ``clk`` edge after ``rst_n`` rises, or the 325th
+where the synchroniser resolves the release one cycle late. The testbench holds
+the lower bound in every run (``in_ready`` and ``out_valid`` must stay low for
+320 cycles after ``rst_n`` rises), and a simulation of the RTL that released
+``rst_n`` three times at different cycle counts gave 324 each time. Offer
+nothing but an ``sos`` pixel or configuration words after reset. A pixel
+before the first ``sos`` is dropped and sets error bit 1.
+
+``trst_n`` resets the TAP asynchronously. Hold it low for at least one ``tck``
+period. It returns the TAP to Test-Logic-Reset with IDCODE selected, drives
+``tdo`` to 0 and clears the BIST start bit, and it keeps the controller select.
+In the core it acts only through the start bit, so a ``trst_n`` during a BIST
+run cancels the run (``in_ready`` returns 320 cycles after the synchronised
+start falls) and otherwise leaves the stream untouched. Test-Logic-Reset
+reached through ``tms`` does the same. The interface document's table Resets
+at the ports lists every case.
+
+Stream and configuration
+========================
+
+A word is transferred on a rising ``clk`` edge with valid and ready both high.
+Both directions carry one 48-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 29:0
+     - colour
+     - red in 9:0, green in 19:10, blue in 29:20, unsigned
+   * - 41:30
+     - depth
+     - unsigned, larger is farther
+   * - 42
+     - ``cfg``
+     - configuration word, never set on output
+   * - 43, 44, 45
+     - ``sos``, ``eol``, ``eos``
+     - first pixel of a stripe, last pixel of a row, last pixel of a stripe
+   * - 47:46
+     - reserved
+     - zero
+
+A stripe is ``HEIGHT`` rows of 256 pixels in raster order, halos included. Its
+first pixel carries ``sos``, every column 255 carries ``eol`` and the last
+pixel carries ``eos`` as well. Configuration words can stand anywhere in the
+stream, inside a stripe too, and do not count as pixels.
+
+A configuration word has ``cfg`` set, the register address in bits 39:32 and
+the data in bits 31:0. Bits 41:40 must be zero, or the word addresses no
+register. Writes go to a shadow set in stream order, and the next ``sos``
+pixel loads them into the active set, so the stripe in progress keeps the set
+it started with. Registers cannot be read back. The registers are ``HEIGHT``
+(0x00), ``FOCUS`` (0x01), the layer bounds (0x02 to 0x04), ``RAMP_SCALE``
+(0x05) and the two curve tables (0x10 to 0x1F, 0x20 to 0x5F). Their fields and
+reset values are in the interface document's section Configuration. The
+reset values give a usable default rendering, so a stream that carries no
+configuration works.
+
+Framing checks
+--------------
+
+The parser checks every pixel of an open stripe against its column, its row
+and ``HEIGHT``, and keeps one sticky bit for each kind of error until
+``rst_n``. You read the bits through the TAP (``ERR_STATUS``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Bit
+     - Set when
+     - Effect
+   * - 0
+     - ``eol`` on a column other than 255, or column 255 without ``eol``
+     - the stripe ends with this pixel
+   * - 1
+     - a pixel arrives while no stripe is open
+     - the pixel is dropped
+   * - 2
+     - ``sos`` inside an open stripe
+     - the stripe ends before this pixel, which opens the next stripe after
+       the flush rows
+   * - 3
+     - ``eos`` anywhere but column 255 of row ``HEIGHT`` - 1, or that
+       column without ``eos``
+     - the stripe ends with this pixel
+   * - 4
+     - a configuration word with an unknown address
+     - the word is ignored
+   * - 5
+     - bits 47:46 not zero, on any word
+     - none, the word is otherwise processed normally
+
+After an error on bit 0, 2 or 3 the block completes the current row with
+filler words up to column 255 and closes the stripe there, so the output
+always has whole rows with correct ``sos``, ``eol`` and ``eos`` flags. Filler
+words carry the composited colour at their position and depth zero. The block
+then runs 8 flush rows, about 16,400 cycles, before it takes the next ``sos``,
+and drops every pixel before that ``sos`` (setting bit 1). A stripe cut by an
+error therefore gives 256 output words for every row it reached, and the output
+count equals the input pixel count only for stripes without errors. To recover
+you need do nothing but send the next stripe from its ``sos``. Bits 4 and 5
+end nothing.
+
+Latency and throughput
+======================
+
+The output lags the input by exactly 8 rows (``HALF``). The word of the pixel
+in row y, column x is formed in the slot that scatters row y + 8, column x,
+because the discs of up to 7 rows below must have been added first. Set the
+upsampler's fixed line delay to 8 rows.
+
+.. figure-from: 988e223
+
+With pixels offered at full rate and ``out_ready`` high, the word of a pixel
+is taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
+2,048 cycles and 62 cycles of pipeline. A simulation of the RTL on the
+testbench's workload stream measured that figure on every pixel of its first
+two stripes. Inside it, the 18 cycles from the ring read to ``out_valid`` are
+held by assertions in the RTL, against the specification's limit of 20. The
+cycle count follows the input. A reader that runs slower delays its output by
+the same 8 rows of its own pace.
+
+The last 8 rows of a stripe leave while the next stripe's first 8 rows are
+scattered. When no ``sos`` follows within 256 cycles of the last pixel, the
+block runs flush rows to drain them, so the final rows of a stream leave at
+most 256 cycles later than they would behind a following stripe (249 cycles
+in the same simulation).
+
+The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s, and gives
+one output word for each. Configuration words can come in consecutive
+cycles. You may offer words at any time, and ``in_ready`` paces them. The
+testbench's workload run measured 7.9994 cycles a pixel in and 8.0000 out
+over three back-to-back stripes, from the first to the last input pixel taken
+with ``out_ready`` high, and failed above 8.0. A reader pause before an
+``sos`` costs at most its own length. A pause of 256 cycles or more, while
+rows still wait to retire, starts a flush row, and a pixel that arrives during
+it waits up to 2,048 cycles.
+
+When ``out_ready`` is low the output FIFO of 6 words holds the words, slots
+stop when no entry is free, and ``in_ready`` falls once the input buffer is
+full. Nothing is lost or reordered, and stored words can leave in consecutive
+cycles after the stall. ``out_valid`` and ``out_data`` hold until the word is
+taken.
+
+Test
+====
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0001 and resets to IDCODE. Data registers shift least significant bit first
+from ``tdi`` towards ``tdo``. ``tdo`` changes on the falling edge of ``tck``
+and is 0 outside Shift-IR and Shift-DR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Code
+     - Instruction
+     - Bits
+     - Data register
+   * - 0001
+     - ``IDCODE``
+     - 32
+     - captures 0x1B4C0001 (version 1, part 0xB4C0, manufacturer 0)
+   * - 0010
+     - ``BIST_CTRL``
+     - 6
+     - bit 0 start, bits 5:1 controller select (bits 1 to 4 for partitions
+       0 to 3, bit 5 for the delay macros), loaded in Update-DR and
+       captured as written
+   * - 0011
+     - ``BIST_STATUS``
+     - 70
+     - 14 bits for each controller n = 0 to 4 at bit 14n: done, fail, the
+       bank or delay macro (4 bits) and the address (8 bits) of the first
+       failing read, read only
+   * - 0100
+     - ``ERR_STATUS``
+     - 8
+     - the parser's sticky error bits 7:0, read only
+   * - other
+     - ``BYPASS``
+     - 1
+     - captures 0
+
+A controller's fields read zero until its done bit reads 1. An error bit
+appears at Capture-DR within three ``tck`` periods of being set.
+
+Memory BIST
+-----------
+
+Five controllers test the 72 macros in parallel: one in each partition for its
+16 ring banks and one in the top for the 8 delay macros. Each runs March C-
+twice, with solid and then with checkerboard backgrounds, and ends with a
+pass that writes zero everywhere, so the ring is clear when it reports done.
+
+#. Load ``BIST_CTRL`` with the controllers you want and start = 1. A start
+   bit already at 1 must be written 0 and then 1, because a run starts on the
+   rising edge of the synchronised start.
+#. The block grants the run once no stripe is open and no row waits to
+   retire. ``in_ready`` falls at the grant, and the stream stops until the
+   run ends. A stripe is never cut by a run.
+#. Poll ``BIST_STATUS`` until done reads 1 for every selected controller.
+   ``in_ready`` returns when all of them are done.
+#. Read fail for each controller. With fail at 1, bank and address give the
+   first failing read, the lowest bank on a tie. The fields hold while start
+   stays 1.
+#. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
+   accepted 320 ``clk`` cycles after the synchronised start has fallen.
+
+A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
+operations on each of 256 words) and the clear pass of 256. At the ports,
+from the last rising ``clk`` edge before the falling ``tck`` edge in Update-DR
+to the first rising edge with ``in_ready`` high again, it takes 5,390 cycles
+with any partition controller selected and 5,387 with the delay controller
+alone, one more where the start synchroniser resolves late. At 1.188 GHz that
+is 4.54 us. The testbench's ``bist`` run checks the count. It read 5,390 and
+5,387 in the run of ``make bench``'s checks made for these notes, at commit
+e9d64e6 (RTL unchanged since 988e223). Loading start = 0 before done cancels the
+run, the controllers clear their macros and ``in_ready`` returns 320 cycles
+after the synchronised start falls.
+
+Scan
+----
+
+Enter shift mode with ``scan_en`` = 1 and ``test_mode`` = 1, and shift at
+250 MHz (4 ns) on ``clk``. In ``test_mode`` the reset synchroniser is
+bypassed, so the tester controls ``rst_n`` directly. Every flop in the
+``clk`` domain is an ASAP7 ``SDFH`` scan flop, which has only an inverted
+output, so each flop passes its bit on inverted. A chain with an odd number of
+flops gives its pattern back inverted.
+
+.. figure-from: 988e223
+
+The chains below were traced from ``scan_in`` to ``scan_out`` in the final
+netlists (``make scan-report``), and ``make scan-layer scan-top`` shifted
+through every one of them in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Chains
+     - Run through
+     - Flops
+     - At ``scan_out``
+   * - 0, 4, 8, 12
+     - partition 0, 1, 2, 3, its chain 0
+     - 956
+     - as shifted in
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - partition k = n / 4, its chain n mod 4
+     - 957
+     - inverted
+   * - 16 to 19
+     - the top's own flops
+     - 1,844
+     - as shifted in
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
+load of 1,844 shift cycles, 7.4 us at 4 ns. Of the 22,799 flops of the block,
+22,684 are on chains, 99.5%: all 3,827 of each partition and 7,376 of the
+top's 7,491. No chain ends on the first stage of a synchroniser. The 115 flops
+left off are the TAP's own, because the TAP controls the test while the chains
+shift, runs on ``tck`` and is reset asynchronously by ``trst_n``, which the
+scan flop cannot take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Flops off the chains
+     - Count
+     - Function
+   * - ``u_tap.dr``
+     - 70
+     - data register shifter
+   * - ``u_tap.state``
+     - 4
+     - TAP controller state
+   * - ``u_tap.ir_shift``, ``u_tap.ir``
+     - 8
+     - instruction shifter and instruction
+   * - ``u_tap.bist_start``, ``u_tap.bist_mask``
+     - 6
+     - BIST start bit and controller select
+   * - ``u_tap.tdo``
+     - 1
+     - ``tdo`` register on the falling edge
+   * - ``u_tap.g_error_sync``
+     - 16
+     - two-stage synchronisers of the 8 error bits into ``tck``
+   * - ``u_tap.g_done_sync``
+     - 10
+     - two-stage synchronisers of the 5 done bits into ``tck``
+
+Power
+=====
+
+.. figure-from: 988e223
+
+The figures below come from the whole sign-off runs of both levels (power at
+TT in func mode, ``make signoff-layer signoff-top``, runs/signoff.csv). The
+workload is the testbench's ``workload`` run: three back-to-back stripes of 16
+rows at full rate with ``out_ready`` high, every pixel within 40 depth codes of
+a layer bound so that it splits between two layers, every pixel at the largest
+disc radius of 7, which keeps the most ring banks busy, and random colours.
+The activity is that run's own at 1.188 GHz, about 202 us with a second pass
+that has reader pauses. It comes from a simulation without cell delays, so
+glitch power is left out. The SRAM macros' power is an estimate, from their
+Liberty view at that activity and a fixed share that the sign-off
+configuration adds for each macro (1.2 mW a ring bank, 0.5 mW a delay
+macro).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Level
+     - Power at the workload
+     - Of which macros
+     - Of which leakage
+     - Of which clock tree
+   * - one partition
+     - 80.45 mW
+     - 72.52 mW (16 ring banks)
+     - 2.12 mW
+     - 2.72 mW
+   * - the top's own cells and delay macros
+     - 39.7 mW
+     - 30.6 mW (8 delay macros)
+     - 1.11 mW
+     - 3.63 mW
+   * - the whole block
+     - 361.5 mW
+     - 320.7 mW
+     - 9.6 mW
+     - 14.5 mW
+
+The top's own figures are the top's run less four times the partition's.
+
+The block's supply is 0.7 V. The drop limit is 3% per rail at 1.25 times the
+peak workload's power, with the drops of both levels added, which leaves 0.7%
+to a partition and 1.7% to the top at the workload's own power. Drop is linear
+in current, so the 1.25 column is the measured drop scaled. ``make ir-sum``
+adds the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 20 28
+
+   * - Level
+     - Rail
+     - At the workload
+     - At 1.25 x peak
+     - Worst point
+   * - partition
+     - VDD
+     - 0.52% (3.63 mV)
+     - 0.65%
+     - a leaf clock buffer in the logic strip
+   * - partition
+     - VSS
+     - 0.35% (2.42 mV)
+     - 0.43%
+     - the clock buffer of bank 13's macro
+   * - top
+     - VDD
+     - 0.52% (3.64 mV)
+     - 0.65%
+     - a clock buffer near the east strip
+   * - top
+     - VSS
+     - 1.27% (8.88 mV)
+     - 1.59%
+     - beside a delay macro at the east edge, where M8 is fed from one side
+   * - both levels
+     - VDD
+     -
+     - 1.30%
+     - limit 3%
+   * - both levels
+     - VSS
+     -
+     - 2.02%
+     - limit 3%
+
+Power grid and bumps
+--------------------
+
+The block brings its own grid from the bumps to the cell rails, and you
+connect power only through the bumps on M9. Signal routing stops at M7 in the
+top and at M6 in the partitions, and M8 and M9 carry only the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 16 14 32
+
+   * - Level
+     - Layer
+     - Direction
+     - Width
+     - Pitch a rail
+     - Role
+   * - top
+     - M9
+     - vertical
+     - 6 x 1.6 um
+     - 100 um
+     - a bundle of six straps under each bump column
+   * - top
+     - M8
+     - horizontal
+     - 2.0 um
+     - 6 um
+     - spreads the current between bump columns and to the east and west
+       edges
+   * - top
+     - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - onto the partitions' M6 straps and over the strips
+   * - partition
+     - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - the partition's supply pins
+   * - partition
+     - M5
+     - vertical
+     - 0.216 um
+     - 3.96 um
+     - onto the cell rails and the macros' M4 supply pins
+   * - both
+     - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - cell rails
+
+The bumps are 22 um pads on M9 on a 50 um grid, 11 columns and 5 rows centred
+on the die. The rails alternate by column, so each pad column stands on the M9
+bundle of its own rail. VDD has 30 bumps in 6 columns at x = 11.36 + 100k um
+and VSS 25 bumps in 5 columns at x = 61.36 + 100k um, all in rows at
+y = 29.06 + 50j um. The bump table of the hand-off, written by
+``make handoff`` into the hand-off folder, lists every bump with its rail and
+position. The drop analysis fed each rail at points along the six straps
+under each pad (``signoff/bkr_top.sources.toml``, written by
+``make bump-sources``), so the figures above assume every bump is connected.
+
+Timing exceptions
+=================
+
+The block carries these exceptions and case values. Apply them to the paths
+that reach the block's pins. No other path into or out of the block is an
+exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Modes
+     - Exception
+     - Reason
+   * - every mode
+     - ``set_max_delay`` of one ``clk`` period between ``tck`` and ``clk``,
+       both ways, clock latency ignored, and no hold check
+     - The clocks are asynchronous. Each crossing enters a two-stage
+       synchroniser or is data held stable while its synchronised
+       qualifier is high, and the bound keeps it ahead of that qualifier.
+   * - every mode
+     - ``trst_n`` bounded to 10 ns, half a ``tck`` period, with no hold
+       check
+     - ``trst_n`` clears the TAP asynchronously.
+   * - func, mbist
+     - ``rst_n`` bounded to one ``clk`` period, with no hold check
+     - Outside test mode ``rst_n`` enters only the reset synchroniser.
+   * - func, mbist
+     - false paths from ``scan_in`` and to ``scan_out``
+     - The scan ports carry no data at speed, and the chains are timed in
+       shift.
+   * - func, mbist
+     - case ``scan_en`` = 0, ``test_mode`` = 0
+     - static in these modes
+   * - mbist
+     - case 0 on each ``u_mbist.bist_sel`` register's inverted output
+     - holds the select at 1, so the BIST paths into the macros are timed
+       at speed
+   * - shift
+     - case ``scan_en`` = 1 and ``test_mode`` = 1, and ``rst_n`` timed as an
+       input at 1 ns
+     - In test mode the reset synchroniser is bypassed and the tester
+       drives ``rst_n`` like a scan input.
+
+Inside each partition the scan ports are false in func and mbist for the same
+reason, and mbist holds the partition controller's select at 1 in the same way.
+
+Open items
+==========
+
+.. figure-from: 988e223
+
+The design is not signed off. The partition's whole sign-off run gives
+SIGNOFF PASS and the top's SIGNOFF OPEN. These items stand open at commit
+988e223.
+
+* DRC at the top: 6,536 markers (rules M4.W.3 and M4.S.2), every one on a ring
+  macro's M4 pin inside a partition. The sign-off command draws a black-box
+  macro's LEF pins only where the checked level places it, so at the top each
+  via and route end on such a pin stands alone. The partition's own run, which
+  draws the pins, finds none. This is taken as a fault of the tool and stands
+  in ``signoff/pending``.
+* Macro clock lead: bank 13's macro leads its flops by 24.1 ps at FF against
+  the plan's 30 ps (``make clock-layer``). Every bank is within 45.4 to
+  66.9 ps at SS. It stands in ``signoff/pending``.
+* Hold at the top is +1.2 ps at FF, on the BIST write data into a delay
+  macro, whose timing view is typical only, so that margin is an estimate.
+  Every path through a macro rests on that typical view with a doubled
+  derate.
+* The power and drop figures rest on estimated macro power, and on activity
+  without glitches.
+* Some answers to surviving mutants rest on the project's ring macro model,
+  whose write replaces the word, while the kit's behavioural model ORs the
+  data in (runs/mutants.rst).
+* The top's equivalence proof lets the reference's unknown values take any
+  value (tools/README.rst).
+* The sign-off's comparison of the top's netlist with the RTL is not a full
+  proof: 38 of its 23,452 compare points, in the evaluator's multiplier, rest
+  on 20,000 random cycles.
+* The pins other than ``clk`` and ``rst_n`` are placed, not fixed, and can move
+  when the top is laid out again.

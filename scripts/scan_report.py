@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# Flops on and off the scan chains of the final netlists
+
+import argparse
+import collections
+import re
+import sys
+
+import scan_chains
+
+REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC_DFF)")
+
+
+def log(message):
+    print(f"scan report: {message}", flush=True)
+
+
+def registers(netlist):
+    return {name for name, (cell, _) in netlist.instances.items() if REGISTER.match(cell)}
+
+
+def stem(name):
+    return re.sub(r"\[\d+\]", "", name.lstrip("\\")).split("$")[0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--partition-netlist", required=True)
+    parser.add_argument("--partition-ports", default="0-3")
+    parser.add_argument("--ports", default="0-19")
+    arguments = parser.parse_args()
+
+    # Trace the partition's chains and then the top's, which run through the partitions
+    _, directions = scan_chains.write_cell_models("build/scan_report", [])
+    child_netlist = scan_chains.Netlist(arguments.partition_netlist)
+    child = scan_chains.Tracer(child_netlist, directions)
+    top_netlist = scan_chains.Netlist(arguments.netlist)
+    top = scan_chains.Tracer(top_netlist, directions, child)
+
+    results = []
+    for label, tracer, netlist, ports in (("bkr_layer", child, child_netlist, arguments.partition_ports),
+                                          ("bkr_top", top, top_netlist, arguments.ports)):
+        first, last = (int(value) for value in ports.split("-"))
+        chains, failures = scan_chains.trace_all(tracer, range(first, last + 1))
+        if failures:
+            for failure in failures:
+                log(f"FAIL {failure}")
+            return 1
+        own = {flop for flops, _ in chains.values() for flop in flops if "/" not in flop}
+        every = registers(netlist)
+        if not every:
+            log(f"FAIL {label}: no registers in {arguments.netlist}")
+            return 1
+        stray = own - every
+        if stray:
+            log(f"FAIL {label}: chain members that are not registers: {sorted(stray)[:5]}")
+            return 1
+        off = sorted(every - own)
+        log(f"{label}: {len(own)} of {len(every)} registers on its own chains, {len(off)} off")
+        for port in sorted(chains):
+            flops, inversions = chains[port]
+            log(f"{label} chain {port}: {len(flops)} flops, output {'inverted' if inversions % 2 else 'true'}")
+        for name, count in sorted(collections.Counter(stem(name) for name in off).items()):
+            log(f"{label} off chain: {name}, {count} flops")
+        results.append((label, len(own), len(every)))
+
+    layer_on, layer_all = results[0][1:]
+    top_on, top_all = results[1][1:]
+    on = 4 * layer_on + top_on
+    total = 4 * layer_all + top_all
+    log(f"both levels: {on} of {total} registers on chains ({100.0 * on / total:.2f}%)")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (scan_chains.ChainError, OSError, KeyError, ValueError) as error:
+        log(f"FAIL {error}")
+        sys.exit(1)
