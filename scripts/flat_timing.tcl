@@ -93,6 +93,19 @@ puts "flat_timing: read $sdc"
 
 source $scripts/flat_parasitics.tcl
 
+# Read the constraints and the parasitics again
+# The port budgets count from the register nearest the mean clock arrival. Chosen before the
+# wires were read, that register's extracted arrival stood 40 ps past the mean of both levels.
+# The parasitics are read again because a port load set after them is timed wrongly until then.
+if {!$ideal} {
+  if {[catch { uplevel #0 [list source $sdc] } message]} { fail "$sdc: $message" }
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
+  }
+  source $scripts/flat_parasitics.tcl
+  puts "flat_timing: read $sdc again on the extracted wires"
+}
+
 # Report each check
 proc check {side delay} {
   set worst [capture [list report_worst_slack -$delay -digits 3]]
