@@ -10,8 +10,10 @@ the first round on the architecture, and R12 to R15 are the four cases of a
 second round on the design after those fixes. Both rounds saw the planned
 ring depth of 14 rows, so their failing cases are worked at that depth. R16
 to R21 are the six cases of a third round on the plan as changed, worked at
-16 rows. The specification carries every fix as built, at 16 rows. Later work that changes
-the architecture is reviewed the same way and added here.
+16 rows. The specification carries every fix as built, at 16 rows. R22 to R25 come from a
+review of the first full pass (its README, run records, constraints, open items and layout
+pictures), with no flow run. Later work that changes the architecture is reviewed the same way
+and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -264,3 +266,51 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        before it starts a flush row. Pauses of 200 and 113 cycles cost 184
        and 96 cycles, against 2,040 and 2,048 before.
      - ``workload`` (reader pauses before an ``sos``)
+   * - R22
+     - first pass
+     - The plan's floor of 30 ps on the macro clock lead at FF had no
+       requirement behind it. Bank 13 led its flops by 24.1 ps at FF, the
+       project's clock check failed on it, while hold at FF passed in every
+       mode. The floor was a means to the macros' input hold, and a larger
+       lead makes hold on the macro outputs harder.
+     - medium
+     - Fixed. The floor is withdrawn and the SS window of 40 to 80 ps
+       stands. The clock check reports the FF lead of every bank as a
+       figure, and sign-off hold at FF judges the macro pins.
+     - ``make clock-layer`` on the routed partition (SS 45.8 to 67.4 ps,
+       FF 29.2 to 43.5 ps reported); run record "Closure"
+   * - R23
+     - first pass
+     - The typical-only macro view was derated in its delays but not in its
+       checks. Hold at the top was +1.2 ps at FF on BIST write data into a
+       delay macro, so a true hold 2 ps longer than the view's would fail
+       while sign-off passed.
+     - high
+     - Fixed. The macros' setup and hold checks are 10% larger in every
+       mode's constraints at both levels, in the flow's repair and in
+       sign-off. The derate took that hold to -3.8 ps, and the rebuilt
+       layouts with the hold ECO stage give +16.0 ps at the top's macro pins
+       and +7.9 ps at the partition's.
+     - whole sign-off of both levels, flat timing and ``make macro-timing``
+       at every mode and corner; run record "Closure"
+   * - R24
+     - first pass
+     - The top's DRC tool row had no check standing in for it, so a real
+       M4 spacing fault between a partition's route and a ring macro pin
+       would sit unseen among the markers that the row covers.
+     - high
+     - Fixed. ``make drc-macro-pins`` draws the ring macros' LEF pins and
+       obstructions into a copy of the merged top GDS and runs the flow's
+       deck on every window that holds a ring macro pin, allowing only the
+       rules that stock blocks break. It fails with one macro's pins left
+       undrawn.
+     - ``make drc-macro-pins`` and its run record
+   * - R25
+     - first pass
+     - Some headline figures came from older or placed layouts, such as the
+       SLVT share and the top's utilization from placed commit 2e4fd0e.
+     - low
+     - Fixed. ``make figures`` takes every figure of the targets table from
+       the final layouts of both levels and their whole sign-off runs, and
+       fails where one is missing.
+     - ``make figures`` (runs/figures.rst) at the sign-off commit

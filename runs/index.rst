@@ -186,3 +186,47 @@ fix that followed.
      - 6,536 (tool)
      - 11,080
      - `Routed top and its whole sign-off runs <top-signoff.rst>`_
+   * - closure, partition
+     - bkr_layer
+     - 57aa19c
+     - routed, hold ECO (no change), GDS, whole sign-off (PASS)
+     - +81
+     - 0
+     - +7.9
+     - 126 edges
+     - 0
+     - 14,750
+     - `Closure <closure.rst>`_
+   * - closure, first whole top run
+     - bkr_top
+     - 4ac5478
+     - routed, hold ECO, GDS, whole sign-off (FAIL: clock slew, port skew, slew)
+     - +7.6
+     - 0
+     - +7.2
+     - 0
+     - 6,302 (tool)
+     - 11,071
+     - `Closure <closure.rst>`_
+   * - closure, top
+     - bkr_top
+     - 57aa19c
+     - routed, hold ECO, GDS, whole sign-off (OPEN, DRC tool row)
+     - +24
+     - 0
+     - +7.0
+     - 0
+     - 6,412 (tool)
+     - 11,046
+     - `Closure <closure.rst>`_
+   * - closure, flat timing of both levels
+     - both
+     - 57aa19c
+     - final netlists and parasitics, every mode at SS and FF
+     - +36.5
+     - 0
+     - +7.0
+     - --
+     - --
+     - --
+     - `Closure <closure.rst>`_
