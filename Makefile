@@ -36,6 +36,7 @@ help:
 	@echo "make route-top     clock tree, routing and GDS of the top, against the routed partition"
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
+	@echo "make drc-macro-pins  the flow's DRC deck around each ring macro of the routed top, pins drawn"
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
 	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
 	@echo "                   and floorplan checks"
@@ -218,7 +219,8 @@ ir-sum:
 
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
-SIGNOFF_STEPS = signoff-layer signoff-top flat-timing ir-sum scan-layer scan-top check-layer check-top
+SIGNOFF_STEPS = signoff-layer signoff-top flat-timing macro-timing ir-sum drc-macro-pins scan-layer scan-top \
+  check-layer check-top
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -248,6 +250,24 @@ figures:
 	  --partition-report $(FIGURES_LAYER_REPORT) --top-report $(FIGURES_TOP_REPORT) \
 	  --partition-check build/figures/check_bkr_layer.log --top-check build/figures/check_bkr_top.log \
 	  --out $(FIGURES_OUT)
+
+# DRC around the ring macros of the routed top
+# The top's GDS holds the partitions' layout with the ring macros empty, so their pins are drawn
+# into a copy before the deck runs. The partition's own sign-off run gives the stock rules it met.
+MACRO_PIN_GDS ?= build/pnr/bkr_top/final.gds
+MACRO_PIN_TOP_DEF ?= build/pnr/bkr_top/final.def
+MACRO_PIN_LAYER_DEF ?= build/pnr/bkr_layer/final.def
+MACRO_PIN_STOCK ?= build/signoff/layer_full/drc/violations.txt
+MACRO_PIN_OUT ?= build/macro_pin_drc
+MACRO_PIN_ARGS ?=
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+drc-macro-pins:
+	$(KLAYOUT_PYTHON) scripts/macro_pin_drc.py --gds $(MACRO_PIN_GDS) --top-def $(MACRO_PIN_TOP_DEF) \
+	  --layer-def $(MACRO_PIN_LAYER_DEF) --lef $(KIT_DIR)/lef/fakeram_256x64.lef \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt --deck $(KIT_DIR)/drc/asap7.lydrc \
+	  --kit-gds $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds) --stock-report $(MACRO_PIN_STOCK) \
+	  --out $(MACRO_PIN_OUT) --jobs $(JOBS) $(MACRO_PIN_ARGS)
 
 # Continuous integration
 ci:
