@@ -758,7 +758,11 @@ Floorplan
 =========
 
 The sizes below are those of the placement at 16 rows (run record
-"Placement at sixteen rows", commit 987f3ac).
+"Placement at sixteen rows", commit 987f3ac), from which the floorplan scripts
+derive the outline. The release's layouts, synthesized with the macro check
+derate, come out at 219.89 x 124.2 um for the partition and 523.04 x 258.12 um
+for the top, with channels of 9.72 um (horizontal) and 9.94 um (vertical)
+(run record "Closure").
 
 The die is a rectangle of 520.9 x 258.4 um, data running west to east. Four
 partitions stand in two columns and two rows with a channel between the rows
@@ -888,13 +892,13 @@ Power grid
 ==========
 
 Bumps stand on a 50 um grid over the whole die as 22 um pads on M9, in 11
-columns and 5 rows centred on the die. VDD columns stand at
-x = 11.36 + 100k um and VSS columns at x = 61.36 + 100k um, and the rows
+columns and 5 rows centred on the die. On the release's die, 523.04 um wide,
+VDD columns stand at x = 11.52 + 100k um and VSS columns at x = 61.52 + 100k um, and the rows
 at y = 29.06 + 50j um. The rails alternate by column, so each pad column
 sits on M9 straps of its own rail. A checkerboard would put both rails on
 one vertical M9 strap. VDD has 30 bumps in 6 columns and VSS 25 in 5. The
-outermost VDD straps stand 11.4 um from the east and west edges and the
-outermost VSS straps 61.4 um. The sources for the drop analysis are points
+outermost VDD straps stand 11.5 um from the east and west edges and the
+outermost VSS straps 61.5 um. The sources for the drop analysis are points
 along the six straps under each pad, not one point a bump.
 
 The partitions set the grid. Each draws about 80 mW at the workload over
