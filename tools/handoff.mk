@@ -17,7 +17,7 @@ HANDOFF_CORNERS = SS TT FF
 handoff_view_slow = SS
 handoff_view_typical = TT
 handoff_view_fast = FF
-HANDOFF_INPUTS = build/pnr/bkr_top/10_final.odb build/pnr/bkr_top/final.gds build/pnr/bkr_top/final.def \
+HANDOFF_INPUTS = build/pnr/bkr_top/11_eco.odb build/pnr/bkr_top/final.gds build/pnr/bkr_top/final.def \
   build/pnr/bkr_layer/final.gds build/views/bkr_layer.lef \
   $(foreach view,slow typical fast,build/views/bkr_layer_$(view).lib) \
   $(foreach out,$(HANDOFF_TOP_OUT) $(HANDOFF_LAYER_OUT),$(out)/layout/final.v $(out)/layout/final.def \
