@@ -14,7 +14,7 @@ if {$kind eq "sdc"} {
 } else {
   read_kit_liberty
 }
-read_db $::env(RESULTS_DIR)/10_final.odb
+read_db $::env(RESULTS_DIR)/11_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
