@@ -830,8 +830,10 @@ macro's outline in a partition, and none is on the top's own delay macros or
 anywhere else. The sign-off command draws a black-box macro's LEF pins only
 where the checked level places it, so at the top each M4 via and route end on
 a ring macro's pin stands alone, while the partition's own run, which draws
-the pins, finds none. This is taken as a fault of the tool. A project check,
-``make drc-macro-pins``, is being written to stand in for the row.
+the pins, finds none. This is taken as a fault of the tool. The project's own
+check, ``make drc-macro-pins``, draws the ring macros' pins into a copy of the
+top's GDS and runs the flow's deck on all 64 ring macro windows. It finds no
+marker beyond the rules that stock blocks break.
 
 The row on the ring macros' clock lead at FF is closed, because hold at FF is
 now judged on the macro pins with the macros' checks derated (Port budgets).

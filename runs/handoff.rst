@@ -5,9 +5,10 @@ Hand-off views of both levels
 ``make handoff`` writes into ``build/handoff`` what chip integration needs of ``bkr_top``, and the
 partition's files for a later change inside it. It starts from the routed layouts that the
 sign-off runs judged, and it rebuilds nothing of them: run ``make signoff-layer`` and
-``make signoff-top`` first, or the target stops and names the missing inputs. The run recorded
-here used the layouts of commit 988e223 with the scripts of commit e9d64e6 and the uncommitted
-changes that added the target (``make handoff HANDOFF_LAYOUT_COMMIT=988e223``).
+``make signoff-top`` first, or the target stops and names the missing inputs. The target was
+written on the layouts of commit 988e223, and the figures below are from that first run unless a
+table says otherwise. The release run, in the clean checkout of the closure layouts, is recorded
+in runs/clean-signoff.rst.
 
 Files
 =====
@@ -88,7 +89,30 @@ of 5 ps lies far above the view's own error, its rounding to 0.01 ps and the int
 load tables at the constraints' 4 and 10 fF, and is an eighth of the 42 ps port skew that the
 specification allows.
 
-.. list-table:: Worst difference, view less flat, over 100 arcs of each class (ps)
+.. list-table:: Worst difference, view less flat, over 100 arcs of each class, closure layouts (ps)
+   :header-rows: 1
+
+   * - Class
+     - SS
+     - FF
+   * - setup
+     - +0.178 (``in_valid`` rise)
+     - -0.047 (``in_data[32]`` fall)
+   * - hold
+     - +0.102 (``in_data[7]`` fall)
+     - +0.096 (``in_data[42]`` fall)
+   * - clock-to-output, late
+     - +0.583 (``out_data[40]`` fall)
+     - +0.535 (``out_valid`` rise)
+   * - clock-to-output, early
+     - -0.264 (``out_data[26]`` fall)
+     - -0.234 (``out_data[26]`` fall)
+
+On the closure layouts the first run failed on ``out_ready``'s setup arcs (up to +30.1 ps),
+because the view was written from the database before the hold ECO. It is now written from the
+ECO's database (runs/clean-signoff.rst).
+
+.. list-table:: Worst difference, view less flat, over 100 arcs of each class, layouts of 988e223 (ps)
    :header-rows: 1
 
    * - Class

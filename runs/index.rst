@@ -230,3 +230,36 @@ fix that followed.
      - --
      - --
      - `Closure <closure.rst>`_
+   * - ring macro pin DRC at the top
+     - bkr_top
+     - 57aa19c (layouts)
+     - merged GDS with ring macro pins drawn, 64 windows
+     - --
+     - --
+     - --
+     - --
+     - 0 beyond stock rules
+     - --
+     - `Ring macro pins at the top <macro-pin-drc.rst>`_
+   * - hand-off views and their check
+     - both
+     - f321e2c
+     - hand-off views from the closure layouts, stream arcs within 0.6 ps of flat timing
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Hand-off views of both levels <handoff.rst>`_
+   * - make signoff from a clean checkout
+     - both
+     - 109f2c0
+     - both levels rebuilt to the same GDS, every step passed (55 min)
+     - +24 (top)
+     - 0
+     - +7.0
+     - 0 (top)
+     - 6,412 (tool)
+     - --
+     - `Release from a clean checkout <clean-signoff.rst>`_

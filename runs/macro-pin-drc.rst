@@ -62,4 +62,10 @@ What it does not cover
   which samples a fifth of its windows.
 - The stock rules include those of the partition's own sign-off run, so a marker of such a rule
   (M4.S.3 to M4.S.5, M5.S.5) at a ring macro pin passes here as it does there.
-- The macro's inside is only its LEF abstract.
+- A stock rule passes anywhere in a window, also where a route breaks it. Of the routing rules,
+  M4.S.3 and M5.S.5 were also seen in a window of standard cells away from every macro, and the
+  flow's example block through the stock flow with this project's router breaks M4.S.5.
+- Nothing is judged within 0.5 um of a window's edge or beyond the 2 um margin.
+- The macro's inside is only its LEF abstract, and the obstruction is drawn as one block, so a
+  route over the macro shows only as a touch of that block.
+- The top's delay macros are left to the sign-off run, which draws their pins.

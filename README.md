@@ -24,8 +24,9 @@ floorplan checks pass. Under the project's rules the top is therefore **not sign
 stands open on that tool row alone.
 
 Figures come from the closure layouts, built from commit 57aa19c. No later commit changes an
-input of the flow, and `make signoff` in a clean checkout of commit SIGNOFF_COMMIT rebuilt both
-levels to the same GDS and gave the same verdicts (runs/clean-signoff.rst). The records are in
+input of the flow, and `make signoff` in a clean checkout of commit 109f2c0 rebuilt both levels
+to the same GDS, passed every step in 55 minutes and gave the same figures; `make handoff` passed
+there at commit f321e2c (runs/clean-signoff.rst). The records are in
 `runs/`: the table of runs (runs/index.rst), the closure runs (runs/closure.rst), the figures of
 the table below as `make figures` took them from the final layouts and both sign-off runs
 (runs/figures.rst) and the recorded sign-off figures (runs/signoff.csv). Paths through the SRAM
