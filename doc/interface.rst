@@ -102,8 +102,9 @@ Ports of bkr_top
      - 1 ns output delay in shift
 
 Port delays count from the mean clock arrival at the registers. Inputs are
-driven by ``BUFx4_ASAP7_75t_L`` (``BUFx2_ASAP7_75t_L`` on ``tms``, ``tdi``
-and ``scan_in``). Outputs drive 4 fF on the west edge, 10 fF on the east edge
+driven by ``BUFx4_ASAP7_75t_L`` (``BUFx2_ASAP7_75t_L`` on ``tms`` and
+``tdi``). ``scan_in`` is driven by ``BUFx2_ASAP7_75t_L`` in shift mode and by
+``BUFx4_ASAP7_75t_L`` in the functional and BIST modes. Outputs drive 4 fF on the west edge, 10 fF on the east edge
 and 5 fF elsewhere. ``in_ready`` and ``out_valid`` come straight from
 registers and never depend on an input in the same cycle.
 

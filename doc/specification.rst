@@ -937,7 +937,7 @@ cells draw it evenly.
      - M7
      - vertical
      - 0.544 um
-     - 5.4 um
+     - 5.504 um
      - over the partitions onto their M6 straps, and over the strips
    * - top
      - M5, M6
@@ -949,13 +949,13 @@ cells draw it evenly.
      - M6
      - horizontal
      - 0.288 um
-     - 5.4 um
+     - 5.504 um
      - the partition's supply pins
    * - partition
      - M5
      - vertical
      - 0.216 um
-     - 3.96 um
+     - 4.032 um
      - a sixth of the bank pitch, crossing the macros' M4 supply pins and
        the cell rails, two pairs in every bank channel
    * - both
@@ -971,7 +971,10 @@ peak workload's power, with both levels' drops added. Drop is linear in
 current, so at the workload's own power the partition is held to 0.7% and
 the top to 1.7%, which sum to 2.4% = 3% / 1.25.
 
-The figures below are the estimate that sized the straps. Each strap is
+The table gives the pitches as drawn. The grid script asks for 3.96 um on
+M5 and 5.4 um on M6 and M7, and the straps snap to 4.032 and 5.504 um. The
+figures below are the estimate that sized the straps, at the pitches asked
+for. Each strap is
 treated as uniformly loaded between its feed points, with the kit's
 resistances (0.4 to 0.46 ohm a square from M5 to M9). The partition is taken
 at 6.9 uA/um2 where its cells stand, because the placer packs them at half
