@@ -41,6 +41,7 @@ help:
 	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
 	@echo "                   and floorplan checks"
 	@echo "make size-table    doc/size.rst, cells and area by unit from the final netlists"
+	@echo "make census        cells by class, repair buffers, clock, power and slack of a build's layouts"
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
 	@echo "make scan-report   registers on and off the scan chains of the final netlists"
 	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
@@ -278,7 +279,7 @@ clean:
 
 # Size table of both levels by unit, from the final netlists and the kit's LEF
 # Point the SIZE_* paths at another build's layouts to tabulate them, and name it in SIZE_SOURCE.
-.PHONY: size-table size-table-selftest scan-report
+.PHONY: size-table size-table-selftest census scan-report
 
 SIZE_PNR ?= build/pnr
 SIZE_VIEWS ?= build/views
@@ -308,6 +309,21 @@ size-table-selftest:
 	$(call size_reject,build/size/empty.v,expected one module, found 0)
 	@echo "size-table-selftest: PASS"
 
+# Census of a build's layouts against its whole sign-off runs
+# Give CENSUS_BEFORE an earlier census, such as runs/baseline-1.0.csv, for a table of the changes.
+CENSUS_PNR ?= build/pnr
+CENSUS_LAYER_REPORT ?= build/signoff/layer_full/report.json
+CENSUS_TOP_REPORT ?= build/signoff/top_full/report.json
+CENSUS_LABEL ?= $(shell git rev-parse --short HEAD)
+CENSUS_OUT ?= build/census
+CENSUS_BEFORE ?=
+
+census:
+	@mkdir -p $(CENSUS_OUT)
+	$(PYTHON) scripts/census.py --pnr $(CENSUS_PNR) --layer-report $(CENSUS_LAYER_REPORT) \
+	  --top-report $(CENSUS_TOP_REPORT) --label "$(CENSUS_LABEL)" --kit $(KIT_DIR) \
+	  --csv $(CENSUS_OUT)/census.csv --rst $(CENSUS_OUT)/census.rst $(if $(CENSUS_BEFORE),--before $(CENSUS_BEFORE))
+
 # Registers on and off the scan chains of the final netlists
 scan-report:
 	$(PYTHON) scripts/scan_report.py --netlist $(SIZE_PNR)/bkr_top/final.v \
@@ -318,3 +334,4 @@ scan-report:
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py --def $(SIZE_PNR)/bkr_top/final.def --source "$(SIZE_SOURCE)" --out doc/pins.rst
+

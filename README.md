@@ -106,6 +106,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make handoff` | hand-off views of both levels, their check and runs/handoff-manifest.txt |
 | `make figures` | runs/figures.rst, the targets table from the final layouts |
 | `make size-table pin-table scan-report` | size by unit (doc/size.rst), pin list (doc/pins.rst), flops on and off the chains |
+| `make census` | cells by class, repair buffers, clock, power and slack of the final layouts, beside an earlier census with `CENSUS_BEFORE=runs/baseline-1.0.csv` |
 
 The project needs the sign-off command `signoff` (the project's sign-off, configured in
 `signoff/`) and the synthesis, layout, simulation and equivalence tools listed with their versions
