@@ -19,4 +19,22 @@ module bkr_clock_gate (
     .GCLK(gclk)
   );
 
+  // Track the end of the first reset
+  // Only the assertion reads these two bits, so synthesis removes them. Before the first reset
+  // the enable's registers may still be unknown in a four-state simulation.
+  bit reset_seen = 1'b0;
+  bit reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  known_inputs: assert property (@(posedge clk) reset_done |-> !$isunknown({en, rst}))
+    else $fatal(1, "clock gate %m: enable or reset unknown at a clock edge after reset");
+
 endmodule
