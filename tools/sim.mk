@@ -23,3 +23,24 @@ scan-layer:
 
 scan-top:
 	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" scripts/scan_shift.sh bkr_top
+
+# Clock gate assertion with poppy: an unreset enable must stop the run, a reset one must pass
+GATE_FILES = rtl/bkr_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv tests/cases/gate_unreset_tb.sv
+GATE_SIMULATOR = poppy sim --timescale 1ns/1ps --top gate_unreset_tb
+GATE_MESSAGE = u_gate.known_inputs: enable or reset unknown at a clock edge after reset
+
+.PHONY: gate-assert-selftest
+
+gate-assert-selftest:
+	@mkdir -p build/gate_assert
+	@echo "gate-assert-selftest: enable without reset must stop on the assertion"
+	@$(GATE_SIMULATOR) $(GATE_FILES) > build/gate_assert/unreset.log 2>&1; status=$$?; \
+	cat build/gate_assert/unreset.log; \
+	if [ $$status -eq 0 ] || ! grep -q "$(GATE_MESSAGE)" build/gate_assert/unreset.log; then \
+	  echo "gate-assert-selftest: FAIL, exit status $$status without the assertion's message"; exit 1; fi
+	@echo "gate-assert-selftest: enable with reset must pass"
+	@$(GATE_SIMULATOR) +define+RESET_ENABLE $(GATE_FILES) > build/gate_assert/reset.log 2>&1; status=$$?; \
+	cat build/gate_assert/reset.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 build/gate_assert/reset.log)" != "BENCH PASS" ]; then \
+	  echo "gate-assert-selftest: FAIL, the reset enable did not pass (exit status $$status)"; exit 1; fi
+	@echo "gate-assert-selftest: PASS"
