@@ -9,6 +9,7 @@ JOBS ?= 4
 include tools/tools.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/analysis.mk
 
 .PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
@@ -30,6 +31,7 @@ help:
 	@echo "make early-layer early-top  constraints and taps of the placed levels"
 	@echo "make picture-layer picture-top  layout pictures in doc/images"
 	@echo "make scan-layer scan-top  scan shift through every chain of the placed levels"
+	@echo "make gate-assert-selftest  the clock gate's assertion on an unreset enable, in the four-state simulator"
 	@echo "make bumps         bump list and supply feed points of the top, from its placed layout"
 	@echo "make bumps-selftest  the bump map check on bad maps in tests/cases"
 	@echo "make bump-sources  the committed supply feed points of the top, from its final layout"
@@ -44,6 +46,8 @@ help:
 	@echo "make census        cells by class, repair buffers, clock, power and slack of a build's layouts"
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
 	@echo "make scan-report   registers on and off the scan chains of the final netlists"
+	@echo "make gating-report flops behind a clock gate and ungated register groups of both final netlists"
+	@echo "make hold-causes   launch, capture and need of the repair buffers of both final layouts"
 	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
 	@echo "                   and runs/handoff-manifest.txt"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
@@ -335,3 +339,12 @@ scan-report:
 pin-table:
 	$(PYTHON) scripts/pin_table.py --def $(SIZE_PNR)/bkr_top/final.def --source "$(SIZE_SOURCE)" --out doc/pins.rst
 
+# Clock gating coverage of both final netlists, with each flop's power from the whole sign-off runs
+# Leave GATING_POWER empty to report from the netlists alone.
+.PHONY: gating-report
+GATING_PNR ?= build/pnr
+GATING_POWER ?= build/signoff/layer_full/power/instances.tsv build/signoff/top_full/power/instances.tsv
+
+gating-report:
+	$(PYTHON) scripts/gating_report.py --netlist $(GATING_PNR)/bkr_layer/final.v --netlist $(GATING_PNR)/bkr_top/final.v \
+	  $(foreach table,$(GATING_POWER),--power $(table))

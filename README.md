@@ -95,6 +95,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make place-top check-top` | the same for the top |
 | `make early-layer early-top` | constraints and taps before routing, by the sign-off command |
 | `make xprop` | four-state run from X: controls known after reset |
+| `make gate-assert-selftest` | the clock gate's assertion stops a four-state run whose gate enable comes from an unreset register, and passes it with the register reset |
 | `make route-layer route-top` | clock tree, routing, hold ECO, GDS and views of each level |
 | `make signoff` | both levels to GDS, both whole sign-off runs and every check of the project's own, each step run even when one before fails |
 | `make signoff-layer signoff-top` | the whole sign-off of one level (the partition's with its clock check) |
@@ -106,6 +107,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make handoff` | hand-off views of both levels, their check and runs/handoff-manifest.txt |
 | `make figures` | runs/figures.rst, the targets table from the final layouts |
 | `make size-table pin-table scan-report` | size by unit (doc/size.rst), pin list (doc/pins.rst), flops on and off the chains |
+| `make gating-report` | flops behind each clock gate, the gated share and the register groups of over 64 flops without a gate, in both final netlists, with their workload power |
 | `make census` | cells by class, repair buffers, clock, power and slack of the final layouts, beside an earlier census with `CENSUS_BEFORE=runs/baseline-1.0.csv` |
 
 The project needs the sign-off command `signoff` (the project's sign-off, configured in
