@@ -18,6 +18,13 @@ export SCAN_EXCLUDE =
 export SCAN_CHAIN_PORTS = 0 1 2 3
 export SCAN_BAND_HEIGHT = 5.4
 export SCAN_TAIL_EXCLUDE = stage\\?\[0\\?\]
+# Chains are ordered by FF clock arrival after the tree, and a chain whose flops spread over more
+# than this many ps gets one lockup latch
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_SKEW = 7
+# Leaves run strictly by arrival here, because a same-leaf hop keeps about 15 ps of hold slack,
+# which is the partition's whole repair margin.
+export SCAN_ORDER_BAND = 0
 
 # Taps and grid
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -65,6 +72,10 @@ export MACRO_ROUTED_LEAD_FAST_MIN = 34
 # Repair after the tree
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
+# Hold repair may use the kit's delay cells, which the kit's own settings bar. Most hold misses
+# left after ordering are skew between gated branches, and one delay cell does the work of up to
+# four buffers there.
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MARGIN = 15
 
 # Hold ECO on the extracted routes

@@ -21,6 +21,13 @@ export SCAN_EXCLUDE = ^u_tap\.
 export SCAN_CHAIN_PORTS = 16 17 18 19
 export SCAN_BAND_HEIGHT = 5.4
 export SCAN_TAIL_EXCLUDE = stage\\?\[0\\?\]
+# Chains are ordered by FF clock arrival after the tree, and a chain whose flops spread over more
+# than this many ps gets one lockup latch
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_SKEW = 7
+# Leaves within 2 ps of arrival are taken nearest first. The top repairs hold to 5 ps, so a hop
+# may rise by a few ps, and ordering by arrival alone left the top 142% congested.
+export SCAN_ORDER_BAND = 2
 
 # Taps and grid
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -71,6 +78,10 @@ export MACRO_CLOCK_PIN = clk
 # The reset port is timed for hold as shift mode times it.
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
+# Hold repair may use the kit's delay cells, which the kit's own settings bar. Most hold misses
+# left after ordering are skew between gated branches, and one delay cell does the work of up to
+# four buffers there.
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MARGIN = 5
 export TEST_RESET_PORT = rst_n
 export CASE_PORTS = scan_en test_mode

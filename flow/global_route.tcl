@@ -22,7 +22,13 @@ if {[info exists ::env(MACRO_ROUTED_LEAD_AIM)]} {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 time_scan_port_hold
 time_test_reset_hold
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 
 # Repair slew on the nets of new port buffers, which come after the repairs above
 # The new nets have no routes yet, so they are estimated from the placement. Case analysis would

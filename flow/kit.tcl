@@ -135,7 +135,7 @@ proc buffer_bare_ports {cell} {
     set bare {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} continue
+      if {[regexp {^(BUF|HB)} [$master getName]]} continue
       if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
         lappend bare [get_pins [$iterm getName]]
       } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {

@@ -3,6 +3,8 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(CLOCK_REPORT_TCL)
+source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 read_kit_corners
 read_db $::env(RESULTS_DIR)/6_detail_place.odb
 read_sdc $::env(SDC_FILE)
@@ -351,11 +353,15 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Order the scan chains by the built tree's FF arrival
+order_scan_chains $::env(SCAN_CHAIN_PORTS) fast $::env(SCAN_TAIL_EXCLUDE) $::env(SCAN_LOCKUP_CELL) \
+  $::env(SCAN_LOCKUP_SKEW) $::env(SCAN_ORDER_BAND)
+estimate_parasitics -placement
+
+# Repair setup at both corners
+# Hold waits for global route, since placement estimates put buffers on paths that the routed
+# wires time with ample hold.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-time_scan_port_hold
-time_test_reset_hold
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 report_clock_skew
