@@ -41,6 +41,7 @@ inputs_4_grid = $(RESULTS_DIR)/3_taps.stamp $(GRID_TCL) $(COMMON)
 inputs_5_global_place = $(RESULTS_DIR)/4_grid.stamp flow/global_place.tcl flow/scan_stitch.tcl flow/report.tcl $(COMMON)
 inputs_6_detail_place = $(RESULTS_DIR)/5_global_place.stamp flow/detail_place.tcl flow/report.tcl $(COMMON)
 inputs_7_clock_tree = $(RESULTS_DIR)/6_detail_place.stamp $(CLOCK_TREE_TCL) $(CLOCK_TREE_INPUTS) flow/report.tcl \
+  flow/scan_stitch.tcl flow/scan_order.tcl \
   $(SDC_INPUTS) $(COMMON)
 inputs_8_global_route = $(RESULTS_DIR)/7_clock_tree.stamp flow/global_route.tcl flow/macro_clock.tcl flow/report.tcl $(COMMON)
 inputs_9_detail_route = $(RESULTS_DIR)/8_global_route.stamp flow/detail_route.tcl flow/macro_clock.tcl $(COMMON)
