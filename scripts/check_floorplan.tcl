@@ -59,7 +59,7 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB\d|CKBUF|CKINV)} [[$inst getMaster] getName]]
 }
 
-# Follow a net forward through repeaters to scan inputs and ports
+# Follow a net forward through repeaters and lockup latches to scan inputs and ports
 proc fanout_through_buffers {net} {
   set scan_inputs {}
   set bterms {}
@@ -77,7 +77,8 @@ proc fanout_through_buffers {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend scan_inputs $inst
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] || ([string match DLL* [[$inst getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "D")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend pending [$output getNet]

@@ -144,6 +144,7 @@ class Netlist:
 # Follow every chain from scan_out back to scan_in
 class Tracer:
     def __init__(self, netlist, directions, child=None):
+        self.latches = {}
         self.netlist = netlist
         self.child = child
         self.child_chains = {}
@@ -172,6 +173,7 @@ class Tracer:
         return bits[order.index(pin)]
 
     def trace(self, port):
+        self.latches[port] = []
         net = f"scan_out[{port}]"
         flops = []
         inversions = 0
@@ -192,6 +194,9 @@ class Tracer:
                 net = self.pin_net(instance, "SI")
             elif re.match(r"(BUF|HB)", cell) and pin == "Y":
                 net = self.pin_net(instance, "A")
+            elif cell.startswith("DLL") and pin == "Q":
+                self.latches.setdefault(port, []).append(instance)
+                net = self.pin_net(instance, "D")
             elif re.match(r"(INV|CKINV)", cell) and pin == "Y":
                 inversions += 1
                 net = self.pin_net(instance, "A")
@@ -200,6 +205,7 @@ class Tracer:
                 if not pin.startswith("scan_out["):
                     raise ChainError(f"chain {port} reaches {instance}/{pin}")
                 inner_flops, inner_inversions = self.child.trace(inner)
+                self.latches[port].extend(f"{instance}/{latch}" for latch in self.child.latches[inner])
                 flops.extend(f"{instance}/{flop}" for flop in reversed(inner_flops))
                 inversions += inner_inversions
                 net = self.pin_net(instance, f"scan_in[{inner}]")
@@ -222,12 +228,12 @@ def trace_all(tracer, ports):
     return chains, failures
 
 
-# Disconnect the scan input of one flop in a copy of the netlist
-def write_cut_copy(netlist, path, instance):
-    pattern = re.compile(rf"({re.escape(instance)}\s*\((?:[^;]*?))\.SI\([^)]*\)", re.S)
-    text, count = pattern.subn(r"\1.SI()", netlist.text, count=1)
+# Disconnect the scan input of one flop, or the data input of a lockup latch, in a copy of the netlist
+def write_cut_copy(netlist, path, instance, pin="SI"):
+    pattern = re.compile(rf"({re.escape(instance)}\s*\((?:[^;]*?))\.{pin}\([^)]*\)", re.S)
+    text, count = pattern.subn(rf"\1.{pin}()", netlist.text, count=1)
     if count != 1:
-        raise ChainError(f"no SI pin found on {instance}")
+        raise ChainError(f"no {pin} pin found on {instance}")
     with open(path, "w") as handle:
         handle.write(text)
 
@@ -238,7 +244,8 @@ def main():
     parser.add_argument("--partition-netlist")
     parser.add_argument("--ports", required=True, help="chain ports, for example 0-3")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--cut", help="CHAIN:INDEX, the flop whose scan input is cut in a copy")
+    parser.add_argument("--cut", help="CHAIN:INDEX, the flop whose scan input is cut in a copy, or CHAIN:latch, "
+                        "the chain's lockup latch whose data input is cut")
     arguments = parser.parse_args()
     first, last = (int(value) for value in arguments.ports.split("-"))
     ports = list(range(first, last + 1))
@@ -265,19 +272,28 @@ def main():
     # Print the chain table
     for port in ports:
         flops, inversions = chains[port]
-        log(f"chain {port}: {len(flops)} flops, {inversions} inversions, "
+        latches = tracer.latches.get(port, [])
+        log(f"chain {port}: {len(flops)} flops, {inversions} inversions, {len(latches)} lockup latches, "
             f"from {flops[0]} to {flops[-1]}")
 
     # Cut one chain in a copy of the netlist for the negative run
     simulated = arguments.netlist
     if arguments.cut:
-        chain, index = (int(value) for value in arguments.cut.split(":"))
-        victim = chains[chain][0][index]
-        if "/" in victim:
-            raise ChainError("cut a flop of the level's own netlist")
+        chain, index = arguments.cut.split(":")
+        chain = int(chain)
         simulated = os.path.join(arguments.out, f"{top.name}_cut.v")
-        write_cut_copy(top, simulated, victim)
-        log(f"cut the scan input of {victim}, flop {index} of chain {chain}, in {simulated}")
+        if index == "latch":
+            latches = [latch for latch in tracer.latches.get(chain, []) if "/" not in latch]
+            if not latches:
+                raise ChainError(f"chain {chain} has no lockup latch of the level's own to cut")
+            write_cut_copy(top, simulated, latches[0], "D")
+            log(f"cut the data input of lockup latch {latches[0]} of chain {chain}, in {simulated}")
+        else:
+            victim = chains[chain][0][int(index)]
+            if "/" in victim:
+                raise ChainError("cut a flop of the level's own netlist")
+            write_cut_copy(top, simulated, victim)
+            log(f"cut the scan input of {victim}, flop {index} of chain {chain}, in {simulated}")
         _, cut_failures = trace_all(Tracer(Netlist(simulated), directions, child), ports)
         for failure in cut_failures:
             log(f"cut copy: {failure}")

@@ -48,7 +48,8 @@ def main():
                 log(f"FAIL {failure}")
             return 1
         own = {flop for flops, _ in chains.values() for flop in flops if "/" not in flop}
-        every = registers(netlist)
+        lockups = {name for name in registers(netlist) if name.lstrip("\\").startswith("scan_lockup_")}
+        every = registers(netlist) - lockups
         if not every:
             log(f"FAIL {label}: no registers in {arguments.netlist}")
             return 1
@@ -57,7 +58,8 @@ def main():
             log(f"FAIL {label}: chain members that are not registers: {sorted(stray)[:5]}")
             return 1
         off = sorted(every - own)
-        log(f"{label}: {len(own)} of {len(every)} registers on its own chains, {len(off)} off")
+        log(f"{label}: {len(own)} of {len(every)} registers on its own chains, {len(off)} off, "
+            f"{len(lockups)} lockup latches")
         for port in sorted(chains):
             flops, inversions = chains[port]
             log(f"{label} chain {port}: {len(flops)} flops, output {'inverted' if inversions % 2 else 'true'}")

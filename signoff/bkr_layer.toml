@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# One lockup latch a chain, between its earliest flop and its latest
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain is ordered by FF clock arrival after the tree; it starts on its earliest flop, and a latch open while the clock is low passes that flop's bit to the latest one, so the chain's one rise in clock arrival needs no hold buffers; the latch adds no shift cycle and no inversion, and with scan_en low no functional path passes it"
+
 # Port budgets of the partition, derived in the specification from the pin
 # flops and the top's channel registers: half the cycle on each side of a pin
 [[timing.port]]
