@@ -60,16 +60,22 @@ proc trace_chain {port} {
 }
 
 # Find the load on the last flop's output net that leads to scan_out
+# The walk stops at the first net that has other loads, since a buffer there also drives the
+# flop's functional loads and must stay on that flop.
 proc find_tail {net load} {
   while 1 {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
+    incr loads [llength [$net getBTerms]]
     set inst [$driver getInst]
-    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SI] ne ""} {
+    if {$loads > 1 || ([$inst findITerm SI] ne "NULL" && [$inst findITerm SI] ne "")} {
       return $load
     }
     set load [$inst findITerm A]
