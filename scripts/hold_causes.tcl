@@ -75,7 +75,7 @@ proc find_inst {name} {
 
 proc is_repair_cell {inst} {
   return [expr {[regexp {^(hold|eco_hold|rebuffer|load_slew|max_length|input|output|split|wire|port_buffer)_?\d*$} \
-    [$inst getName]] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]}]
+    [$inst getName]] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]}]
 }
 
 proc cell_input {inst} {
