@@ -12,8 +12,10 @@ ring depth of 14 rows, so their failing cases are worked at that depth. R16
 to R21 are the six cases of a third round on the plan as changed, worked at
 16 rows. The specification carries every fix as built, at 16 rows. R22 to R25 come from a
 review of the first full pass (its README, run records, constraints, open items and layout
-pictures), with no flow run. Later work that changes the architecture is reviewed the same way
-and added here.
+pictures), with no flow run. R26 to R30 come from a review of the plan for release 1.1, which
+recovers area and power after release 1.0, and R31 to R33 record that release's changes to the
+scan structure, the hold repair and the RTL. Later work that changes the architecture is reviewed
+the same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -314,3 +316,99 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        the final layouts of both levels and their whole sign-off runs, and
        fails where one is missing.
      - ``make figures`` (runs/figures.rst) at the sign-off commit
+   * - R26
+     - release 1.1 plan
+     - A lockup latch at a partition's scan-out would miss the scan-out
+       budget. Open while the clock is low, it launches at the falling edge,
+       2,000 ps into the 4,000 ps shift period, against the 2,000 ps output
+       delay of ``scan_out``, about -59 ps at SS before any wire. The scan
+       testbench samples ``scan_out`` at that same edge, so the chain's length
+       would depend on event order.
+     - high
+     - Fixed. Every chain ends on a flop at its ``scan_out`` port, and the one
+       latch of a chain stands after its first flop.
+     - The shift mode's port budgets at SS in both whole sign-off runs;
+       ``make scan-layer scan-top`` on every chain of the final netlists
+   * - R27
+     - release 1.1 plan
+     - Any lockup latch fails two checks that passed at 1.0. The chain tracer
+       stopped at a latch cell with SCAN FAIL, and sign-off's structure check
+       fails on a latch with no allow entry, which would drop the partition
+       from PASS.
+     - medium
+     - Fixed. The tracer, the floorplan check and the scan report pass a
+       latch with no added cycle or inversion, and both sign-off
+       configurations allow ``scan_lockup_*`` with the reason.
+     - ``SCAN_CUT=0:latch make scan-layer`` and ``SCAN_CUT=16:latch make
+       scan-top`` fail (run record "Release 1.1"); the structure check of
+       both whole sign-off runs
+   * - R28
+     - release 1.1 plan
+     - New clock gates would be invisible to the locked four-state run. That
+       run lists each gate by path and checks its enable, so a new gate fed
+       by a register with no reset would pass unseen, and a moved gate would
+       stop the locked testbench from elaborating.
+     - medium
+     - Fixed. The clock gate wrapper asserts that its enable and reset are
+       known at every clock edge after its first reset. No gate was added or
+       moved in release 1.1.
+     - ``make gate-assert-selftest`` (the assertion fires on a gate fed by a
+       register with no reset, and a reset one passes); ``make xprop``
+   * - R29
+     - release 1.1 plan
+     - A hold repair good enough to empty the hold ECO breaks the top's
+       frozen check. With no buffer added, the final layout equals the ECO's
+       start, sign-off refuses that start, and the check fails outside the
+       pending list.
+     - medium
+     - Repair on better parasitics is a stage before the final layout. The
+       partition's ECO adds nothing, and the partition has had no frozen
+       table since release 1.0. The top's ECO still adds 90 buffers, so the
+       top keeps its frozen table.
+     - Both whole sign-off runs (run record "Release 1.1")
+   * - R30
+     - release 1.1 plan
+     - The plan's scan hold rule allowed about four times too much skew. It
+       said a hop needs a buffer only when its leaves differ by more than the
+       clock-to-output, about 28 ps. With a scan-input hold of about 6 ps and
+       the 8 ps uncertainty, one leaf leaves about 15 ps, and the ECO's 8 ps
+       margin is crossed once the capturing leaf is about 7 ps later.
+     - medium
+     - The rule is restated at the real margins in the specification's
+       section on modes. Chains run from the latest FF arrival to the
+       earliest, latches count with hold buffers in the aim, and the flow's
+       hold repair margins are unchanged.
+     - The hop samples of the run records "Causes of the repair buffers,
+       release 1.0" and "Release 1.1", and the before-and-after table
+   * - R31
+     - release 1.1 change
+     - At 1.0 the chains were stitched by location alone, and 2,446 hold
+       buffers at the top and 754 in each partition served scan hops whose
+       capturing flop was clocked later than the launching one.
+     - medium
+     - Fixed. The chains are ordered after the tree by FF clock arrival,
+       leaf by leaf, with one lockup latch each. Members and lengths are
+       unchanged. Ordering by arrival alone left the top 142% congested at
+       global route, so the top takes leaves within 2 ps nearest first.
+     - ``make scan-layer scan-top``; the census of run record "Release 1.1"
+   * - R32
+     - release 1.1 change
+     - At 1.0 the top's hold was repaired first on placement estimates after
+       the tree, with 4,212 buffers. On extracted wires 227 of the 233
+       functional hold buffers on paths from the partitions, and 218 of the
+       1,156 between top registers, were not needed to keep 8 ps.
+     - medium
+     - Fixed. Hold is repaired once, on the global routes, with the same
+       margins, and the repair may use the kit's delay cells. The hold ECO on
+       the routed database stays.
+     - Both whole sign-off runs, flat timing and macro timing (run record
+       "Release 1.1")
+   * - R33
+     - release 1.1 change
+     - The RTL change of R28: a clock gate's assertion must not change the
+       netlist or the sign-off figures of the function.
+     - low
+     - Synthesis removes the wrapper's two tracking bits, and both levels'
+       netlists are byte for byte those of the 1.0 wrapper.
+     - Equivalence, coverage and mutants in both whole sign-off runs;
+       ``make xprop``

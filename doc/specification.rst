@@ -672,7 +672,18 @@ Clock gates (``ICGx1_ASAP7_75t_L`` in ``bkr_clock_gate``) sit on each bank,
 each configuration register and active table, each compositor and evaluator
 stage group and each BIST controller. Each gate ORs its local reset into its
 enable, because a scan flop has no reset pin and a closed gate would keep its
-flops from seeing the reset. The gate's test enable is ``scan_en``.
+flops from seeing the reset. The gate's test enable is ``scan_en``. In
+simulation the wrapper stops the run when its enable or reset is unknown at a
+rising clock edge after its first reset has ended, so a four-state run checks
+every gate, including gates added later.
+
+Of the partition's 3,827 flops, 2,863 (74.8%) are behind a gate, and 6,108 of
+the top's 7,491 (81.5%). The register groups of over 64 flops without a gate
+are listed with their reasons in the release 1.1 notes. They stay ungated in
+release 1.1 because their estimated saving (3.1 mW, under 1% of the block's
+power) does not pay for an RTL change after the testbench was locked, and a
+gate adds a gated branch to the top's tree, whose skew is the main cause of
+its hold buffers.
 
 Resets
 ======
@@ -753,6 +764,29 @@ QN and no reset, so the chains invert and all resets in that domain are
 synchronous. The TAP's flops are kept out of scan because they control the
 test. Each partition has four chains and the top four, 20 in all, each with
 its own port pair, and no chain ends on a synchroniser's first stage.
+
+The chains are stitched by location after the first global placement and
+ordered again once the clock tree is built, with the same members, so their
+lengths stay balanced. A hop from one scan flop to the next keeps the flop's
+clock-to-output (about 32 ps at FF with the early derate) over the scan
+input's hold (about 6 ps) and the 8 ps hold uncertainty, some 15 to 20 ps on
+one clock leaf. It needs hold repair once its capturing flop is clocked about
+7 ps later than its launching flop. Each chain is therefore ordered by the FF
+clock arrival of its leaves, from the latest to the earliest. In a partition
+each leaf is taken whole, with its flops from the earliest to the latest, so
+a hop inside a leaf rises by a fraction of a ps and the hop to the next leaf
+falls. The top takes the leaves within 2 ps of each other nearest first,
+which keeps its scan wire short, because its hold repair margin is 5 ps.
+
+The one rise left in each chain, from its earliest flops back to its latest,
+passes a lockup latch (``DLLx1_ASAP7_75t_L``, open while its clock is low,
+named ``scan_lockup_N``). The chain starts on an early flop, because the
+``scan_in`` port is timed from the mean arrival, and the latch after that flop
+hands the bit to the chain's latest flop half a period later. The latch adds
+no shift cycle and no inversion. Every chain still ends on a flop at its
+``scan_out`` port, because a latch there would launch at the falling edge,
+2,000 ps into the 4,000 ps shift period, against the 2,000 ps output delay of
+``scan_out``.
 
 Floorplan
 =========
@@ -1106,6 +1140,26 @@ The remaining 616.75 ps must hold the wire from the macro's pins, the
 forwarding select, the 16-bit add and the sum register's setup, all with the
 5% derate.
 
+Hold repair
+===========
+
+Hold is repaired once, on the global routes, with a margin of 15 ps in the
+partition and 5 ps at the top. The partition keeps the larger margin because
+its hold reads 4 to 6 ps worse in flat timing than alone. Repair on placement
+estimates, as release 1.0 did it after the tree, put thousands of buffers on
+paths that the routed wires time with ample hold. The repair may use the
+kit's delay cells (``HB1xp67`` to ``HB4xp67``), which give up to four times a
+buffer's delay in one cell. A scripted ECO on the routed and extracted
+database then puts one buffer ahead of each endpoint still under 8 ps.
+
+Most hold repair left at the top serves real skew between the top's own
+registers. Its registers sit behind more than a hundred clock gates spread
+over the strips and channels, so two registers that exchange data, such as a
+parser shadow register and the evaluator register it loads, part early in a
+tree of about 300 ps at FF. The 5% derate on the parts they do not share gives
+a median of 18 ps between them. The other large group is the west and east
+data inputs, timed for hold with no external delay.
+
 Partition port budgets
 ======================
 
@@ -1183,7 +1237,8 @@ called for no further RTL change: the partition's whole sign-off run on that RTL
 flow items. From now on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
-Three changes followed from the top's first whole sign-off runs. None changes the logic.
+Three changes followed from the top's first whole sign-off runs, and one from the review of release
+1.1. None changes the logic.
 
 .. list-table::
    :header-rows: 1
@@ -1206,3 +1261,8 @@ Three changes followed from the top's first whole sign-off runs. None changes th
        synchroniser, through a redundant term that synthesis gave the bypass multiplexer.
      - The bypass is a wrapper, ``bkr_reset_bypass``, whose raw reset passes an AND cell that
        ``test_mode`` closes.
+   * - edd5aa5
+     - The review of the release 1.1 plan (R28) found that a new clock gate fed by a register
+       with no reset would pass the locked four-state run unseen.
+     - The clock gate wrapper asserts that its enable and reset are known at every clock edge
+       after its first reset. Both levels' netlists are unchanged.
