@@ -23,7 +23,8 @@ MACRO_POWER = {"bkr_layer": "ring bank macros", "bkr_top": "four partitions and 
 
 # Cell classes in the size table's own terms
 REPAIR_KINDS = list(dict.fromkeys(size_table.REPAIR_KINDS.values()))
-CLASSES = ["logic units", "clock tree"] + REPAIR_KINDS + [f"{kind} on scan paths" for kind in REPAIR_KINDS]
+CLASSES = (["logic units", "clock tree"] + REPAIR_KINDS + [f"{kind} on scan paths" for kind in REPAIR_KINDS]
+           + ["lockup latches"])
 UNIT_GROUPS = {level: {unit for _, unit, _ in rules} for level, rules in size_table.UNITS.items()}
 
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_")

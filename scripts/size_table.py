@@ -234,6 +234,8 @@ def size_level(level, netlist_path, def_path, cells):
             groups[name] = (MACRO_LABEL[level], "")
         elif CLOCK_TREE.match(name):
             groups[name] = ("clock tree", "")
+        elif name.startswith("scan_lockup_"):
+            groups[name] = ("scan", "lockup latches")
         elif REPAIR.match(name):
             groups[name] = ("repair", REPAIR_KINDS[REPAIR.match(name).group(1)])
         elif GENERIC.match(name) or master.startswith("TIE"):
