@@ -363,7 +363,7 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
      - medium
      - Repair on better parasitics is a stage before the final layout. The
        partition's ECO adds nothing, and the partition has had no frozen
-       table since release 1.0. The top's ECO still adds 90 buffers, so the
+       table since release 1.0. The top's ECO still adds 124 buffers, so the
        top keeps its frozen table.
      - Both whole sign-off runs (run record "Release 1.1")
    * - R30

@@ -263,3 +263,69 @@ fix that followed.
      - 6,412 (tool)
      - --
      - `Release from a clean checkout <clean-signoff.rst>`_
+   * - release 1.0 baseline census
+     - both
+     - 57aa19c (layouts)
+     - census of the release 1.0 layouts and sign-off runs
+     - +80.6 / +24.4
+     - 0
+     - +7.9 / +7.0
+     - --
+     - 0 / 6,412 (tool)
+     - --
+     - `Release 1.0 baseline <baseline-1.0.rst>`_
+   * - causes of the repair buffers
+     - both
+     - ea8f5bc
+     - release 1.0 layouts with hold or setup buffers taken off a routed copy
+     - --
+     - --
+     - -7.2 / -44.7 bare
+     - --
+     - --
+     - --
+     - `Causes of the repair buffers, release 1.0 <hold-causes-1.0.rst>`_
+   * - clock gating coverage
+     - both
+     - ea8f5bc
+     - release 1.0 final netlists and power
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Clock gating at release 1.0 <clock-gating-1.0.rst>`_
+   * - top chains by arrival alone
+     - bkr_top
+     - 4084f62 (work tree)
+     - global route failed (GRT-0116)
+     - --
+     - --
+     - --
+     - 374 tracks
+     - --
+     - --
+     - `Release 1.1 <release-1.1.rst>`_
+   * - release 1.1, first clean sign-off
+     - bkr_layer
+     - 7e67a06
+     - whole sign-off: equivalence, RTL check and gate simulation failed
+     - +76.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - --
+     - `Release 1.1 <release-1.1.rst>`_
+   * - release 1.1 sign-off runs
+     - both
+     - 898775f (layouts)
+     - whole sign-off, partition PASS, top OPEN on DRC (tool)
+     - +60.5 / +18.6
+     - 0
+     - +8.1 / +5.3
+     - 0
+     - 0 / 6,312 (tool)
+     - 3,462 / 5,064
+     - `Release 1.1 <release-1.1.rst>`_
