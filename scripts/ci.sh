@@ -36,6 +36,7 @@ step model make model-test
 step vt-mix-test python3 scripts/test_vt_mix.py
 step bumps-selftest make bumps-selftest
 step function make mutants
+step gate-assert make gate-assert-selftest
 step synth-layer make synth-layer
 step equiv-layer make equiv-layer
 step place-layer make place-layer
