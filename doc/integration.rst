@@ -21,7 +21,7 @@ marked for refresh.
 Outline and pins
 ================
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -177,13 +177,13 @@ pin (below).
 on an input in the same cycle. ``scan_en`` and ``test_mode`` are static in each
 mode and are not timed as data.
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 The whole sign-off run of the top (``make signoff-top``, figures in
 runs/signoff.csv) measured the clock and the slacks below. The worst setup
-path at SS is ``in_valid`` into the parser's input register, and at TT and FF
-it is ``out_ready`` into the output register. The worst hold path at FF runs
-from the shadow configuration set into the active set.
+path at every corner is ``out_ready`` into the compositor's store control. The
+worst hold path at FF runs from a channel's second sum register into the
+compositor.
 
 .. list-table::
    :header-rows: 1
@@ -194,35 +194,35 @@ from the shadow configuration set into the active set.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 424 ps
+     - 425 ps
      - 321 ps
-     - 262 ps
+     - 263 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
-     - 75 ps
+     - 74 ps
      - 55 ps
      - 44 ps
    * - Worst setup slack, func and mbist
-     - +24.4 ps
-     - +138.6 ps
-     - +200.7 ps
+     - +18.6 ps
+     - +131.0 ps
+     - +192.0 ps
    * - Worst hold slack, every mode
-     - +15.5 ps
-     - +11.4 ps
-     - +7.0 ps
+     - +23.4 ps
+     - +11.7 ps
+     - +5.3 ps
 
 The sign-off run times each partition through its own timing view. A flat run
 of both final netlists on their extracted wires (``make flat-timing``) agrees
-with it. Its worst setup slack is +36.5 ps at SS and its worst hold slack
-+7.0 ps at FF, on the same paths as above.
+with it. Its worst setup slack is +33.0 ps at SS and its worst hold slack
++5.3 ps at FF.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
 checks taken 10% larger (``make macro-timing``). The least hold on a macro pin
-is +16.0 ps at FF in the top, on a delay macro's write data, and +7.9 ps in a
-partition, on bank 13's write enable. Setup on a macro pin has at least
-+140.9 ps, at SS. Inside a partition the clock reaches each ring macro 45.8 to
-67.4 ps before its bank's flops at SS, inside the window of 40 to 80 ps that
+is +9.0 ps at FF in the top, on a delay macro's write data, and +11.1 ps in a
+partition, on bank 13's chip enable. Setup on a macro pin has at least
++116.8 ps, at SS. Inside a partition the clock reaches each ring macro 42.7 to
+74.2 ps before its bank's flops at SS, inside the window of 40 to 80 ps that
 the partition's clock check sets (``make clock-layer``). At FF the lead is
-29.2 to 43.5 ps and is only reported, because hold at FF is judged on the macro
+27.2 to 45.7 ps and is only reported, because hold at FF is judged on the macro
 pins themselves.
 
 Clocks and modes
@@ -418,7 +418,7 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 With pixels offered at full rate and ``out_ready`` high, the word of a pixel
 is taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
@@ -521,7 +521,7 @@ pass that writes zero everywhere, so the ring is clear when it reports done.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
 operations on each of 256 words) and the clear pass of 256. At the ports,
@@ -544,7 +544,7 @@ bypassed, so the tester controls ``rst_n`` directly. Every flop in the
 output, so each flop passes its bit on inverted. A chain with an odd number of
 flops gives its pattern back inverted.
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 The chains below were traced from ``scan_in`` to ``scan_out`` in the final
 netlists (``make scan-report``), and ``make scan-layer scan-top`` shifted
@@ -570,6 +570,12 @@ through every one of them in simulation.
      - the top's own flops
      - 1,844
      - as shifted in
+
+Each chain holds one lockup latch (``scan_lockup_N`` in its level,
+``DLLx1_ASAP7_75t_L``), which is transparent while ``clk`` is low. It stands
+after the chain's first flop and adds no shift cycle and no inversion, so the
+lengths above are the shift cycles. Your pattern generator must model it as a
+latch between two flops, not as a chain element. No chain ends on a latch.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
 load of 1,844 shift cycles, 7.4 us at 4 ns. Of the 22,799 flops of the block,
@@ -611,7 +617,7 @@ scan flop cannot take.
 Power
 =====
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 The figures below come from the whole sign-off runs of both levels (power at
 TT in func mode, ``make signoff-layer signoff-top``, runs/signoff.csv). The
@@ -636,20 +642,20 @@ macro).
      - Of which leakage
      - Of which clock tree
    * - one partition
-     - 80.43 mW
+     - 80.51 mW
      - 72.52 mW (16 ring banks)
      - 2.11 mW
-     - 2.77 mW
+     - 2.78 mW
    * - the top's own cells and delay macros
-     - 39.7 mW
+     - 39.3 mW
      - 30.6 mW (8 delay macros)
-     - 1.09 mW
-     - 3.63 mW
+     - 1.10 mW
+     - 3.33 mW
    * - the whole block
-     - 361.5 mW
+     - 361.4 mW
      - 320.7 mW
      - 9.6 mW
-     - 14.7 mW
+     - 14.4 mW
 
 The top's own figures are the top's run less four times the partition's.
 
@@ -670,40 +676,40 @@ adds the levels.
      - Worst point
    * - partition
      - VDD
-     - 0.45% (3.13 mV)
-     - 0.56%
-     - the clock buffer of bank 9's macro, at the north edge
+     - 0.56% (3.90 mV)
+     - 0.70%
+     - a leaf clock buffer near the south edge
    * - partition
      - VSS
-     - 0.49% (3.44 mV)
-     - 0.61%
-     - a leaf clock buffer beside bank 13's macro
+     - 0.46% (3.20 mV)
+     - 0.57%
+     - the clock buffer of bank 14's macro, at the north edge
    * - top
      - VDD
-     - 0.64% (4.47 mV)
-     - 0.80%
-     - a clock buffer in the vertical channel
+     - 0.46% (3.19 mV)
+     - 0.57%
+     - the clock root buffer beside the clock pin
    * - top
      - VSS
-     - 1.27% (8.89 mV)
-     - 1.59%
+     - 1.31% (9.19 mV)
+     - 1.64%
      - the clock buffer of a delay macro at the north-east corner, where M8
        is fed from one side
    * - both levels
      - VDD
      -
-     - 1.36%
+     - 1.27%
      - limit 3%
    * - both levels
      - VSS
      -
-     - 2.20%
+     - 2.21%
      - limit 3%
 
 Power grid and bumps
 --------------------
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -818,7 +824,7 @@ reason, and mbist holds the partition controller's select at 1 in the same way.
 Open items
 ==========
 
-.. figure-from: 57aa19c (closure layouts)
+.. figure-from: 898775f (release 1.1 layouts)
 
 The partition's whole sign-off run gives SIGNOFF PASS. The top's run gives
 SIGNOFF OPEN on one row alone, its DRC tool row, which stands in
@@ -842,7 +848,7 @@ The limits below remain, and you should weigh them when you use the block.
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +7.0 ps at FF, runs between registers
+  corners. The top's worst hold path, +5.3 ps at FF, runs between registers
   and touches no macro.
 * The power and drop figures rest on estimated macro power, and on activity
   without glitches.
