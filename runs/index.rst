@@ -329,3 +329,14 @@ fix that followed.
      - 0 / 6,312 (tool)
      - 3,462 / 5,064
      - `Release 1.1 <release-1.1.rst>`_
+   * - make signoff from a clean checkout
+     - both
+     - 8e28434
+     - both levels rebuilt to the release 1.1 GDS, every step passed (93 min)
+     - +18.6 (top)
+     - 0
+     - +5.3
+     - 0 (top)
+     - 6,312 (tool)
+     - --
+     - `Release 1.1 from a clean checkout <clean-signoff-1.1.rst>`_
