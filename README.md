@@ -26,8 +26,9 @@ check, scan shift and the floorplan checks pass. Under the project's rules the t
 Figures are those of release 1.1. They come from the release 1.1 layouts, built from commit
 898775f, and from the whole sign-off runs of those layouts (runs/signoff.csv, runs/figures.rst).
 `make signoff` in a clean checkout of commit 8e28434 rebuilt both levels to the same GDS and
-passed every step, and `make handoff` passed there (runs/clean-signoff-1.1.rst). Release 1.0 came from commit e96a997, with layouts built from commit 57aa19c; its
-figures stand in runs/baseline-1.0.rst, and the before-and-after table is in runs/release-1.1.rst.
+passed every step, and `make handoff` passed there (runs/clean-signoff-1.1.rst). Release 1.0
+came from commit e96a997, with layouts built from commit 57aa19c; its figures stand in
+runs/baseline-1.0.rst, and the before-and-after table is in runs/release-1.1.rst.
 Paths through the SRAM macros rest on their typical-only view, derated 10% in delay and in setup
 and hold, so those figures are estimates.
 
