@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a synthesized or placed netlist with its RTL, by gatesyn ref and eqcheck
-# [EQ_NETLIST=FILE EQ_WORK=DIR] tools/equiv.sh TOP "CLOCKS" "BLACKBOXES" "RESETS"
+# [EQ_SYNTH=DIR EQ_NETLIST=FILE EQ_WORK=DIR] tools/equiv.sh TOP "CLOCKS" "BLACKBOXES" "RESETS"
 set -euo pipefail
 
 top=$1
@@ -11,7 +11,7 @@ resets=$4
 # The netlist, its stages and the copy of the sources that synthesis read
 # EQ_NETLIST names a later netlist of the same synthesis, such as the placed one, and EQ_WORK
 # its own working folder.
-synth=build/synth/$top
+synth=${EQ_SYNTH:-build/synth/$top}
 netlist=${EQ_NETLIST:-$synth/synth.v}
 stages=$synth/stages
 mapfile -t sources < "$synth/src/files.txt"

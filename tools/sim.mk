@@ -44,3 +44,60 @@ gate-assert-selftest:
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 build/gate_assert/reset.log)" != "BENCH PASS" ]; then \
 	  echo "gate-assert-selftest: FAIL, the reset enable did not pass (exit status $$status)"; exit 1; fi
 	@echo "gate-assert-selftest: PASS"
+
+# Bypass testbench with poppy, on the RTL and on a gate netlist of the top
+# Every run must exit 0 and end in BENCH PASS. BYPASS_CASES points the bench at another case folder.
+BYPASS_RUNS = test=stripes test=write test=cut test=stalls,seed=1 test=stalls,seed=2 test=reset,seed=1 \
+	test=reset,seed=2
+BYPASS_CASES ?= tests/cases
+BYPASS_WORK ?= build/bypass
+BYPASS_MODELS = models/bkr_sram_fault_pkg.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv
+BYPASS_SIMULATOR = poppy sim --timescale 1ns/1ps --threads 4 --top bkr_bypass_tb -Itb
+PARTITION_NETLIST ?= build/pnr/bkr_layer/final.v
+
+# $(1) is the log folder, $(2) the simulator's options and sources
+define bypass_runs
+	@mkdir -p $(1)
+	@failed=0; \
+	for run in $(BYPASS_RUNS); do \
+	  plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(1)/$$run.log; \
+	  start=$$(date +%s); \
+	  timeout 600 $(BYPASS_SIMULATOR) $(2) $$plusargs +cases=$(BYPASS_CASES) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict="FAIL (exit status $$status)"; \
+	    failed=$$((failed + 1)); \
+	    grep -m 3 -E "ERROR|BENCH FAIL|[Ee]rror" $$log; \
+	  fi; \
+	  echo "bypass: $$plusargs $$verdict in $$(($$(date +%s) - start)) s, log $$log"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bypass: $$failed runs failed"; exit 1; fi; \
+	echo "bypass: every run passed"
+endef
+
+# BYPASS_RTL_DIR takes the RTL from a copy of rtl/, as the mutation run does
+BYPASS_RTL_DIR ?= rtl
+BYPASS_RTL = $(patsubst rtl/%,$(BYPASS_RTL_DIR)/%,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	$(BYPASS_MODELS) models/AND2x2_ASAP7_75t_L.sv tests/bkr_bypass_tb.sv
+
+.PHONY: bypass-bench bypass-gates
+
+bypass-bench:
+	$(call bypass_runs,$(BYPASS_WORK)/rtl,$(BYPASS_RTL))
+
+# The kit's cell models are copied under the LVT and SLVT names, as for the scan shift run
+bypass-gates:
+	@[ -n "$(NETLIST)" ] && [ -f "$(NETLIST)" ] || { echo "bypass-gates: give NETLIST=the top's gate netlist"; exit 1; }
+	@[ -f "$(PARTITION_NETLIST)" ] || { echo "bypass-gates: no partition netlist $(PARTITION_NETLIST)"; exit 1; }
+	@[ -n "$(FLOW_HOME)" ] || { echo "bypass-gates: FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $(BYPASS_WORK)/gates
+	@python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_chains; \
+	  files, _ = scan_chains.write_cell_models(sys.argv[1], ["ICGx1_ASAP7_75t_L"]); \
+	  print(f"bypass: {len(files)} cell model files in {sys.argv[1]}/cells")' $(BYPASS_WORK)/gates
+	@echo "bypass: netlist $(NETLIST) with partition $(PARTITION_NETLIST)"
+	$(call bypass_runs,$(BYPASS_WORK)/gates,-nospecify rtl/bkr_pkg.sv $(BYPASS_MODELS) \
+	  $$(ls $(BYPASS_WORK)/gates/cells/*.v) $(PARTITION_NETLIST) $(NETLIST) tests/bkr_bypass_tb.sv)

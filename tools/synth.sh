@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Synthesis of one level with gatesyn
-# tools/synth.sh TOP SDC "BLACKBOXES" ASYNC_FLOPS SOURCES..
+# [SYNTH_OUT=DIR] tools/synth.sh TOP SDC "BLACKBOXES" ASYNC_FLOPS SOURCES..
 set -euo pipefail
 
 top=$1
@@ -9,7 +9,7 @@ blackboxes=$3
 async_flops=$4
 shift 4
 
-out=build/synth/$top
+out=${SYNTH_OUT:-build/synth/$top}
 rm -rf "$out"
 mkdir -p "$out/src"
 

@@ -3,7 +3,8 @@
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 LAYER_FILES := $(call design_files,designs/bkr_layer.json)
-TOP_FILES := $(call design_files,design.json)
+TOP_FILES := $(call design_files,designs/bkr_top_base.json)
+ECO_FILES := $(call design_files,design.json)
 
 # Content stamps
 # A stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a step
@@ -11,10 +12,11 @@ TOP_FILES := $(call design_files,design.json)
 # beside the step's folder, which the step clears.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: synth synth-layer synth-top equiv equiv-layer equiv-top equiv-placed-layer placed-layer-netlist stamps-force
+.PHONY: synth synth-layer synth-top synth-eco equiv equiv-layer equiv-top equiv-eco equiv-placed-layer \
+  placed-layer-netlist stamps-force
 
-synth: synth-layer synth-top
-equiv: equiv-layer equiv-top
+synth: synth-layer synth-top synth-eco
+equiv: equiv-layer equiv-top equiv-eco
 stamps-force:
 
 # Partition
@@ -50,7 +52,8 @@ build/eq/bkr_layer_placed.stamp: $(PLACED_LAYER) stamps-force
 build/eq/bkr_layer_placed/pass: build/eq/bkr_layer_placed.stamp
 	EQ_NETLIST=$(PLACED_LAYER) EQ_WORK=build/eq/bkr_layer_placed tools/equiv.sh bkr_layer "clk" "" "rst_n"
 
-# Top level, with the partition as a black box and flops with a set and clear for the TAP
+# Base top level from the release 1.1 RTL, with the partition as a black box and flops with a set
+# and clear for the TAP
 synth-top: build/synth/bkr_top/synth.v
 
 build/synth/bkr_top.stamp: stamps-force
@@ -67,3 +70,21 @@ build/eq/bkr_top.stamp: build/synth/bkr_top/synth.v stamps-force
 
 build/eq/bkr_top/pass: build/eq/bkr_top.stamp
 	tools/equiv.sh bkr_top "clk tck" "bkr_layer" "rst_n trst_n"
+
+# Top level from the changed RTL, the reference of the metal-only change
+synth-eco: build/synth/bkr_top_eco/synth.v
+
+build/synth/bkr_top_eco.stamp: stamps-force
+	@$(call stamp,$(ECO_FILES) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc \
+	  tools/synth.sh tools/synth.tcl)
+
+build/synth/bkr_top_eco/synth.v: build/synth/bkr_top_eco.stamp
+	SYNTH_OUT=build/synth/bkr_top_eco tools/synth.sh bkr_top constraints/bkr_top.func.sdc "bkr_layer" 1 $(ECO_FILES)
+
+equiv-eco: build/eq/bkr_top_eco/pass
+
+build/eq/bkr_top_eco.stamp: build/synth/bkr_top_eco/synth.v stamps-force
+	@$(call stamp,$< build/synth/bkr_top_eco.stamp tools/equiv.sh tools/drop_ports.py)
+
+build/eq/bkr_top_eco/pass: build/eq/bkr_top_eco.stamp
+	EQ_SYNTH=build/synth/bkr_top_eco EQ_WORK=build/eq/bkr_top_eco tools/equiv.sh bkr_top "clk tck" "bkr_layer" "rst_n trst_n"
