@@ -31,6 +31,7 @@ ADDR_HEIGHT = 0x00
 ADDR_FOCUS = 0x01
 ADDR_BOUND = 0x02
 ADDR_RAMP_SCALE = 0x05
+ADDR_BYPASS = 0x07
 ADDR_RAMP_SEG = 0x10
 ADDR_DEF_SEG = 0x18
 ADDR_RAMP_COEF = 0x20
@@ -210,8 +211,8 @@ def impulse_lanes(colour, share, radius, dither):
 
 # Compositor arithmetic
 
-def composite(sums, sharp_colour):
-    """sums: (LAYERS, n, 4) lanes {R, G, B, cov}; sharp_colour: (n, 3)."""
+def composite(sums, sharp_colour, bypass=None):
+    """sums: (LAYERS, n, 4) lanes {R, G, B, cov}; sharp_colour: (n, 3); bypass: (n,) or None."""
     coverage = sums[:, :, 3]
     alpha = np.minimum(coverage, ONE_LANE)
     remaining = np.full(coverage.shape[1], ONE_LANE, dtype=np.int64)
@@ -224,7 +225,10 @@ def composite(sums, sharp_colour):
         weighted += (sums[layer, :, 0:3] * fraction[:, None]) >> 14
     total = ONE_LANE - remaining
     blended = np.minimum(1023, (weighted * 2048 + total[:, None]) // (2 * np.maximum(total, 1))[:, None])
-    return np.where(total[:, None] == 0, sharp_colour, blended)
+    sharp = total == 0
+    if bypass is not None:
+        sharp = sharp | bypass
+    return np.where(sharp[:, None], sharp_colour, blended)
 
 
 # Configuration
@@ -236,6 +240,7 @@ class Config:
         self.focus = 2048
         self.bounds = [1024, 2048, 3072]
         self.ramp_scale = 8192
+        self.bypass = False
         self.ramp = ramp.copy()
         self.defocus = defocus.copy()
 
@@ -245,6 +250,7 @@ class Config:
         other.focus = self.focus
         other.bounds = list(self.bounds)
         other.ramp_scale = self.ramp_scale
+        other.bypass = self.bypass
         return other
 
     def stripe_height(self):
@@ -260,6 +266,8 @@ class Config:
             self.bounds[address - ADDR_BOUND] = data & 0xFFF
         elif address == ADDR_RAMP_SCALE:
             self.ramp_scale = data & 0x1FFFF
+        elif address == ADDR_BYPASS:
+            self.bypass = bool(data & 1)
         elif ADDR_RAMP_SEG <= address < ADDR_RAMP_SEG + SEGMENTS:
             self.ramp.start[address - ADDR_RAMP_SEG] = data & 0xFFFF
             self.ramp.exponent[address - ADDR_RAMP_SEG] = (data >> 16) & 0xF
@@ -457,6 +465,7 @@ class Renderer:
         self.row_flag = np.zeros(self.ring_rows, dtype=bool)
         self.delay = np.zeros((self.half, COLUMNS), dtype=np.int64)
         self.delay_colour = np.zeros((self.half, COLUMNS, 3), dtype=np.int64)
+        self.delay_bypass = np.zeros((self.half, COLUMNS), dtype=bool)
         self.row = 0
         self.output = []
         self.sum_trace = None
@@ -473,7 +482,7 @@ class Renderer:
             self.sum_trace.append(sums.copy())
         if self.row_flag[ring_row]:
             delay_row = self.row % self.half
-            colour = composite(sums, self.delay_colour[delay_row, :columns])
+            colour = composite(sums, self.delay_colour[delay_row, :columns], self.delay_bypass[delay_row, :columns])
             sharp = self.delay[delay_row, :columns]
             packed = (sharp & ~np.int64(0x3FFFFFFF)) | colour[:, 2] << 20 | colour[:, 1] << 10 | colour[:, 0]
             self.output.extend(int(v) for v in packed)
@@ -487,6 +496,7 @@ class Renderer:
         if stripe_row is None:
             self.delay[delay_row, :columns] = 0
             self.delay_colour[delay_row, :columns] = 0
+            self.delay_bypass[delay_row, :columns] = False
         else:
             self._scatter(*stripe_row, columns)
         self.row += 1
@@ -498,6 +508,8 @@ class Renderer:
         sharp_depth = np.where(present[index], depth[index], 0)
         self.delay_colour[delay_row, :columns] = sharp_colour[:columns]
         self.delay[delay_row, :columns] = (flags[index] | sharp_depth << 30)[:columns]
+        # Carry the pixel's own bypass bit, never a filler slot's
+        self.delay_bypass[delay_row, :columns] = (present[index] & stripe.config.bypass)[:columns]
 
         above = min(self.rmax, index)
         below = min(self.rmax, stripe.height - 1 - index)
@@ -615,7 +627,8 @@ def float_stripe(stripe, rmax):
     total = 1.0 - remaining
     sharp = np.where(present[..., None], colour, 0).astype(float)
     value = np.minimum(1023.0, 1024.0 * blended / np.where(total > 0, total, 1.0)[..., None])
-    return np.where(total[..., None] > 0, value, sharp), total
+    blend = (total > 0) & ~(present & stripe.config.bypass)
+    return np.where(blend[..., None], value, sharp), total
 
 
 def run_float(words, ring_rows=None, tables=None, opacity=False):

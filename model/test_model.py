@@ -116,7 +116,7 @@ def direct_words(words, ring_rows):
                                 source[low_row:high_row, low:high]
         sums = (sums & 0xFFFF).reshape(model.LAYERS, -1, 4)
         sharp = np.where(present[..., None], colour, 0).reshape(-1, 3)
-        blended = model.composite(sums, sharp)
+        blended = model.composite(sums, sharp, (present & stripe.config.bypass).reshape(-1))
         flags = model.output_flags(stripe).reshape(-1)
         packed = flags | np.where(present, depth, 0).reshape(-1) << 30 | blended[:, 2] << 20 \
             | blended[:, 1] << 10 | blended[:, 0]
@@ -129,9 +129,9 @@ def emitted_sums(words, ring_rows):
     captured = []
     original = model.composite
 
-    def record(sums, sharp_colour):
+    def record(sums, sharp_colour, bypass=None):
         captured.append(sums.copy())
-        return original(sums, sharp_colour)
+        return original(sums, sharp_colour, bypass)
 
     model.composite = record
     try:
@@ -357,6 +357,82 @@ def checker_sweep(radius):
     return worst
 
 
+def with_bypass_cleared(words):
+    """The same stream with data bit 0 of every BYPASS write cleared."""
+    cleared = []
+    for word in words:
+        if (word >> model.CFG_BIT) & 1 and (word >> 32) & 0x3FF == model.ADDR_BYPASS:
+            word &= ~1
+        cleared.append(word)
+    return cleared
+
+
+def bypass_problems(words, output, ring_rows):
+    """Where output breaks the bypass rule: a pixel of a stripe that started with BYPASS set carries its
+    input colour, and every other bit and word is as with BYPASS clear."""
+    reference = model.run(with_bypass_cleared(words), ring_rows).words
+    if len(output) != len(reference):
+        return [f"{len(output)} words, {len(reference)} without bypass"]
+    items, _ = model.parse(words)
+    problems = []
+    index = 0
+    for kind, stripe in items:
+        if kind != "stripe":
+            continue
+        colour, _, present = stripe.arrays()
+        columns = model.COLUMNS if not stripe.open else stripe.columns
+        for row in range(stripe.rows()):
+            for column in range(model.COLUMNS if row < stripe.rows() - 1 else columns):
+                word, plain = output[index], reference[index]
+                if stripe.config.bypass and present[row, column]:
+                    red, green, blue = (int(value) for value in colour[row, column])
+                    wanted = plain & ~0x3FFFFFFF | blue << 20 | green << 10 | red
+                else:
+                    wanted = plain
+                if word != wanted:
+                    problems.append(f"word {index} (row {row}, column {column}, bypass {int(stripe.config.bypass)},"
+                                    f" pixel {int(present[row, column])}): {word:012x} instead of {wanted:012x}")
+                index += 1
+    if index != len(output):
+        problems.append(f"{len(output)} words for {index} slots")
+    return problems
+
+
+def run_renderer(renderer, words):
+    items, _ = model.parse(words, renderer.tables)
+    renderer.run_items(items)
+    return renderer.output
+
+
+class NewestSetRenderer(model.Renderer):
+    """A wrong variant: every pixel takes the bit of the newest stripe started, not its own set's."""
+
+    def __init__(self, ring_rows):
+        super().__init__(ring_rows)
+        self.newest = False
+        self.pixel_rows = np.zeros((self.half, model.COLUMNS), dtype=bool)
+
+    def _run_row(self, stripe_row=None, columns=model.COLUMNS):
+        delay_row = self.row % self.half
+        present = np.zeros(model.COLUMNS, dtype=bool)
+        if stripe_row is not None:
+            evaluated, index = stripe_row
+            if index == 0:
+                self.newest = evaluated[0].config.bypass
+            present[:columns] = evaluated[3][index][:columns]
+        self.delay_bypass[delay_row] = self.pixel_rows[delay_row] & self.newest
+        super()._run_row(stripe_row, columns)
+        self.pixel_rows[delay_row] = present
+
+
+class FillerBypassRenderer(model.Renderer):
+    """A wrong variant: filler slots take the bit of their stripe too."""
+
+    def _scatter(self, evaluated, index, columns):
+        super()._scatter(evaluated, index, columns)
+        self.delay_bypass[self.row % self.half, :columns] = evaluated[0].config.bypass
+
+
 def noise_budget(rmax):
     radius = max(6, rmax)
     return NOISE_BUDGET * (model.disc_count(radius) / model.disc_count(6)) ** 0.5
@@ -433,6 +509,9 @@ def main():
                and model.weight_scale(7) == 880, "K(r)")
 
     cases = {name: build(rmax) for name, build in gen_cases.CASES.items()}
+    bypass_cases = {name: build(rmax) for name, build in gen_cases.BYPASS_CASES.items()}
+    cases.update(bypass_cases)
+    release_cases = [name for name in cases if name not in bypass_cases]
 
     @check("ring model equals whole-disc sums on every case")
     def _():
@@ -441,7 +520,7 @@ def main():
 
     @check("output does not depend on flush rows between stripes")
     def _():
-        for name in ("stripes", "config", "framing"):
+        for name in ("stripes", "config", "framing", "bypass_stripes", "bypass_cut"):
             reference = model.run(cases[name], ring_rows).words
             for extra in (1, ring_rows // 2, lambda position: position % 3):
                 expect(model.run(cases[name], ring_rows, extra_flush=extra).words == reference,
@@ -623,8 +702,69 @@ def main():
     @check("cases build for RING_ROWS 10, 14 and 16")
     def _():
         for rows in (10, 14, 16):
-            for name, build in gen_cases.CASES.items():
+            for name, build in list(gen_cases.CASES.items()) + list(gen_cases.BYPASS_CASES.items()):
                 model.run(build(rows // 2 - 1), rows)
+
+    @check("BYPASS is register 0x007, bit 0, and joins the known set")
+    def _():
+        known = set(range(0x00, 0x06)) | {model.ADDR_BYPASS} | set(range(0x10, 0x60))
+        wrong = []
+        for address in range(0x400):
+            errors = model.parse([model.config_word(address, 1)])[1]
+            if bool(errors >> model.ERR_ADDRESS & 1) == (address in known):
+                wrong.append(f"0x{address:03x}")
+        expect(not wrong, "error bit 4 wrong at " + ", ".join(wrong[:8]))
+        for address in (0x06, 0x60, 0xFF):
+            expect(model.parse([model.config_word(address, 0)])[1] == 1 << model.ERR_ADDRESS, f"0x{address:03x}")
+        config = model.Config()
+        expect(config.bypass is False, "reset value")
+        for data, value in ((1, True), (0xFFFFFFFE, False), (0x80000001, True), (0, False)):
+            config.write(model.ADDR_BYPASS, data)
+            expect(config.bypass is value, f"data {data:08x}")
+        print("  error bit 4 outside 0x000-0x005, 0x007 and 0x010-0x05f; 0x006, 0x060 and 0x0ff set it")
+
+    @check("BYPASS = 0 gives release 1.1's words on every existing case")
+    def _():
+        for name in release_cases:
+            words = cases[name]
+            first = next(index for index, word in enumerate(words) if not (word >> model.CFG_BIT) & 1)
+            cleared = [model.config_word(model.ADDR_BYPASS, 0)] + words[:first + 1] \
+                + [model.config_word(model.ADDR_BYPASS, 0xFFFFFFFE)] + words[first + 1:]
+            result = model.run(cleared, ring_rows)
+            with open(os.path.join(gen_cases.CASES_DIR, f"{name}.out.hex")) as handle:
+                release = [int(line, 16) for line in handle.read().split()[1:]]
+            expect(result.words == release, f"{name} differs from its output file")
+            expect(result.errors == model.run(words, ring_rows).errors, f"{name} error bits")
+        sums = np.zeros((model.LAYERS, 4, 4), dtype=np.int64)
+        sums[1, :, 3] = [0, 100, 8192, 9000]
+        sums[1, :, 0:3] = 3000
+        sharp = np.full((4, 3), 77, dtype=np.int64)
+        expect(np.array_equal(model.composite(sums, sharp), model.composite(sums, sharp, np.zeros(4, dtype=bool))),
+               "composite with the bit clear")
+
+    @check("a stripe that starts with BYPASS set outputs its input colours, filler words composited")
+    def _():
+        for name, words in bypass_cases.items():
+            result = model.run(words, ring_rows)
+            problems = bypass_problems(words, result.words, ring_rows)
+            expect(not problems, f"{name}: {len(problems)} words, first {problems[:1]}")
+            plain = model.run(with_bypass_cleared(words), ring_rows).words
+            changed = sum(a != b for a, b in zip(result.words, plain))
+            bypassed = sum(int(stripe.config.bypass) * int(np.count_nonzero(stripe.arrays()[2]))
+                           for stripe in result.stripes)
+            print(f"  {name}: {bypassed} pixels bypassed, {changed} words differ from the same case without bypass")
+            expect(changed > bypassed // 2, f"{name}: bypass changes only {changed} words")
+
+    @check("the bypass check rejects a bit from the newest set and a bit on filler words")
+    def _():
+        for name, variant in (("bypass_stripes", NewestSetRenderer), ("bypass_write", NewestSetRenderer),
+                              ("bypass_cut", FillerBypassRenderer)):
+            words = bypass_cases[name]
+            output = run_renderer(variant(ring_rows), words)
+            problems = bypass_problems(words, output, ring_rows)
+            differ = sum(a != b for a, b in zip(output, model.run(words, ring_rows).words))
+            print(f"  {variant.__name__} on {name}: {differ} words differ, {len(problems)} flagged")
+            expect(problems and differ, f"{variant.__name__} passes on {name}")
 
     @check("case files equal a fresh generation")
     def _():
