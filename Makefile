@@ -20,6 +20,7 @@ help:
 	@echo "make ci            the checks of continuous integration (the test command)"
 	@echo "make model-test    reference model and curve tables"
 	@echo "make bench         lock, design and testbench checks of the sign-off command"
+	@echo "make eco-rtl       the RTL with the bypass patch, in build/eco/rtl"
 	@echo "make mutants       the same with mutants"
 	@echo "make synth equiv   synthesis of both levels and equivalence with the RTL"
 	@echo "make place-layer   floorplan and placement of the partition"
@@ -60,6 +61,16 @@ model-test:
 cases:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) model/gen_cases.py
+
+# RTL of the bypass change: a copy of rtl/ with the patch applied
+# The base design's RTL stays as it is, so that its layout rebuilds unchanged.
+ECO_RTL = build/eco/rtl
+
+.PHONY: eco-rtl
+eco-rtl:
+	@rm -rf $(ECO_RTL) && mkdir -p $(dir $(ECO_RTL)) && cp -r rtl $(ECO_RTL)
+	@patch -s -p1 -d $(dir $(ECO_RTL)) --no-backup-if-mismatch < eco/bypass/rtl.patch
+	@echo "eco-rtl: $(ECO_RTL) holds rtl/ with eco/bypass/rtl.patch"
 
 # Testbench through the sign-off command
 bench:

@@ -412,3 +412,66 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        netlists are byte for byte those of the 1.0 wrapper.
      - Equivalence, coverage and mutants in both whole sign-off runs;
        ``make xprop``
+   * - R35
+     - release 1.2 plan
+     - The plan's load rule for the active set was out of date, so the
+       bypass bit could tag the previous stripe. The set changes on the edge
+       that ends the previous pixel's offset 7, not after that pixel leaves
+       the evaluator. With stripes A (``BYPASS`` = 0) and B (``BYPASS`` = 1)
+       back to back, a bit read from the active set at the evaluator's result
+       or where the delay word is formed gives one to three of A's last
+       pixels the sharp colour, and more when an ``out_ready`` stall keeps the
+       output FIFO full.
+     - high
+     - Fixed. The specification states the real load rule. The bit is read
+       from the pixel's own set at offset 7, on the edge of the load, and
+       travels with the pixel to bit 42 of the delay word. Filler words stay
+       composited. The evaluator's assertions cover the offset-7 read
+       (``READ_BYPASS``).
+     - ``make bypass-bench`` (``tests/bkr_bypass_tb.sv``), word for word
+       against the model on ``bypass_stripes`` (back-to-back stripes of 1, 3
+       and 16 rows with ``BYPASS`` alternating), ``bypass_write`` (written
+       mid-stripe and just ahead of an ``sos``) and ``bypass_cut`` (framing
+       cuts inside a bypassed stripe), with ``out_ready`` high, with stalls
+       that fill the output FIFO (``stalls``) and with ``rst_n`` in
+       mid-stripe (``reset``); ``scripts/bypass_mutants.sh``; the model test
+       (``a stripe that starts with BYPASS set outputs its input colours,
+       filler words composited`` and ``the bypass check rejects a bit from
+       the newest set and a bit on filler words``); ``make bypass-gates`` on
+       the ECO netlist (run record "Release 1.2")
+   * - R36
+     - release 1.2 plan
+     - A ``BYPASS`` write was an unknown address to the parser and to the
+       locked testbench. Error bit 4 was set for every address outside
+       0x000 to 0x005 and 0x010 to 0x05F, and the locked testbench predicts
+       it from that set. Its framing case writes 0x006, 0x060 and 0x0FF.
+       Without a decode change every bypassed stripe reports a configuration
+       error, and with it a bypass case run in the locked testbench fails on
+       its expected status.
+     - medium
+     - Fixed. 0x007 joins the known set, clear of 0x006, 0x060 and 0x0FF, and
+       the interface's definition of error bit 4 names the new set. The
+       bypass cases run in a testbench of their own, and the locked
+       testbench runs the existing cases unchanged.
+     - ``ERR_STATUS`` read through the TAP after each bypass case in
+       ``make bypass-bench`` and ``make bypass-gates`` (0x00 after
+       ``bypass_stripes`` and ``bypass_write``, 0x15 after ``bypass_cut``,
+       whose write to 0x006 sets bit 4); the locked ``framing`` run, whose
+       case still reads 0x3F; the model test (``BYPASS is register 0x007,
+       bit 0, and joins the known set``, over all 1,024 addresses, and
+       ``BYPASS = 0 gives release 1.1's words on every existing case``)
+   * - R37
+     - release 1.2 plan
+     - Bit 42 of the delay word is not free during memory BIST. The macro
+       wrapper selects the BIST data on all 64 bits, and the controller
+       writes, compares and clears every bit. A change that drives bit 42
+       around the select, or ORs the bit onto it, corrupts the March test
+       and fails the BIST gate simulation.
+     - low
+     - Fixed. The bit enters behind the BIST select like the other 63 bits.
+       Its hold at the macro pin is timed at FF in the ``func`` and
+       ``mbist`` modes.
+     - The BIST gate simulation of the ECO netlist, passing, and failing
+       with a stuck-at fault on bit 42 of one delay macro; hold in the ECO's
+       sign-off run. Both are still to be run on the ECO netlist. Run: see
+       run record "Release 1.2"

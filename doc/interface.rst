@@ -167,7 +167,9 @@ in input order, and configuration words give none. A stripe that a framing
 error ends gives whole rows, completed with filler words (Framing and error
 bits). The output word is
 ``{2'b00, eos, eol, sos, 1'b0, depth, blue, green, red}``, where the colour is
-the composited colour and the depth is the input pixel's. The flags are
+the composited colour and the depth is the input pixel's. In a stripe that
+started with the ``BYPASS`` register set, the colour is the input pixel's
+own (Depth-of-field bypass). The flags are
 always those of a well-formed stripe, with ``sos`` on column 0 of the first
 row, ``eol`` on each column 255 and ``eos`` on column 255 of the last row,
 whatever the input carried.
@@ -235,6 +237,12 @@ back.
      - 16:0
      - ramp input scale, U1.16
      - 8192 (0.125)
+   * - 0x07
+     - ``BYPASS``
+     - 0
+     - 1 gives each pixel of the stripe its input colour in place of the
+       composited colour
+     - 0
    * - 0x10 + k
      - ``RAMP_SEG`` k
      - 15:0, 19:16
@@ -267,6 +275,26 @@ follows it in the stream, and the stripe in progress keeps the set it started
 with. Registers not written keep their values, and after ``rst_n`` all
 registers hold their reset values.
 
+Depth-of-field bypass
+---------------------
+
+The ``BYPASS`` register turns the blur off for whole stripes. It is written to
+the shadow set and loads into the active set at the next ``sos``, like every
+other register, so its value holds for the whole stripe that follows. Every
+output word of a pixel whose stripe started with ``BYPASS`` = 1 carries the
+sharp colour, which is the input pixel's own colour, in place of the
+composited colour. Everything else is as with ``BYPASS`` = 0:
+
+* the depth and the flags of each word,
+* the word count,
+* the 18 cycles from the ring read to ``out_valid``,
+* the lag of 8 rows between an input row and its output row,
+* the behaviour when ``out_ready`` is low.
+
+Filler words after a framing error carry the composited colour, also in a
+stripe with ``BYPASS`` = 1. Note that the TAP has an instruction of the same
+name, which is unrelated (Test access port).
+
 Framing and error bits
 ======================
 
@@ -296,7 +324,8 @@ its row and ``HEIGHT``, and keeps a sticky bit for each kind of error until
        column without ``eos``
      - the stripe ends with this pixel
    * - 4
-     - a configuration word with an unknown address
+     - a configuration word whose bits 41:32 lie outside 0x000 to 0x005,
+       0x007 and 0x010 to 0x05F, such as 0x006, 0x060 or 0x0FF
      - the word is ignored
    * - 5
      - bits 47:46 not zero, on any word
@@ -313,7 +342,8 @@ flags.
 * The pixel that ends the stripe on bit 0 or 3 is kept, and its own flags
   are replaced by the normal ones.
 * Filler words carry the composited colour at their position, or zero where
-  no disc reaches it, and depth zero.
+  no disc reaches it, and depth zero, whatever the ``BYPASS`` register
+  holds.
 * ``eol`` stands on column 255 of every row and ``eos`` on column 255 of the
   last row emitted.
 * When bit 2 comes at column 0 of a new row, that row is emitted as a whole
@@ -412,6 +442,10 @@ value.
      - 7:0
      - error bits 7 to 0 of the parser
 
+The ``BYPASS`` instruction is the one that IEEE 1149.1 requires. It is not
+the configuration register of the same name at address 0x07, which the TAP
+can neither read nor write.
+
 Controller n is partition n for n = 0 to 3 and the top for n = 4. A
 controller's fields read zero until its done bit reads 1. Each error bit is
 synchronised into ``tck`` on its own, which is safe because it only rises
@@ -498,8 +532,14 @@ Where requests meet
      - The later one is kept.
    * - ``sos`` pixel while the previous stripe's pixels are in the evaluator
      - The ``sos`` pixel enters at once and loads the active set as it
-       enters. Every earlier pixel has finished its table reads by then, so
-       each pixel is evaluated with its own stripe's set.
+       enters. Every earlier pixel has finished its table reads by then, and
+       the pixel just ahead of it takes its ``BYPASS`` bit on that same edge,
+       still from the old set. Each pixel is therefore evaluated with its own
+       stripe's set.
+   * - Stripes with different ``BYPASS`` values in flight together, back to
+       back, as short as one row, or held by ``out_ready`` low
+     - Every word follows the ``BYPASS`` value of its own stripe, whichever
+       stripe started last.
    * - BIST request during a stripe, while its rows wait to retire, or
        during flush rows
      - The request waits until the stripe's rows have retired. A stripe is

@@ -217,17 +217,21 @@ one pixel fall on seven different phases of the shared multiplier.
 Active configuration set
 ------------------------
 
-The evaluator holds one active set of ``FOCUS``, the bounds, ``RAMP_SCALE``
-and both curve tables. The ``sos`` pixel of a stripe loads it from the shadow
-set on the edge that takes the pixel into the evaluator. A pixel reads the
-active set only in offsets 0 to 6 after it enters, and pixels enter at least
-8 cycles apart, so every older pixel has finished its reads when the set
-changes and no pixel reads a set that was loaded after it entered. Each table
-read has an assertion in the evaluator that fails if the set was loaded
-since the pixel entered. The ``sos`` pixel therefore enters at once, without waiting
-for the previous stripe to leave the evaluator, and back-to-back stripes keep
-one pixel every 8 cycles. ``HEIGHT`` is taken by the parser when it opens the
-stripe.
+The evaluator holds one active set of ``FOCUS``, the bounds, ``RAMP_SCALE``,
+``BYPASS`` and both curve tables. The ``sos`` pixel of a stripe loads it from
+the shadow set on the edge that takes the pixel into the evaluator. Pixels
+enter at least 8 cycles apart, so at full rate this is the edge that ends the
+previous pixel's offset 7, and it is never earlier. A pixel reads the tables
+in offsets 0 to 6, so the older pixels have finished their table reads one
+edge before the set changes. The bypass bit is read at offset 7 into a copy
+that is clocked by that same edge, and the copy still takes the value from
+before the load, which is the pixel's own set. No pixel reads a set that was loaded after it entered, and
+no read may move later than offset 7. Each read, the offset-7 read of the
+bypass bit (``READ_BYPASS``) included, has an assertion in the evaluator that
+fails if the set was loaded since the pixel entered. The ``sos`` pixel
+therefore enters at once, without waiting for the previous stripe to leave
+the evaluator, and back-to-back stripes keep one pixel every 8 cycles.
+``HEIGHT`` is taken by the parser when it opens the stripe.
 
 The parser decodes only the word at the head of its two-word buffer, so a
 configuration word directly behind an ``sos`` is written to the shadow set
@@ -513,6 +517,104 @@ The output word carries ``out`` as its colour and the sharp pixel's depth and
 flags. The blended colour is divided by the total weight, so a position that
 any layer covers keeps its full brightness, and the sharp pixel is used only
 where no layer covers the position at all.
+
+Depth-of-field bypass
+=====================
+
+The ``BYPASS`` register (Jyvaskyla-BKR interface, Configuration) gives every
+pixel of a stripe its sharp colour in place of the composited one. The
+partitions scatter the stripe and the compositor blends it as usual, and only
+the compositor's final select changes, so the depth, flags, word count,
+latency and stall behaviour stay as they are. The last line of the
+compositor's arithmetic becomes:
+
+.. code-block:: text
+
+   out[c] = (Wtot == 0 or bypass) ? sharp[c] : min(1023, floor((S[c] * 2048 + Wtot) / (2 * Wtot)))
+
+The bit travels with its pixel, because several stripes can be in flight
+between the evaluator and the compositor. A stripe's last ``HALF`` rows leave
+while the next stripe's first rows are scattered, and a stripe can be a
+single row, so the delay memory can hold rows of several stripes while a newer
+``sos`` has already replaced the active set. A single register at the
+compositor, or a read of the active set after offset 7, would give a newer
+stripe's bit to the last pixels of an older one. The bit is therefore read
+from each pixel's own set and carried through the registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Register
+     - Clock
+   * - ``bkr_parser``
+     - ``shadow_bypass``, written by a configuration word at 0x07
+     - ``clk``, no gate
+   * - ``bkr_evaluator``
+     - ``bypass`` in the active set, loaded with the ``sos`` pixel
+     - the gate of ``FOCUS``, the bounds and ``RAMP_SCALE``
+   * -
+     - ``bypass_late``, the offset-7 copy
+     - the gate of offset 7
+   * -
+     - ``result_bypass``, with the other results at offset 15
+     - the gate of offset 15
+   * - ``bkr_sequencer``
+     - the ``bypass`` field of the pixel FIFO entry
+     - the entry's gate
+   * -
+     - bit 42 of ``delay_word``, zero for a filler slot
+     - the slot gate
+   * - ``bkr_delay``
+     - bit 42 of ``word``, the command register near the macros
+     - the command gate
+   * -
+     - bit 42 of the delay macro's word, behind the BIST select
+     - ``clk``
+   * -
+     - ``read_word``, then the hand-on register ``sharp_word``
+     - the read and hand-on gates
+   * - ``bkr_compositor``
+     - bit 42 of ``sharp_early``
+     - the load stage's gate
+   * -
+     - ``use_sharp``, the bit ORed with "nothing covers"
+     - the late stage's gate
+
+The shadow bit is clocked by ``clk`` directly and keeps its value through its
+enable, because a change made in metal can use spare flops but has no spare
+clock gate. The other new registers share the gates of the groups they join.
+The delay word holds the colour in bits 29:0, the depth in bits 41:30 and the
+bypass bit in bit 42, and its top 21 bits are written as zero. A filler slot
+writes an all-zero word, so filler words stay composited, and a flush slot
+writes nothing. Bit 42 passes the wrapper's BIST select like every other bit,
+so memory BIST still writes, compares and clears all 64 bits of each delay
+macro. At the compositor the bit joins the register that already selects the
+sharp colour where nothing covers, so the select stage and the latency are
+unchanged.
+
+The locked testbench predicts error bit 4 from the address set without 0x07,
+so the bypass cases run in a testbench of their own (``make bypass-bench`` on
+the RTL and ``make bypass-gates`` on a netlist of the top).
+
+Base and changed RTL
+--------------------
+
+The RTL in ``rtl/`` stays exactly as it was at release 1.1, so the base layout
+of release 1.2, which carries the spare cells, rebuilds from it with every
+script unchanged. The bypass is kept as a patch, ``eco/bypass/rtl.patch``,
+on the six units that it changes (``bkr_parser``, ``bkr_evaluator``,
+``bkr_sequencer``, ``bkr_delay``, ``bkr_compositor`` and ``bkr_top``).
+``make eco-rtl`` applies it to a copy of ``rtl/`` in ``build/eco/rtl``, and
+``eco/bypass/design.json`` names that copy as the changed top's design. The
+partition does not change.
+
+The changed top is never synthesized for layout. It is made from the base
+top's final database by a metal-only change (ECO) that connects spare cells.
+Synthesis of the patched RTL (``make synth-eco`` into
+``build/synth/bkr_top_eco``) is proved equal to that RTL by ``make
+equiv-eco``, and it is the reference for the equivalence of the ECO netlist.
 
 Output error budget
 ===================
@@ -1237,8 +1339,8 @@ called for no further RTL change: the partition's whole sign-off run on that RTL
 flow items. From now on an RTL change needs a reason from a report, a review or a failing test,
 named in its commit message.
 
-Three changes followed from the top's first whole sign-off runs, and one from the review of release
-1.1. None changes the logic.
+Three changes followed from the top's first whole sign-off runs and one from the review of release
+1.1, and none of these four changes the logic. The fifth is the functional change of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1266,3 +1368,10 @@ Three changes followed from the top's first whole sign-off runs, and one from th
        with no reset would pass the locked four-state run unseen.
      - The clock gate wrapper asserts that its enable and reset are known at every clock edge
        after its first reset. Both levels' netlists are unchanged.
+   * - 643cd5d
+     - The functional change of the release 1.2 plan, a depth-of-field bypass made on the top in
+       metal only.
+     - ``BYPASS`` (0x07, data bit 0, reset 0) joins the parser's known set and shadow set. Its
+       bit is read from each pixel's own active set and travels with the pixel to the
+       compositor's sharp select (Depth-of-field bypass). The change was then taken out of
+       ``rtl/`` into ``eco/bypass/rtl.patch``, so the base keeps the release 1.1 RTL.

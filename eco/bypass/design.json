@@ -1,24 +1,24 @@
 {
   "top": "bkr_top",
   "files": [
-    "rtl/bkr_pkg.sv",
-    "rtl/bkr_tables_pkg.sv",
-    "rtl/bkr_sync.sv",
-    "rtl/bkr_reset_bypass.sv",
-    "rtl/bkr_clock_gate.sv",
-    "rtl/bkr_sram_256x64.sv",
-    "rtl/bkr_mbist.sv",
-    "rtl/bkr_bank.sv",
-    "rtl/bkr_scatter.sv",
-    "rtl/bkr_prefix.sv",
-    "rtl/bkr_layer.sv",
-    "rtl/base/bkr_parser.sv",
-    "rtl/base/bkr_evaluator.sv",
-    "rtl/base/bkr_sequencer.sv",
-    "rtl/base/bkr_delay.sv",
-    "rtl/base/bkr_compositor.sv",
-    "rtl/bkr_tap.sv",
-    "rtl/base/bkr_top.sv"
+    "build/eco/rtl/bkr_pkg.sv",
+    "build/eco/rtl/bkr_tables_pkg.sv",
+    "build/eco/rtl/bkr_sync.sv",
+    "build/eco/rtl/bkr_reset_bypass.sv",
+    "build/eco/rtl/bkr_clock_gate.sv",
+    "build/eco/rtl/bkr_sram_256x64.sv",
+    "build/eco/rtl/bkr_mbist.sv",
+    "build/eco/rtl/bkr_bank.sv",
+    "build/eco/rtl/bkr_scatter.sv",
+    "build/eco/rtl/bkr_prefix.sv",
+    "build/eco/rtl/bkr_layer.sv",
+    "build/eco/rtl/bkr_parser.sv",
+    "build/eco/rtl/bkr_evaluator.sv",
+    "build/eco/rtl/bkr_sequencer.sv",
+    "build/eco/rtl/bkr_delay.sv",
+    "build/eco/rtl/bkr_compositor.sv",
+    "build/eco/rtl/bkr_tap.sv",
+    "build/eco/rtl/bkr_top.sv"
   ],
   "inc": [],
   "clocks": [
