@@ -78,15 +78,16 @@ define bypass_runs
 	echo "bypass: every run passed"
 endef
 
-# BYPASS_RTL_DIR takes the RTL from a copy of rtl/, as the mutation run does
-BYPASS_RTL_DIR ?= rtl
-BYPASS_RTL = $(patsubst rtl/%,$(BYPASS_RTL_DIR)/%,$(shell python3 -c \
-	'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+# The bench runs on the RTL with the bypass patch, or with BYPASS_RTL_DIR on a copy of it, as the
+# mutation run does
+BYPASS_RTL_DIR ?= build/eco/rtl
+BYPASS_RTL = $(patsubst build/eco/rtl/%,$(BYPASS_RTL_DIR)/%,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("eco/bypass/design.json"))["files"]))')) \
 	$(BYPASS_MODELS) models/AND2x2_ASAP7_75t_L.sv tests/bkr_bypass_tb.sv
 
 .PHONY: bypass-bench bypass-gates
 
-bypass-bench:
+bypass-bench: $(if $(filter build/eco/rtl,$(BYPASS_RTL_DIR)),eco-rtl)
 	$(call bypass_runs,$(BYPASS_WORK)/rtl,$(BYPASS_RTL))
 
 # The kit's cell models are copied under the LVT and SLVT names, as for the scan shift run

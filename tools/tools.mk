@@ -3,8 +3,8 @@
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 LAYER_FILES := $(call design_files,designs/bkr_layer.json)
-TOP_FILES := $(call design_files,designs/bkr_top_base.json)
-ECO_FILES := $(call design_files,design.json)
+TOP_FILES := $(call design_files,design.json)
+ECO_FILES := $(call design_files,eco/bypass/design.json)
 
 # Content stamps
 # A stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a step
@@ -52,8 +52,7 @@ build/eq/bkr_layer_placed.stamp: $(PLACED_LAYER) stamps-force
 build/eq/bkr_layer_placed/pass: build/eq/bkr_layer_placed.stamp
 	EQ_NETLIST=$(PLACED_LAYER) EQ_WORK=build/eq/bkr_layer_placed tools/equiv.sh bkr_layer "clk" "" "rst_n"
 
-# Base top level from the release 1.1 RTL, with the partition as a black box and flops with a set
-# and clear for the TAP
+# Top level, with the partition as a black box and flops with a set and clear for the TAP
 synth-top: build/synth/bkr_top/synth.v
 
 build/synth/bkr_top.stamp: stamps-force
@@ -71,10 +70,10 @@ build/eq/bkr_top.stamp: build/synth/bkr_top/synth.v stamps-force
 build/eq/bkr_top/pass: build/eq/bkr_top.stamp
 	tools/equiv.sh bkr_top "clk tck" "bkr_layer" "rst_n trst_n"
 
-# Top level from the changed RTL, the reference of the metal-only change
+# Top level from the RTL with the bypass patch, the reference of the metal-only change
 synth-eco: build/synth/bkr_top_eco/synth.v
 
-build/synth/bkr_top_eco.stamp: stamps-force
+build/synth/bkr_top_eco.stamp: eco-rtl stamps-force
 	@$(call stamp,$(ECO_FILES) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc \
 	  tools/synth.sh tools/synth.tcl)
 
