@@ -13,6 +13,15 @@ export BANK_CHANNEL_WIDTH = 7.02
 export MACRO_ROWS_HALO = 0.54 0.54
 export NORTH_PIN_SPAN = 20
 
+# Spare cells
+# A cluster of 14 spares goes to each tile of the pitch that holds placed logic, which makes
+# about 1% of the placed cells.
+export SPARE_PITCH = 45
+export SPARE_MIN_CELLS = 10
+export SPARE_CLUSTER_WIDTH = 4
+export SPARE_DENSE_STEP = 2
+export SPARE_DENSE = 
+
 # Scan
 export SCAN_EXCLUDE =
 export SCAN_CHAIN_PORTS = 0 1 2 3

@@ -16,6 +16,16 @@ export EAST_PIN_GAP = 2.7
 export MACRO_ROWS_HALO = 0.54 0.54
 export TAP_AREA_HEIGHT_MIN = 20
 
+# Spare cells
+# A cluster of 14 spares goes to each tile of the pitch that holds placed logic, which makes
+# about 1% of the placed cells. The parser's configuration decode and the compositor's output
+# stage get two more each.
+export SPARE_PITCH = 60
+export SPARE_MIN_CELLS = 10
+export SPARE_CLUSTER_WIDTH = 4
+export SPARE_DENSE_STEP = 2
+export SPARE_DENSE = u_parser.head* 2 u_compositor.out_data* 2
+
 # Scan
 export SCAN_EXCLUDE = ^u_tap\.
 export SCAN_CHAIN_PORTS = 16 17 18 19

@@ -8,6 +8,9 @@ open_stage 4_grid
 # Spread the cells with the timing of the ideal clock
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Place the spare cells, whose flops the chains take in
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the chains on the placed flops
 stitch_scan_chains $::env(SCAN_CHAIN_PORTS) $::env(SCAN_BAND_HEIGHT) $::env(SCAN_TAIL_EXCLUDE)
 
