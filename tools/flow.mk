@@ -38,7 +38,8 @@ inputs_1_floorplan = $(FLOORPLAN_TCL) flow/scan_cells.tcl flow/fences.tcl $(SYNT
 inputs_2_scan = $(RESULTS_DIR)/1_floorplan.stamp flow/scan_swap.tcl flow/scan_cells.tcl $(COMMON)
 inputs_3_taps = $(RESULTS_DIR)/2_scan.stamp flow/taps.tcl flow/tap_rows.tcl $(COMMON)
 inputs_4_grid = $(RESULTS_DIR)/3_taps.stamp $(GRID_TCL) $(COMMON)
-inputs_5_global_place = $(RESULTS_DIR)/4_grid.stamp flow/global_place.tcl flow/scan_stitch.tcl flow/report.tcl $(COMMON)
+inputs_5_global_place = $(RESULTS_DIR)/4_grid.stamp flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl \
+  $(COMMON)
 inputs_6_detail_place = $(RESULTS_DIR)/5_global_place.stamp flow/detail_place.tcl flow/report.tcl $(COMMON)
 inputs_7_clock_tree = $(RESULTS_DIR)/6_detail_place.stamp $(CLOCK_TREE_TCL) $(CLOCK_TREE_INPUTS) flow/report.tcl \
   flow/scan_stitch.tcl flow/scan_order.tcl \
