@@ -48,6 +48,9 @@ help:
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
 	@echo "make scan-report   registers on and off the scan chains of the final netlists"
 	@echo "make gating-report flops behind a clock gate and ungated register groups of both final netlists"
+	@echo "make spare-selftest  spare cells in the size table and the gating report, on a small netlist"
+	@echo "make mask-list BASE=GDS ECO=GDS  layers that differ between two layouts, failing on a base layer"
+	@echo "make mask-list-selftest  the mask list on small layouts, one with a moved cell"
 	@echo "make hold-causes   launch, capture and need of the repair buffers of both final layouts"
 	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
 	@echo "                   and runs/handoff-manifest.txt"
@@ -359,3 +362,41 @@ GATING_POWER ?= build/signoff/layer_full/power/instances.tsv build/signoff/top_f
 gating-report:
 	$(PYTHON) scripts/gating_report.py --netlist $(GATING_PNR)/bkr_layer/final.v --netlist $(GATING_PNR)/bkr_top/final.v \
 	  $(foreach table,$(GATING_POWER),--power $(table))
+
+# Spare cells in the size table and the gating report, against the expected outputs beside the case
+# The case holds one cluster of spares, with one flop and one gate in use.
+.PHONY: spare-selftest
+SPARE_CASE = tests/cases/netlists/spare_cells
+SPARE_OUT ?= build/spare_selftest
+
+spare-selftest:
+	@mkdir -p $(SPARE_OUT)
+	@echo "spare-selftest: size table of $(SPARE_CASE).v"
+	$(PYTHON) scripts/size_table.py --level bkr_layer:$(SPARE_CASE).v:$(SPARE_CASE).def $(SIZE_LEFS) --source selftest \
+	  --out $(SPARE_OUT)/size.rst
+	@sed -n '/list-table/,$$p' $(SPARE_OUT)/size.rst | diff $(SPARE_CASE).size.expected - || \
+	  { echo "spare-selftest: FAIL, the size table differs from $(SPARE_CASE).size.expected"; exit 1; }
+	@echo "spare-selftest: gating report of $(SPARE_CASE).v"
+	@$(PYTHON) scripts/gating_report.py --netlist $(SPARE_CASE).v --min-flops 0 > $(SPARE_OUT)/gating.log || \
+	  { cat $(SPARE_OUT)/gating.log; exit 1; }
+	@diff $(SPARE_CASE).gating.expected $(SPARE_OUT)/gating.log || \
+	  { echo "spare-selftest: FAIL, the gating report differs from $(SPARE_CASE).gating.expected"; exit 1; }
+	@echo "spare-selftest: PASS"
+
+# Mask list of a metal-only change, from the base GDS and the changed one
+# It fails when a front-end or middle-of-line layer differs (scripts/mask_list.py gives the split).
+.PHONY: mask-list mask-list-selftest
+MASK_TOP ?= bkr_top
+MASK_OUT ?= build/mask_list
+MASK_ARGS = --lyp $(KIT_DIR)/KLayout/asap7.lyp --threads $(JOBS)
+
+mask-list:
+	@[ -n "$(BASE)" ] && [ -n "$(ECO)" ] || { echo "mask-list: give BASE=GDS and ECO=GDS"; exit 1; }
+	@mkdir -p $(MASK_OUT)
+	$(KLAYOUT_PYTHON) scripts/mask_list.py --base $(BASE) --changed $(ECO) --top $(MASK_TOP) $(MASK_ARGS) \
+	  --csv $(MASK_OUT)/mask_list.csv
+
+# Build small layouts from kit cells and check that a moved cell fails and a new wire passes
+mask-list-selftest:
+	$(KLAYOUT_PYTHON) scripts/mask_list.py --selftest $(MASK_OUT)/selftest $(MASK_ARGS) \
+	  --kit-gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds

@@ -24,7 +24,8 @@ MACRO_POWER = {"bkr_layer": "ring bank macros", "bkr_top": "four partitions and 
 # Cell classes in the size table's own terms
 REPAIR_KINDS = list(dict.fromkeys(size_table.REPAIR_KINDS.values()))
 CLASSES = (["logic units", "clock tree"] + REPAIR_KINDS + [f"{kind} on scan paths" for kind in REPAIR_KINDS]
-           + ["lockup latches"])
+           + ["lockup latches", "spare cells"])
+SPARE_FIGURES = ["spare cells", "spare flops", "spare cells in use"]
 UNIT_GROUPS = {level: {unit for _, unit, _ in rules} for level, rules in size_table.UNITS.items()}
 
 LATCH = re.compile(r"^D[HL]Lx\d+_ASAP7_")
@@ -161,6 +162,8 @@ def classify(level, rows, netlist):
             name = "logic units"
         elif group == "clock tree":
             name = "clock tree"
+        elif group == "spare cells":
+            name = "spare cells"
         elif group in ("repair", "scan") and function in counts:
             name = function
         else:
@@ -240,6 +243,13 @@ def count_level(level, pnr, cells, report):
     figures += [("lockup latches in scan chains", in_chains), ("latch cells", total)]
     log(f"{level}: {in_chains} latches in scan chains, {total} latch cells")
 
+    # Count the spare flops and the spares in use, both inside the spare cells
+    spare_rows = {function: count for (group, function), (count, _) in rows.items() if group == "spare cells"}
+    flops = sum(count for function, count in spare_rows.items() if function.startswith("scan flops"))
+    used = sum(count for function, count in spare_rows.items() if function.endswith(" in use"))
+    figures += [("spare flops", flops), ("spare cells in use", used)]
+    log(f"{level}: {counts['spare cells']} spare cells, {flops} of them flops, {used} in use")
+
     # Take clock, power and slack from the sign-off run
     figures += [
         ("mean clock latency at SS (ps)", 1000 * figure(report, "clock_latency_ns")),
@@ -278,6 +288,8 @@ def stored(name, value):
 
 
 def shown(name, value):
+    if value is None:
+        return "not counted"
     unit = unit_of(name)
     if unit == "count":
         return f"{int(value):,}"
@@ -287,6 +299,8 @@ def shown(name, value):
 
 
 def change(name, before, after):
+    if before is None:
+        return ""
     unit = unit_of(name)
     difference = float(stored(name, after)) - float(stored(name, before))
     if unit in ("ps", "%"):
@@ -344,13 +358,16 @@ def compare(results, before):
     names = {(level, name) for level, figures in results.items() for name, _ in figures}
     for key in sorted(set(values) - names):
         raise CensusError(f"{key[0]}: figure '{key[1]}' of build {label} is missing here")
+    # Builds from before the spare cells have no spare figures, which stay blank rather than zero
     table = {}
     for level, figures in results.items():
         table[level] = []
         for name, value in figures:
-            if (level, name) not in values:
+            if (level, name) not in values and name not in SPARE_FIGURES:
                 raise CensusError(f"{level}: figure '{name}' is missing from build {label}")
-            table[level].append((name, values[(level, name)], value))
+            if (level, name) not in values:
+                log(f"{level}: build {label} has no figure '{name}', left blank")
+            table[level].append((name, values.get((level, name)), value))
     return table
 
 

@@ -11,6 +11,8 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
 GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+TIE = re.compile(r"^TIE")
+SPARE = re.compile(r"^spare_")
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
 
 TOKEN = re.compile(
@@ -233,9 +235,18 @@ def trace_level(path):
                 raise Failure(f"{path}: the clock of {name} does not reach a port")
         flops.append((name, gate, net))
 
+    # Set the spare flops apart, each in use once its D is no longer tied
+    used = {}
+    for cell, name, pins, line in instances:
+        if SPARE.match(name) and SEQUENTIAL.search(cell) and KIT_CELL.search(cell):
+            data = [aliases.get(net, net) for net in pins.get("D", []) if net is not None]
+            used[name] = not all(net in drivers and TIE.search(drivers[net][0]) for net in data)
+    spares = [(name, gate, root, used[name]) for name, gate, root in flops if name in used]
+    flops = [flop for flop in flops if flop[0] not in used]
+
     if not flops:
         raise Failure(f"{path}: no registers found")
-    return module, flops, gate_cells
+    return module, flops, gate_cells, spares
 
 
 def natural(text):
@@ -265,9 +276,9 @@ def read_power(path, flops):
 
 
 def report(path, power_path, min_flops):
-    module, flops, gate_cells = trace_level(path)
+    module, flops, gate_cells, spares = trace_level(path)
     print(f"gating: {module} from {path}")
-    power = read_power(power_path, flops) if power_path else None
+    power = read_power(power_path, flops + [spare[:3] for spare in spares]) if power_path else None
 
     # Coverage
     gated = sum(1 for name, gate, root in flops if gate)
@@ -282,6 +293,15 @@ def report(path, power_path, min_flops):
             if values:
                 print(f"  flop power {label}: {1e3 * sum(values):.3f} mW, "
                       f"{1e6 * sum(values) / len(values):.2f} uW a flop")
+
+    # Spare flops
+    line = f"  spare flops {len(spares)}"
+    if spares:
+        line += (f", in use {sum(1 for spare in spares if spare[3])}, "
+                 f"behind a gate {sum(1 for spare in spares if spare[1])}")
+        if power:
+            line += f", {1e6 * sum(power[spare[0]] for spare in spares):.1f} uW"
+    print(line)
 
     # Flops of each gate
     per_gate = Counter(gate for name, gate, root in flops if gate)

@@ -49,29 +49,34 @@ def main():
             return 1
         own = {flop for flops, _ in chains.values() for flop in flops if "/" not in flop}
         lockups = {name for name in registers(netlist) if name.lstrip("\\").startswith("scan_lockup_")}
-        every = registers(netlist) - lockups
+        spares = {name for name in registers(netlist) if name.lstrip("\\").startswith("spare_")}
+        every = registers(netlist) - lockups - spares
         if not every:
             log(f"FAIL {label}: no registers in {arguments.netlist}")
             return 1
-        stray = own - every
+        stray = own - every - spares
         if stray:
             log(f"FAIL {label}: chain members that are not registers: {sorted(stray)[:5]}")
             return 1
         off = sorted(every - own)
         log(f"{label}: {len(own)} of {len(every)} registers on its own chains, {len(off)} off, "
             f"{len(lockups)} lockup latches")
+        log(f"{label}: {len(spares & own)} of {len(spares)} spare flops on its own chains")
         for port in sorted(chains):
             flops, inversions = chains[port]
             log(f"{label} chain {port}: {len(flops)} flops, output {'inverted' if inversions % 2 else 'true'}")
         for name, count in sorted(collections.Counter(stem(name) for name in off).items()):
             log(f"{label} off chain: {name}, {count} flops")
-        results.append((label, len(own), len(every)))
+        for name in sorted(spares - own):
+            log(f"{label} off chain: spare flop {stem(name)}")
+        results.append((label, len(own & every), len(every), len(own & spares), len(spares)))
 
-    layer_on, layer_all = results[0][1:]
-    top_on, top_all = results[1][1:]
+    layer_on, layer_all, layer_spares_on, layer_spares = results[0][1:]
+    top_on, top_all, top_spares_on, top_spares = results[1][1:]
     on = 4 * layer_on + top_on
     total = 4 * layer_all + top_all
     log(f"both levels: {on} of {total} registers on chains ({100.0 * on / total:.2f}%)")
+    log(f"both levels: {4 * layer_spares_on + top_spares_on} of {4 * layer_spares + top_spares} spare flops on chains")
     return 0
 
 

@@ -26,6 +26,8 @@ REPAIR_KINDS = {"hold": "hold buffers", "eco_hold": "hold buffers of the ECO", "
                 "wire": "wire length buffers", "input": "port buffers", "output": "port buffers",
                 "port_buffer": "port buffers"}
 GENERIC = re.compile(r"^(_\d+_|remap\d+|net\d+)$")
+SPARE = re.compile(r"^spare_")
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
 # Units of each level by the first part of the instance name, and the functions inside them
 # Every named instance must match a rule, so that a new unit shows up as an error here.
@@ -208,6 +210,41 @@ def attribute(instances, cells, named):
     return decided
 
 
+# Tell the spare cells that a metal change has connected from those still tied off
+# A spare flop stays on its chain and clock leaf either way, so only its D input tells. Any other
+# spare is in use once an input leaves its tie cell or its output gets a load.
+def spare_functions(instances, cells, spares):
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, bits in pins.items():
+            for bit in bits:
+                if cells[master]["pins"].get(pin) == "OUTPUT":
+                    drivers[bit] = master
+                else:
+                    loads[bit].append(name)
+
+    def tied(bit):
+        return drivers.get(bit, "").startswith("TIE") or re.fullmatch(r"\d*'[bh][01]", bit) is not None
+
+    functions = {}
+    for name in spares:
+        master, pins = instances[name]
+        inputs = {pin: bits for pin, bits in pins.items() if cells[master]["pins"][pin] != "OUTPUT"}
+        outputs = [bit for pin, bits in pins.items() if cells[master]["pins"][pin] == "OUTPUT" for bit in bits]
+        if FLOP.match(master):
+            used = not all(tied(bit) for bit in inputs.get("D", []))
+            kind = "scan flops"
+        elif master.startswith("TIE"):
+            used = any(not SPARE.match(load) for bit in outputs for load in loads[bit])
+            kind = "logic and tie cells"
+        else:
+            used = any(loads[bit] for bit in outputs) or not all(tied(bit) for bits in inputs.values() for bit in bits)
+            kind = "logic and tie cells"
+        functions[name] = f"{kind} in use" if used else kind
+    return functions
+
+
 def unit_of(level, name):
     for pattern, unit, function in UNITS[level]:
         if re.match(pattern, name):
@@ -232,6 +269,8 @@ def size_level(level, netlist_path, def_path, cells):
             groups[name] = ("partitions", "")
         elif master.startswith("fakeram"):
             groups[name] = (MACRO_LABEL[level], "")
+        elif SPARE.match(name):
+            groups[name] = ("spare cells", "")
         elif CLOCK_TREE.match(name):
             groups[name] = ("clock tree", "")
         elif name.startswith("scan_lockup_"):
@@ -289,6 +328,12 @@ def size_level(level, netlist_path, def_path, cells):
         if serves_scan(name, set()):
             groups[name] = ("scan", groups[name][1] + " on scan paths")
 
+    # Split the spare cells into flops and the rest, each used or not
+    spares = [name for name, group in groups.items() if group[0] == "spare cells"]
+    for name, function in spare_functions(instances, cells, spares).items():
+        groups[name] = ("spare cells", function)
+    log(f"{level}: {len(spares)} spare cells")
+
     # Attribute the unnamed logic
     decided = attribute(instances, cells, named)
     rows = collections.OrderedDict()
@@ -302,6 +347,8 @@ def size_level(level, netlist_path, def_path, cells):
         rows[key] = (count + 1, area + cells[master]["area"])
     if unattributed:
         log(f"{level}: {unattributed} cells reach no named cell and stay unattributed")
+    if not spares:
+        rows[("spare cells", "")] = (0, 0.0)
 
     # Add the taps and fillers from the layout
     for master, count in read_def_physical(def_path, instances).items():
@@ -314,7 +361,8 @@ def size_level(level, netlist_path, def_path, cells):
 
 
 # Order of the rows: units of the design first, then the layout's groups
-LAYOUT_GROUPS = ["clock tree", "repair", "scan", "unattributed"]
+LAYOUT_GROUPS = ["clock tree", "repair", "scan", "spare cells", "unattributed"]
+SPARE_FUNCTIONS = ["", "scan flops", "scan flops in use", "logic and tie cells", "logic and tie cells in use"]
 OUTSIDE_GROUPS = ["partitions", "delay macros", "ring bank macros", "taps", "fillers"]
 
 
@@ -325,6 +373,9 @@ def format_rows(level, rows):
     unit_order = [unit for _, unit, _ in UNITS[level]]
     order.sort(key=lambda key: (unit_order.index(key[0]), -rows[key][0]))
     for group in LAYOUT_GROUPS + OUTSIDE_GROUPS:
+        if group == "spare cells":
+            order += sorted((key for key in rows if key[0] == group), key=lambda key: SPARE_FUNCTIONS.index(key[1]))
+            continue
         order += sorted((key for key in rows if key[0] == group), key=lambda key: -rows[key][0])
 
     lines = [f".. list-table:: {level}", "   :header-rows: 1", "   :widths: 22 38 14 14 12", "",
@@ -335,6 +386,13 @@ def format_rows(level, rows):
         function = f" {key[1]}" if key[1] else ""
         lines += [f"   * - {key[0]}", f"     -{function}", f"     - {count:,}", f"     - {area:,.1f}", f"     -{share}"]
     lines += ["   * - placed cells", "     -", f"     - {placed:,}", f"     - {placed_area:,.1f}", "     - 100%"]
+
+    # Give the design's own size once spares are placed
+    spare = sum(count for key, (count, _) in rows.items() if key[0] == "spare cells")
+    spare_area = sum(area for key, (_, area) in rows.items() if key[0] == "spare cells")
+    if spare:
+        lines += ["   * - design cells", "     - placed cells less spare cells", f"     - {placed - spare:,}",
+                  f"     - {placed_area - spare_area:,.1f}", f"     - {100.0 * (placed - spare) / placed:.1f}%"]
     return lines, placed, placed_area
 
 
@@ -355,6 +413,7 @@ def main():
     log(f"read {len(cells)} cells from {len(paths)} LEF files")
 
     tables = []
+    spares = 0
     for entry in arguments.level:
         try:
             level, netlist, layout = entry.split(":")
@@ -363,6 +422,7 @@ def main():
         if level not in UNITS:
             raise SizeError(f"unknown level {level}")
         rows = size_level(level, netlist, layout, cells)
+        spares += sum(count for key, (count, _) in rows.items() if key[0] == "spare cells")
         lines, placed, placed_area = format_rows(level, rows)
         log(f"{level}: {placed} placed cells, {placed_area:.1f} um2")
         tables.append((level, netlist, lines))
@@ -376,6 +436,10 @@ def main():
             "scan are the buffers that the layout added, scan being the repair buffers that feed only",
             "scan inputs. Placed cells leave out the macros, partitions, taps and fillers, as the",
             "sign-off count does.", ""]
+    if spares:
+        text[-1:] = ["Spare cells are the layout's ``spare_*`` instances, flops included. They count in placed",
+                     "cells and in no unit, and design cells leave them out. A spare flop is in use once its D",
+                     "input is no longer tied, and any other spare once its output has a load.", ""]
     for level, netlist, lines in tables:
         text += [level, "=" * len(level), "", f"From ``{netlist}``.", ""] + lines + [""]
     if arguments.notes:

@@ -1,0 +1,37 @@
+// Netlist for the size table and gating report scripts: a cluster of spare cells, two of them in use
+module bkr_layer (clk, scan_en, slot_start, scan_in, scan_out, sum_valid);
+  input clk;
+  input scan_en;
+  input slot_start;
+  input [3:0] scan_in;
+  output [3:0] scan_out;
+  output sum_valid;
+  wire clknet_0_clk;
+  wire gated_clk;
+  wire enable;
+  wire total_0;
+  wire total_1;
+  wire operand_0;
+  wire operand_1;
+  wire valid_n;
+  wire spare_c00_high;
+  wire spare_c00_low;
+  wire spare_c00_chain_0;
+  wire spare_c00_chain_1;
+  BUFx4_ASAP7_75t_L clkbuf_0_clk (.A(clk), .Y(clknet_0_clk));
+  INVx1_ASAP7_75t_L _1_ (.A(slot_start), .Y(enable));
+  ICGx1_ASAP7_75t_L \u_prefix.u_sum_gate.u_icg (.CLK(clknet_0_clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_L \u_prefix.total[0]$_DFF_P_ (.CLK(gated_clk), .D(enable), .SE(scan_en), .SI(scan_in[0]), .QN(total_0));
+  SDFHx1_ASAP7_75t_L \u_prefix.total[1]$_DFF_P_ (.CLK(gated_clk), .D(total_0), .SE(scan_en), .SI(total_0), .QN(total_1));
+  SDFHx1_ASAP7_75t_L spare_c00_flop_0 (.CLK(clknet_0_clk), .D(spare_c00_low), .SE(scan_en), .SI(total_1), .QN(spare_c00_chain_0));
+  SDFHx1_ASAP7_75t_L spare_c00_flop_1 (.CLK(clknet_0_clk), .D(total_1), .SE(scan_en), .SI(spare_c00_chain_0), .QN(spare_c00_chain_1));
+  SDFHx1_ASAP7_75t_L \u_scatter.operand[0]$_DFF_P_ (.CLK(clknet_0_clk), .D(spare_c00_chain_1), .SE(scan_en), .SI(spare_c00_chain_1), .QN(operand_0));
+  SDFHx1_ASAP7_75t_L \u_scatter.operand[1]$_DFF_P_ (.CLK(clknet_0_clk), .D(operand_0), .SE(scan_en), .SI(operand_0), .QN(operand_1));
+  BUFx2_ASAP7_75t_L hold_1 (.A(operand_1), .Y(scan_out[0]));
+  INVx1_ASAP7_75t_L _2_ (.A(operand_1), .Y(valid_n));
+  TIEHIx1_ASAP7_75t_L spare_c00_tiehi (.H(spare_c00_high));
+  TIELOx1_ASAP7_75t_L spare_c00_tielo (.L(spare_c00_low));
+  NAND2xp33_ASAP7_75t_L spare_c00_nand_0 (.A(spare_c00_high), .B(spare_c00_high), .Y());
+  INVx1_ASAP7_75t_L spare_c00_inv_0 (.A(spare_c00_low), .Y());
+  BUFx2_ASAP7_75t_L spare_c00_buf_0 (.A(valid_n), .Y(sum_valid));
+endmodule
