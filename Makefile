@@ -13,7 +13,7 @@ include tools/analysis.mk
 
 .PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
-	route-layer clock-layer signoff-layer figures \
+	route-layer clock-layer signoff-layer route-eco signoff-eco figures \
 	macro-timing xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
 
 help:
@@ -39,6 +39,8 @@ help:
 	@echo "make route-top     clock tree, routing and GDS of the top, against the routed partition"
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
+	@echo "make route-eco     the metal-only bypass change on the routed top, to GDS"
+	@echo "make signoff-eco   the whole sign-off of the changed top"
 	@echo "make drc-macro-pins  the flow's DRC deck around each ring macro of the routed top, pins drawn"
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
 	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
@@ -143,6 +145,13 @@ bump-sources:
 # of the final layout.
 route-top: place-top
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_top final gds
+
+# Metal-only bypass change on the routed top, and its sign-off
+route-eco: route-top
+	$(MAKE) -f tools/flow.mk LEVEL=bkr_top bypass_eco
+
+signoff-eco: route-eco synth-eco
+	$(SIGNOFF) run signoff/bkr_top_eco.toml -j $(JOBS) --out build/signoff/eco_full
 
 clock-report-top:
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_top clock_report

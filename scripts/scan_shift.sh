@@ -3,7 +3,9 @@
 
 set -u
 level=${1:-}
-work=build/scanshift
+# SCAN_TOP_DIR=bkr_top_eco takes the top from the layout of the metal-only change
+top_dir=${SCAN_TOP_DIR:-bkr_top}
+work=build/scanshift${SCAN_TOP_DIR:+_$SCAN_TOP_DIR}
 verdict=FAIL
 trap 'echo "SCAN $verdict"' EXIT
 
@@ -34,7 +36,9 @@ case ${SCAN_LAYOUT:-final} in
 esac
 write_netlist() {
   local name=$1
-  local def=build/pnr/$name/$stage.def
+  local folder=$name
+  [ "$name" = bkr_top ] && folder=$top_dir
+  local def=build/pnr/$folder/$stage.def
   [ -f "$def" ] || fail "no layout $def"
   echo "scan shift: writing $work/$name.v from $def"
   SCAN_DEF=$def SCAN_NETLIST=$work/$name.v openroad -threads 4 -no_splash -exit \

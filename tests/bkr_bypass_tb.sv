@@ -554,6 +554,124 @@ module bkr_bypass_tb;
     check_error_status();
   endtask
 
+  // Memory BIST with a stuck-at fault on the bypass bit of the delay word
+  // Controller 4 tests the delay macros, whose wrappers select the BIST data on all 64 bits.
+  localparam logic [4:0] EVERY_CONTROLLER = 5'b11111;
+  localparam logic [4:0] DELAY_CONTROLLER = 5'b10000;
+  localparam int BYPASS_BIT = 42;
+  localparam int FAULT_MACRO = 3;
+
+  // An idle design takes in_ready low within this many cycles of the start. A run of two March C- passes and a
+  // clear pass takes about four status reads.
+  localparam longint GRANT_CYCLES = 100;
+  localparam int BIST_STATUS_READS = 40;
+
+  // Wait for the input port to open
+  task automatic wait_in_ready(input longint limit, input string when);
+    longint from = cycle;
+    while (in_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - from > limit) fail($sformatf("in_ready still low %0d cycles %s", limit, when));
+    end
+    $display("[%0t] in_ready high %0d cycles %s", $time, cycle - from, when);
+  endtask
+
+  // Set or clear the stuck-at bit of the memory model
+  task automatic set_fault(input bit enable, input string scope, input int address, input bit value);
+    bkr_sram_fault_pkg::enable = enable;
+    bkr_sram_fault_pkg::scope = scope;
+    bkr_sram_fault_pkg::addr = address;
+    bkr_sram_fault_pkg::bit_index = BYPASS_BIT;
+    bkr_sram_fault_pkg::value = value;
+    if (enable) $display("[%0t] stuck-at-%0d fault at %s address %02h bit %0d", $time, value, scope, address, BYPASS_BIT);
+    else $display("[%0t] fault cleared", $time);
+  endtask
+
+  // Check that every selected controller is done, that the failing ones report the fault's macro and address, and
+  // that the controllers left out report nothing
+  task automatic check_bist_status(input logic [BIST_STATUS_BITS-1:0] status, input logic [4:0] selected,
+                                   input logic [4:0] failing, input int macro, input int address, input string name);
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      if (!selected[c]) begin
+        if (status[14 * c +: 14] !== 14'd0) fail($sformatf("BIST %s: controller %0d was left out but reports:%s", name, c,
+                                                            bist_text(status)));
+      end else if (bist_done_of(status, c) !== 1'b1) begin
+        fail($sformatf("BIST %s: controller %0d is not done:%s", name, c, bist_text(status)));
+      end else if (failing[c]) begin
+        if (bist_fail_of(status, c) !== 1'b1 || bist_bank_of(status, c) !== 4'(macro) ||
+            bist_address_of(status, c) !== 8'(address)) begin
+          fail($sformatf("BIST %s: controller %0d should fail at macro %0d address %02h:%s", name, c, macro, address,
+                         bist_text(status)));
+        end
+      end else if (bist_fail_of(status, c) !== 1'b0) begin
+        fail($sformatf("BIST %s: controller %0d fails:%s", name, c, bist_text(status)));
+      end
+    end
+  endtask
+
+  // Start a run on the idle design, poll it to the end, check it and drop the start again
+  task automatic run_bist(input logic [4:0] selected, input logic [4:0] failing, input int macro, input int address,
+                          input string name);
+    logic [BIST_STATUS_BITS-1:0] status;
+    longint from;
+    int reads = 0;
+    bit done = 1'b0;
+    bist_control(1'b1, selected);
+    from = cycle;
+    while (in_ready !== 1'b0) begin
+      @(posedge clk);
+      if (cycle - from > GRANT_CYCLES) fail($sformatf("BIST %s: in_ready still high %0d cycles after the start", name,
+                                                      GRANT_CYCLES));
+    end
+
+    while (!done) begin
+      read_bist_status(status);
+      reads++;
+      done = 1'b1;
+      for (int c = 0; c < CONTROLLERS; c++) begin
+        if (selected[c] && bist_done_of(status, c) !== 1'b1) done = 1'b0;
+      end
+      if (!done && reads >= BIST_STATUS_READS) fail($sformatf("BIST %s not done after %0d status reads:%s", name, reads,
+                                                            bist_text(status)));
+    end
+    $display("[%0t] BIST %s done after %0d status reads:%s", $time, name, reads, bist_text(status));
+    check_bist_status(status, selected, failing, macro, address, name);
+
+    // Drop the start, which clears the status and lets the input in again
+    bist_control(1'b0, EVERY_CONTROLLER);
+    read_bist_status(status);
+    if (status !== '0) fail($sformatf("BIST status not cleared after the start was dropped:%s", bist_text(status)));
+    wait_in_ready(4 * CLEAR_CYCLES, $sformatf("after BIST %s", name));
+  endtask
+
+  // Passes without a fault, a stuck-at-1 and a stuck-at-0 bypass bit in one delay macro, then a bypass case
+  // through the macros that the last run cleared
+  task automatic test_bist42();
+    string scope = $sformatf("u_delay.g_row[%0d]", FAULT_MACRO);
+    reset_all();
+    wait_in_ready(4 * CLEAR_CYCLES, "after reset");
+
+    // Run every controller, then the delay controller alone
+    run_bist(EVERY_CONTROLLER, 5'b00000, 0, 0, "of every controller without a fault");
+    run_bist(DELAY_CONTROLLER, 5'b00000, 0, 0, "of the delay controller without a fault");
+
+    // Stick the bit at 1, which the first read of the solid background finds
+    set_fault(1'b1, scope, 8'h6e, 1'b1);
+    run_bist(DELAY_CONTROLLER, DELAY_CONTROLLER, FAULT_MACRO, 8'h6e, "of the delay controller with bit 42 stuck at 1");
+
+    // Stick the bit at 0 with every controller running, so that only the delay controller may fail
+    set_fault(1'b1, scope, 8'hb3, 1'b0);
+    run_bist(EVERY_CONTROLLER, DELAY_CONTROLLER, FAULT_MACRO, 8'hb3, "of every controller with bit 42 stuck at 0");
+    set_fault(1'b0, "", 0, 1'b0);
+
+    // Send a bypass case without a reset, so the delay macros hold what the last clear pass wrote
+    load_case("bypass_cut");
+    if (bypass_writes() == 0) fail("case bypass_cut writes no BYPASS");
+    start_stream();
+    finish_stream();
+    check_error_status();
+  endtask
+
   // Run the selected test
   int seed = 1;
 
@@ -578,6 +696,7 @@ module bkr_bypass_tb;
       end
       "stalls": test_stalls();
       "reset": test_reset();
+      "bist42": test_bist42();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
