@@ -106,12 +106,35 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(RESULTS_DIR)/final.stamp: $(RESULTS_DIR)/11_eco.stamp FORCE
 	@$(call stamp,$(RESULTS_DIR)/11_eco.stamp flow/stream_gds.py $(GDS_BLOCKS) $(COMMON))
 
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.stamp | $(RESULTS_DIR)/11_eco.odb
+# $(1) is the layout's folder, $(2) the GDS
+define merge_gds
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-	  -rd design=$(RESULTS_DIR)/final.def -rd cells="$(GDS_CELLS)" -rd empty=fakeram_256x64 \
-	  -rd top=$(DESIGN_NAME) -rd out=$@ -r flow/stream_gds.py > $(RESULTS_DIR)/final_gds.log 2>&1 \
-	  || { tail -20 $(RESULTS_DIR)/final_gds.log; rm -f $@; exit 1; }
-	@tail -1 $(RESULTS_DIR)/final_gds.log
+	  -rd design=$(1)/final.def -rd cells="$(GDS_CELLS)" -rd empty=fakeram_256x64 \
+	  -rd top=$(DESIGN_NAME) -rd out=$(2) -r flow/stream_gds.py > $(1)/final_gds.log 2>&1 \
+	  || { tail -20 $(1)/final_gds.log; rm -f $(2); exit 1; }
+	@tail -1 $(1)/final_gds.log
+endef
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.stamp | $(RESULTS_DIR)/11_eco.odb
+	$(call merge_gds,$(RESULTS_DIR),$@)
+
+# Metal-only bypass change on the base top's final database, with its own folder
+ECO_DIR = $(CURDIR)/build/pnr/bkr_top_eco
+.PHONY: bypass_eco
+
+ifeq ($(LEVEL),bkr_top)
+bypass_eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/eco.stamp: $(RESULTS_DIR)/final.stamp FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$(RESULTS_DIR)/final.stamp eco/bypass/eco.tcl flow/report.tcl $(COMMON))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp | $(RESULTS_DIR)/11_eco.odb
+	RESULTS_DIR=$(ECO_DIR) BASE_DB=$(RESULTS_DIR)/11_eco.odb $(LAYOUT) -log $(ECO_DIR)/eco.log eco/bypass/eco.tcl
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
+	$(call merge_gds,$(ECO_DIR),$@)
+endif
 
 # Clock latency and skew of the final layout, with the partitions' insertion delay from their views
 CLOCK_REPORT_TCL ?= $(CURDIR)/scripts/clock_report.tcl

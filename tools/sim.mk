@@ -16,13 +16,16 @@ xprop:
 # Scan shift on the placed netlists, at the shift period with test_mode and scan_en high
 SCAN_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify --top bkr_scan_tb -f
 
-.PHONY: scan-layer scan-top
+.PHONY: scan-layer scan-top scan-eco
 
 scan-layer:
 	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" scripts/scan_shift.sh bkr_layer
 
 scan-top:
 	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" scripts/scan_shift.sh bkr_top
+
+scan-eco:
+	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" SCAN_TOP_DIR=bkr_top_eco scripts/scan_shift.sh bkr_top
 
 # Clock gate assertion with poppy: an unreset enable must stop the run, a reset one must pass
 GATE_FILES = rtl/bkr_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv tests/cases/gate_unreset_tb.sv
@@ -48,7 +51,7 @@ gate-assert-selftest:
 # Bypass testbench with poppy, on the RTL and on a gate netlist of the top
 # Every run must exit 0 and end in BENCH PASS. BYPASS_CASES points the bench at another case folder.
 BYPASS_RUNS = test=stripes test=write test=cut test=stalls,seed=1 test=stalls,seed=2 test=reset,seed=1 \
-	test=reset,seed=2
+	test=reset,seed=2 test=bist42
 BYPASS_CASES ?= tests/cases
 BYPASS_WORK ?= build/bypass
 BYPASS_MODELS = models/bkr_sram_fault_pkg.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv
