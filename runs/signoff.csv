@@ -1,17 +1,17 @@
 name,figure,value
 bkr_layer,bench_cycles_per_pixel,8
-bkr_layer,cell_area_um2,3461.66
+bkr_layer,cell_area_um2,3460.1
 bkr_layer,core_area_um2,26571.5
 bkr_layer,die_area_um2,27310.1
 bkr_layer,excepted_endpoints,16
 bkr_layer,exceptions,8
-bkr_layer,hold_slack_ns,0.008063
+bkr_layer,hold_slack_ns,0.009052
 bkr_layer,period_ns,0.84175
-bkr_layer,power_mw,80.5053
-bkr_layer,setup_slack_ns,0.060484
+bkr_layer,power_mw,80.4889
+bkr_layer,setup_slack_ns,0.056752
 bkr_layer,synth_cells,20228
-bkr_layer,timed_endpoints,26859
-bkr_layer,wire_length_um,344956
+bkr_layer,timed_endpoints,26949
+bkr_layer,wire_length_um,353813
 bkr_top,bench_cycles_per_pixel,8
 bkr_top,cell_area_um2,5064.2
 bkr_top,core_area_um2,135008
