@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/handoff.mk
 include tools/analysis.mk
 
-.PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
+.PHONY: help model-test cases bench mutants mutants-eco function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
 	route-layer clock-layer signoff-layer route-eco signoff-eco figures \
 	macro-timing xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
@@ -22,6 +22,7 @@ help:
 	@echo "make bench         lock, design and testbench checks of the sign-off command"
 	@echo "make eco-rtl       the RTL with the bypass patch, in build/eco/rtl"
 	@echo "make mutants       the same with mutants"
+	@echo "make mutants-eco   the same on the RTL with the bypass patch and the bypass bench"
 	@echo "make synth equiv   synthesis of both levels and equivalence with the RTL"
 	@echo "make place-layer   floorplan and placement of the partition"
 	@echo "make place-top     floorplan and placement of the top, against the partition's views"
@@ -44,7 +45,8 @@ help:
 	@echo "make drc-macro-pins  the flow's DRC deck around each ring macro of the routed top, pins drawn"
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
 	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
-	@echo "                   and floorplan checks"
+	@echo "                   and floorplan checks, then the same for the changed top, its bypass bench"
+	@echo "                   on the netlist and its mask list"
 	@echo "make size-table    doc/size.rst, cells and area by unit from the final netlists"
 	@echo "make census        cells by class, repair buffers, clock, power and slack of a build's layouts"
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
@@ -72,9 +74,12 @@ cases:
 ECO_RTL = build/eco/rtl
 
 .PHONY: eco-rtl
+# The copy is replaced only when its content changes, since runs may be reading it.
 eco-rtl:
-	@rm -rf $(ECO_RTL) && mkdir -p $(dir $(ECO_RTL)) && cp -r rtl $(ECO_RTL)
-	@patch -s -p1 -d $(dir $(ECO_RTL)) --no-backup-if-mismatch < eco/bypass/rtl.patch
+	@rm -rf $(ECO_RTL).new && mkdir -p $(ECO_RTL).new && cp -r rtl $(ECO_RTL).new/rtl
+	@patch -s -p1 -d $(ECO_RTL).new --no-backup-if-mismatch < eco/bypass/rtl.patch
+	@if diff -r -q $(ECO_RTL).new/rtl $(ECO_RTL) > /dev/null 2>&1; then rm -rf $(ECO_RTL).new; \
+	  else rm -rf $(ECO_RTL) && mv $(ECO_RTL).new/rtl $(ECO_RTL) && rm -rf $(ECO_RTL).new; fi
 	@echo "eco-rtl: $(ECO_RTL) holds rtl/ with eco/bypass/rtl.patch"
 
 # Testbench through the sign-off command
@@ -83,6 +88,11 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/bkr_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+
+# The same on the RTL with the bypass patch, the bypass bench included
+mutants-eco: eco-rtl
+	$(SIGNOFF) run signoff/bkr_top_eco.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/mutants_eco
 
 # Layout stages
 place-layer: synth-layer
@@ -248,7 +258,31 @@ ir-sum:
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
 SIGNOFF_STEPS = signoff-layer signoff-top flat-timing macro-timing ir-sum drc-macro-pins scan-layer scan-top \
-  check-layer check-top
+  check-layer check-top signoff-eco flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco scan-eco \
+  bypass-gates-eco mask-list-eco
+
+# The changed top's checks, on its own layout and sign-off run, with the base partition
+.PHONY: flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco bypass-gates-eco mask-list-eco
+ECO_PNR = build/pnr/bkr_top_eco
+
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_DIR=build/flat_eco FLAT_TOP_OUT=build/signoff/eco_full
+
+macro-timing-eco:
+	$(MAKE) macro-timing MACRO_DIR=build/macro_timing_eco FLAT_TOP_OUT=build/signoff/eco_full
+
+ir-sum-eco:
+	$(MAKE) ir-sum IR_TOP_REPORT=build/signoff/eco_full/report.json
+
+drc-macro-pins-eco:
+	$(MAKE) drc-macro-pins MACRO_PIN_GDS=$(ECO_PNR)/final.gds MACRO_PIN_TOP_DEF=$(ECO_PNR)/final.def \
+	  MACRO_PIN_OUT=build/macro_pin_drc_eco
+
+bypass-gates-eco:
+	$(MAKE) bypass-gates NETLIST=$(ECO_PNR)/final.v BYPASS_WORK=build/bypass_eco
+
+mask-list-eco:
+	$(MAKE) mask-list BASE=build/pnr/bkr_top/final.gds ECO=$(ECO_PNR)/final.gds MASK_OUT=build/mask_list
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -14,7 +14,9 @@ to R21 are the six cases of a third round on the plan as changed, worked at
 review of the first full pass (its README, run records, constraints, open items and layout
 pictures), with no flow run. R26 to R30 come from a review of the plan for release 1.1, which
 recovers area and power after release 1.0, and R31 to R33 record that release's changes to the
-scan structure, the hold repair and the RTL. Later work that changes the architecture is reviewed
+scan structure, the hold repair and the RTL. R34 to R37 come from a review of the plan for
+release 1.2, which adds spare cells and a metal-only functional change, and R38 to R40 record
+its changes to the scan structure, the clock tree and the RTL. Later work that changes the architecture is reviewed
 the same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
@@ -412,6 +414,24 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        netlists are byte for byte those of the 1.0 wrapper.
      - Equivalence, coverage and mutants in both whole sign-off runs;
        ``make xprop``
+   * - R34
+     - release 1.2 plan
+     - Spare flops off the chains fail the scan checks, and the change's new
+       registers end up outside scan. The stitcher takes every instance with
+       an SI pin, so a tied spare flop must shift like any other, and if the
+       stitcher skipped spares the floorplan check would fail on scan flops
+       off the chains. After the change the used spares are functional
+       registers that no pattern reaches, against the requirement of full
+       scan.
+     - high
+     - Fixed. The spare flops are stitched into the chains in the base, with
+       SE on ``scan_en`` and the clock on a leaf. The change alters only a
+       used spare's D, its clock pin and its loads, and hold on its scan hops
+       is checked again on the extracted wires of the changed top.
+     - the floorplan check on the placed base (both levels); ``make
+       scan-layer``, ``make scan-top`` and ``make scan-eco`` (every chain of
+       the base and the changed netlist); the scan report; 13 scan hops
+       repaired with spare buffers in the change (run record "Release 1.2")
    * - R35
      - release 1.2 plan
      - The plan's load rule for the active set was out of date, so the
@@ -471,7 +491,42 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
      - Fixed. The bit enters behind the BIST select like the other 63 bits.
        Its hold at the macro pin is timed at FF in the ``func`` and
        ``mbist`` modes.
-     - The BIST gate simulation of the ECO netlist, passing, and failing
-       with a stuck-at fault on bit 42 of one delay macro; hold in the ECO's
-       sign-off run. Both are still to be run on the ECO netlist. Run: see
-       run record "Release 1.2"
+     - ``bist42`` in ``make bypass-bench`` and ``make bypass-gates`` on the
+       changed netlist: memory BIST passes with no fault and reports bit 42
+       stuck at 1 and at 0 in ``u_delay.g_row[3]`` at the right macro and
+       address; a copy of the RTL that drives bit 42 around the select fails
+       it. An OR onto the BIST data is not caught, because the delay word's
+       bit 42 is always 0 when a BIST run can start (the grant waits for the
+       flush slots, which write an all-zero word). Hold at the macro pins in
+       the changed top's sign-off run and ``make macro-timing-eco``
+   * - R38
+     - release 1.2 changes
+     - Scan structure: 30 spare flops in each partition and 56 at the top
+       join the chains, which are stitched and ordered by clock arrival as
+       in release 1.1. In the change 13 spare flops move to gated leaves, so
+       their scan hops see new skew.
+     - low
+     - The chains keep one lockup latch each where needed. The changed top's
+       scan hops under 8 ps get spare buffers in the ECO script.
+     - ``make scan-layer``, ``make scan-top``, ``make scan-eco``; the shift
+       mode of both top sign-off runs
+   * - R39
+     - release 1.2 changes
+     - Clock tree: spare flops are sinks of the tree in the base, and the
+       change moves 13 of them from their leaves to leaves of the clock
+       gates of the registers that they join.
+     - low
+     - Each moved flop takes the nearest leaf of its group's gate. The
+       clock checks and the hold of the changed top are read again.
+     - the clocks check of both top sign-off runs; ``make clock-layer``;
+       the ECO script's hold report
+   * - R40
+     - release 1.2 changes
+     - RTL: the bypass register and its path through five units are a
+       functional change on the frozen RTL.
+     - medium
+     - The change is a patch (``eco/bypass/rtl.patch``) applied to a copy, so
+       the base RTL and its layout stay as they were.
+     - ``make equiv-eco``; equivalence of the changed top's netlist with the
+       patched RTL's synthesis in its sign-off run; ``make mutants-eco`` and
+       ``make xprop-eco``

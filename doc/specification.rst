@@ -1262,6 +1262,113 @@ tree of about 300 ps at FF. The 5% derate on the parts they do not share gives
 a median of 18 ps between them. The other large group is the west and east
 data inputs, timed for hold with no external delay.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a functional fix after tape-out changes
+only metal and via masks. The layout flow places them after global placement,
+ahead of scan stitching (``flow/spares.tcl``), and the RTL does not hold them.
+Every spare is named ``spare_cNN_KIND``, where NN is the cluster.
+
+A cluster holds 14 cells, which together can form a few registers of new state
+and the logic around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``SDFHx1`` scan flop
+     - 2
+     - new register, on any leaf of the clock tree, gated leaves included
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - any function, with the inverters
+   * - ``INVx1``
+     - 2
+     - polarity, since the scan flops give only QN
+   * - ``AO22x1``
+     - 2
+     - multiplexer, or a two-input AND with its B pair left low
+   * - ``OA22x2``
+     - 1
+     - select from one-cold decodes, or a two-input OR with its B pair left high
+   * - ``XOR2x1``
+     - 1
+     - comparison, or a buffer or inverter
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - hold delay and long wires
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's tie nets
+
+A cluster goes to every tile of a regular pitch that holds at least 10 placed
+logic cells, at the cell nearest to the tile's centroid, so clusters follow the
+logic into every strip and channel and never land on a macro. The pitch is
+45 um in the partition and 60 um at the top, which gives about 1% of the
+placed cells. The top adds two clusters beside the parser's configuration
+decode (``u_parser.head``) and two beside the compositor's output register
+(``u_compositor.out_data``), where functional changes are most likely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Clusters
+     - Spare cells (flops)
+     - Share of placed cells
+   * - ``bkr_layer``
+     - 15
+     - 210 (30)
+     - 0.9% of 23,441
+   * - ``bkr_top``
+     - 28 (24 on the pitch, 4 added)
+     - 392 (56)
+     - 1.3% of 31,033
+
+Gate inputs are tied to the cluster's own tie cells: NOR2 and OA22 inputs high,
+all others low. Outputs stay open. The gates, the tie cells and the two tie
+nets are dont_touch, so that no repair buffers, resizes or removes them.
+
+The spare flops are scan flops like every other register (review row R34).
+Their D is tied low, their SE takes the scan enable net of the nearest
+functional scan flop, and their clock is the core clock before the tree, so
+the tree builder puts them on leaves. The chains are stitched over them and
+ordered by clock arrival with the rest, and the scan report and the floorplan
+check count them as members. A change that uses a spare flop moves only its D,
+its clock pin to the leaf of the register group that it joins, and its loads.
+The flops carry no dont_touch, which would stop the tree builder.
+
+The spares cost little power. In the partition's whole sign-off run the 30
+spare flops draw 46 uW of clock power and all 210 spares leak 0.3 uW, out of
+80.49 mW.
+
+Metal-only changes
+==================
+
+A change made after tape-out works on the base top's final database and
+changes no cell (``eco/bypass/eco.tcl`` is the first). Its script lists every
+pin that it connects, by the base database's instance and net names. Spare
+gate inputs that it does not name stay on their tie nets. It destroys and
+routes again only the nets that gain or lose a pin, and stops if a cell was
+added or removed. Hold under the ECO's 8 ps margin, on the new paths and on
+the scan hops of moved spare flops, is met with the nearest unused spare
+buffers, in up to three rounds on extracted wires.
+
+The changed top is signed off under its own configuration
+(``signoff/bkr_top_eco.toml``), which includes the locked limits, the patched
+RTL's design file and the bypass bench. Its ``[frozen]`` table starts from the
+base top's final layout and keeps the base layers (the same cells in the same
+places, fill included), the pins, their order and the outline. The
+equivalence check compares the changed netlist with the synthesis of the
+patched RTL. ``make mask-list-eco`` compares the two GDS files layer by layer
+and fails if a front-end layer up to V0 differs. The partitions' views and
+GDS are the base's.
+
 Partition port budgets
 ======================
 

@@ -36,7 +36,11 @@ step model make model-test
 step vt-mix-test python3 scripts/test_vt_mix.py
 step bumps-selftest make bumps-selftest
 step function make mutants
+step function-eco make mutants-eco
+step bypass-bench make bypass-bench
 step gate-assert make gate-assert-selftest
+step spare-selftest make spare-selftest
+step mask-list-selftest make mask-list-selftest
 step synth-layer make synth-layer
 step equiv-layer make equiv-layer
 step place-layer make place-layer
