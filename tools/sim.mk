@@ -1,17 +1,22 @@
 # Four-state run with poppy: no control output unknown after reset
-
-XPROP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# XPROP_DESIGN=eco/bypass/design.json runs it on the RTL with the bypass patch.
+XPROP_DESIGN ?= design.json
+XPROP_WORK = build/xprop$(if $(filter design.json,$(XPROP_DESIGN)),,_eco)
+XPROP_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XPROP_DESIGN)) \
 	models/bkr_sram_fault_pkg.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv \
 	models/AND2x2_ASAP7_75t_L.sv tb/bkr_xprop_tb.sv
 
-.PHONY: xprop
+.PHONY: xprop xprop-eco
 
 xprop:
-	@mkdir -p build/xprop
-	poppy sim --timescale 1ns/1ps --top bkr_xprop_tb $(XPROP_FILES) > build/xprop/xprop.log 2>&1; \
-	status=$$?; tail -n 20 build/xprop/xprop.log; \
-	if [ $$status -ne 0 ] || [ "$$(tail -n 5 build/xprop/xprop.log | grep -c '^BENCH PASS')" = 0 ]; then \
+	@mkdir -p $(XPROP_WORK)
+	poppy sim --timescale 1ns/1ps --top bkr_xprop_tb $(XPROP_FILES) > $(XPROP_WORK)/xprop.log 2>&1; \
+	status=$$?; tail -n 20 $(XPROP_WORK)/xprop.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 5 $(XPROP_WORK)/xprop.log | grep -c '^BENCH PASS')" = 0 ]; then \
 	  echo "xprop: failed"; exit 1; fi
+
+xprop-eco: eco-rtl
+	$(MAKE) xprop XPROP_DESIGN=eco/bypass/design.json
 
 # Scan shift on the placed netlists, at the shift period with test_mode and scan_en high
 SCAN_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify --top bkr_scan_tb -f
