@@ -257,9 +257,8 @@ ir-sum:
 
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
-SIGNOFF_STEPS = signoff-layer signoff-top flat-timing macro-timing ir-sum drc-macro-pins scan-layer scan-top \
-  check-layer check-top signoff-eco flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco scan-eco \
-  bypass-gates-eco mask-list-eco
+SIGNOFF_STEPS = flat-timing macro-timing ir-sum drc-macro-pins scan-layer scan-top check-layer check-top \
+  flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco scan-eco bypass-gates-eco mask-list-eco
 
 # The changed top's checks, on its own layout and sign-off run, with the base partition
 .PHONY: flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco bypass-gates-eco mask-list-eco
@@ -284,8 +283,15 @@ bypass-gates-eco:
 mask-list-eco:
 	$(MAKE) mask-list BASE=build/pnr/bkr_top/final.gds ECO=$(ECO_PNR)/final.gds MASK_OUT=build/mask_list
 
+# The partition first, then the base top and the changed top side by side, then the checks that
+# read their layouts and sign-off runs
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@failed=""; \
+	echo "signoff: signoff-layer"; \
+	$(MAKE) signoff-layer || failed="$$failed signoff-layer"; \
+	echo "signoff: signoff-top and signoff-eco"; \
+	$(MAKE) -k -j 2 signoff-top signoff-eco || failed="$$failed signoff-top/signoff-eco"; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \

@@ -430,7 +430,7 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        is checked again on the extracted wires of the changed top.
      - the floorplan check on the placed base (both levels); ``make
        scan-layer``, ``make scan-top`` and ``make scan-eco`` (every chain of
-       the base and the changed netlist); the scan report; 13 scan hops
+       the base and the changed netlist); the scan report; 14 scan hops
        repaired with spare buffers in the change (run record "Release 1.2")
    * - R35
      - release 1.2 plan

@@ -13,16 +13,16 @@ bkr_layer,synth_cells,20228
 bkr_layer,timed_endpoints,26949
 bkr_layer,wire_length_um,353813
 bkr_top,bench_cycles_per_pixel,8
-bkr_top,cell_area_um2,5064.2
+bkr_top,cell_area_um2,5191.73
 bkr_top,core_area_um2,135008
 bkr_top,die_area_um2,135008
 bkr_top,excepted_endpoints,676
 bkr_top,exceptions,21
-bkr_top,hold_slack_ns,0.005316
+bkr_top,hold_slack_ns,0.005527
 bkr_top,max_delays_ns,14.8417
 bkr_top,period_ns,0.84175
-bkr_top,power_mw,361.361
-bkr_top,setup_slack_ns,0.018585
+bkr_top,power_mw,362.084
+bkr_top,setup_slack_ns,0.020003
 bkr_top,synth_cells,26089
-bkr_top,timed_endpoints,47797
-bkr_top,wire_length_um,378906
+bkr_top,timed_endpoints,47965
+bkr_top,wire_length_um,380674
