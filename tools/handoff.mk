@@ -10,14 +10,16 @@ HANDOFF_TIMER = sta -threads $(HANDOFF_THREADS) -no_splash -exit
 # Name the commit of the layouts when they were built from another one
 HANDOFF_LAYOUT_COMMIT ?= HEAD
 
-# Inputs, as make route-top, make signoff-top and make signoff-layer leave them
-HANDOFF_TOP_OUT = build/signoff/top_full
+# Inputs, as make route-eco, make signoff-eco and make signoff-layer leave them
+# The top's views come from the changed top, which carries the bypass; the partition is the base's.
+HANDOFF_TOP_PNR = build/pnr/bkr_top_eco
+HANDOFF_TOP_OUT = build/signoff/eco_full
 HANDOFF_LAYER_OUT = build/signoff/layer_full
 HANDOFF_CORNERS = SS TT FF
 handoff_view_slow = SS
 handoff_view_typical = TT
 handoff_view_fast = FF
-HANDOFF_INPUTS = build/pnr/bkr_top/11_eco.odb build/pnr/bkr_top/final.gds build/pnr/bkr_top/final.def \
+HANDOFF_INPUTS = $(HANDOFF_TOP_PNR)/11_eco.odb $(HANDOFF_TOP_PNR)/final.gds $(HANDOFF_TOP_PNR)/final.def \
   build/pnr/bkr_layer/final.gds build/views/bkr_layer.lef \
   $(foreach view,slow typical fast,build/views/bkr_layer_$(view).lib) \
   $(foreach out,$(HANDOFF_TOP_OUT) $(HANDOFF_LAYER_OUT),$(out)/layout/final.v $(out)/layout/final.def \
@@ -25,7 +27,7 @@ HANDOFF_INPUTS = build/pnr/bkr_top/11_eco.odb build/pnr/bkr_top/final.gds build/
 
 # Files copied as they are, destination and source
 HANDOFF_COPIES = \
-  bkr_top/bkr_top.gds:build/pnr/bkr_top/final.gds \
+  bkr_top/bkr_top.gds:$(HANDOFF_TOP_PNR)/final.gds \
   bkr_top/bkr_top.def:$(HANDOFF_TOP_OUT)/layout/final.def \
   bkr_top/bkr_top.v:$(HANDOFF_TOP_OUT)/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),bkr_top/bkr_top_$(corner).spef:$(HANDOFF_TOP_OUT)/parasitics/$(corner).spef) \
@@ -39,7 +41,7 @@ HANDOFF_COPIES = \
 # Sessions of the top's views
 # The layout tool reads the flow's database of the top, and each Liberty session has one corner
 # and the partition's view of that corner loaded.
-HANDOFF_VIEW_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(CURDIR)/build/pnr/bkr_top \
+HANDOFF_VIEW_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(CURDIR)/$(HANDOFF_TOP_PNR) \
   VIEW_TIMER_SETTINGS=$(CURDIR)/tools/view_timing.tcl
 handoff_session = $(HANDOFF_VIEW_ENV) $(1) VIEW_FILE=$(HANDOFF_DIR)/bkr_top/$(2) \
   $(HANDOFF_LAYOUT) flow/top_views.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
@@ -63,14 +65,14 @@ handoff:
 handoff-views:
 	@missing=""; for input in $(HANDOFF_INPUTS); do [ -s $$input ] || missing="$$missing $$input"; done; \
 	if [ -n "$$missing" ]; then \
-	  echo "handoff: missing$$missing; run make signoff-layer and make signoff-top first"; exit 1; fi
+	  echo "handoff: missing$$missing; run make signoff-layer and make signoff-eco first"; exit 1; fi
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/bkr_top $(HANDOFF_DIR)/bkr_layer $(HANDOFF_WORK)
 	@for copy in $(HANDOFF_COPIES); do cp $${copy#*:} $(HANDOFF_DIR)/$${copy%%:*}; done
 	@echo "handoff: copied $(words $(HANDOFF_COPIES)) files of the layouts"
 
 # Bump table, the same map as the one that fed the sign-off's drop analysis
-	$(PYTHON) scripts/bump_map.py --def build/pnr/bkr_top/final.def \
+	$(PYTHON) scripts/bump_map.py --def $(HANDOFF_TOP_PNR)/final.def \
 	  --table $(HANDOFF_DIR)/bkr_top/bkr_top.bumps.csv --sources $(HANDOFF_WORK)/power_sources.toml
 	@cmp -s $(HANDOFF_WORK)/power_sources.toml $(TOP_SOURCES) || \
 	  { echo "handoff: the bump map differs from $(TOP_SOURCES), which the sign-off read"; exit 1; }
