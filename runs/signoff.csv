@@ -26,3 +26,17 @@ bkr_top,setup_slack_ns,0.020003
 bkr_top,synth_cells,26089
 bkr_top,timed_endpoints,47965
 bkr_top,wire_length_um,380674
+bkr_top_eco,bench_cycles_per_pixel,8
+bkr_top_eco,cell_area_um2,5191.73
+bkr_top_eco,core_area_um2,135008
+bkr_top_eco,die_area_um2,135008
+bkr_top_eco,excepted_endpoints,676
+bkr_top_eco,exceptions,21
+bkr_top_eco,hold_slack_ns,0.005525
+bkr_top_eco,max_delays_ns,14.8417
+bkr_top_eco,period_ns,0.84175
+bkr_top_eco,power_mw,362.064
+bkr_top_eco,setup_slack_ns,0.01869
+bkr_top_eco,synth_cells,25678
+bkr_top_eco,timed_endpoints,48004
+bkr_top_eco,wire_length_um,383827
