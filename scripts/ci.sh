@@ -38,6 +38,7 @@ step bumps-selftest make bumps-selftest
 step function make mutants
 step function-eco make mutants-eco
 step bypass-bench make bypass-bench
+step bypass-mutants scripts/bypass_mutants.sh
 step gate-assert make gate-assert-selftest
 step spare-selftest make spare-selftest
 step mask-list-selftest make mask-list-selftest
