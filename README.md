@@ -12,23 +12,29 @@ It is built in ASAP7 as a top level, `bkr_top`, that holds four copies of one ha
 
 ## Status
 
-Release 1.1. It is release 1.0 with the layout's repair cells taken out at their cause, with the
-RTL's function, the ports, the cycle behaviour and every margin unchanged. The scan chains are
-ordered by clock arrival after the tree, with one lockup latch each, and hold is repaired once,
-on global routes (doc/release-1.1.rst). The partition's whole sign-off run gives **SIGNOFF
-PASS**. The top's gives SIGNOFF OPEN on one item only, its DRC, where the sign-off command draws
-no ring macro pins inside the partitions' GDS (a fault of the tool, in `signoff/pending`); the
-project's own check of every ring macro pin window, `make drc-macro-pins`, stands in for it and
-passes. Every other check of both levels, flat timing, macro timing, the drop sum, the clock
-check, scan shift and the floorplan checks pass. Under the project's rules the top is therefore
-**not signed off**, and stands open on that tool row alone.
+Release 1.2. Both levels carry spare cells in their base layout (210 in each partition, 392 at the
+top, about 1% of the placed cells), and the depth-of-field bypass, a new configuration register
+`BYPASS`, is made on the top by metal and via layers alone (doc/release-1.2.rst). The base is
+release 1.1's RTL and flow with the spare stage added. The changed top is made from the base top's
+final database by `eco/bypass/eco.tcl`, with the RTL change kept as a patch (`eco/bypass/rtl.patch`).
+It uses 69 of the top's spares and needs new masks for V1 to M7 only; no front-end layer and no
+M1 shape differs (`make mask-list-eco`).
 
-Figures are those of release 1.1. They come from the release 1.1 layouts, built from commit
-898775f, and from the whole sign-off runs of those layouts (runs/signoff.csv, runs/figures.rst).
-`make signoff` in a clean checkout of commit 8e28434 rebuilt both levels to the same GDS and
-passed every step, and `make handoff` passed there (runs/clean-signoff-1.1.rst). Release 1.0
-came from commit e96a997, with layouts built from commit 57aa19c; its figures stand in
-runs/baseline-1.0.rst, and the before-and-after table is in runs/release-1.1.rst.
+The partition's whole sign-off run gives **SIGNOFF PASS**. The base top's and the changed top's
+give SIGNOFF OPEN on one item only, their DRC, where the sign-off command draws no ring macro pins
+inside the partitions' GDS (a fault of the tool, in `signoff/pending`); the project's own check of
+every ring macro pin window, `make drc-macro-pins`, stands in for it and passes. The changed top's
+frozen check shows no base-layer change, the bypass bench passes on its netlist, and every other
+check of the three layouts, flat timing, macro timing, the drop sum, the clock check, scan shift
+and the floorplan checks pass. Under the project's rules neither top is therefore **signed off**.
+
+Figures are those of release 1.2. They come from the release 1.2 layouts, built from the files of
+commit 699bfa7 (the base of both levels and the changed top), and from the whole sign-off runs of
+those layouts (runs/signoff.csv, runs/figures.rst). `make signoff` from a clean checkout of commit
+c99ad2d is recorded in runs/clean-signoff-1.2.rst. Release 1.1 came from commit 7551366, with
+layouts built from commit 898775f, and release 1.0 from commit e96a997 with layouts from 57aa19c;
+their figures stand in runs/release-1.1.rst and runs/baseline-1.0.rst, and the before-and-after
+table of release 1.2 is in runs/release-1.2.rst.
 Paths through the SRAM macros rest on their typical-only view, derated 10% in delay and in setup
 and hold, so those figures are estimates.
 
@@ -40,52 +46,59 @@ The pictures show the placed layouts of both levels (`make picture-layer picture
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock, partition | 1.188 GHz (841.75 ps) | setup +60.5 ps, hold +8.1 ps, every mode and corner, extracted (SIGNOFF PASS) | met |
-| Core clock, top | 1.188 GHz | setup +18.6 ps, hold +5.3 ps, every mode and corner, on the partition's views | met |
-| Flat timing, both levels | every mode, SS and FF | setup +33.0 ps (func at SS), hold +5.3 ps (FF), both netlists with their parasitics | met |
-| Macro pins, with checks derated 10% | every mode and corner | worst hold +11.1 ps (partition), +9.0 ps (top) at FF; setup at least +116.8 ps | met |
-| Clock, top | latency and skew | mean latency 424.8 ps, skew 45.3 ps, port skew 10.8 ps (at most 42) | met |
-| Clock, partition | latency and skew | mean latency 233.5 ps, skew 32.6 ps, port skew 16.4 ps | met |
-| Macro clock lead | 40 to 80 ps at SS; reported at FF | 42.7 to 74.2 ps at SS; 27.2 to 45.7 ps at FF | met |
+| Core clock, partition | 1.188 GHz (841.75 ps) | setup +56.8 ps, hold +9.1 ps, every mode and corner, extracted (SIGNOFF PASS) | met |
+| Core clock, top | 1.188 GHz | changed top setup +18.7 ps, hold +5.5 ps; base top +20.0 ps, +5.5 ps; every mode and corner, on the partition's views | met |
+| Flat timing, both levels | every mode, SS and FF | changed top setup +21.0 ps (func at SS), hold +5.5 ps (FF); base +20.9 ps, +5.5 ps | met |
+| Macro pins, with checks derated 10% | every mode and corner | worst hold +13.4 ps (partition), +13.8 ps (changed top) at FF; setup at least +156.9 ps (changed top; +181.7 ps in the base) | met |
+| Clock, top | latency and skew | mean latency 464.9 ps, skew 72.4 ps, port skew 18.6 ps (at most 42), changed top | met |
+| Clock, partition | latency and skew | mean latency 247.1 ps, skew 30.5 ps, port skew 14.3 ps | met |
+| Macro clock lead | 40 to 80 ps at SS; reported at FF | 51.2 to 72.3 ps at SS; 34.3 to 49.9 ps at FF (`make clock-layer`) | met |
 | Throughput | 8.0 cycles a pixel | 8.0000 (testbench `workload`) | met |
 | Ramp error | under 1e-4 | 6.1e-5 over every input code (model test) | met |
 | Latency, ring read to east port | at most 20 cycles | 18 (held by RTL assertions) | met |
-| Cells | about 116,000 | 4 x 23,425 + 29,961 = 123,661 placed (clock trees, repair cells and latches included); 131,217 at 1.0 | 6.6% over, the design's size (doc/size.rst) |
+| Cells | about 116,000 | 4 x 23,441 + 31,033 = 124,797 placed, 1,232 of them spares; design cells 4 x 23,231 + 30,641 = 123,565 | 6.5% over without spares, the design's size (doc/size.rst) |
+| Spare cells | about 1% of each level | 210 of 23,441 (0.9%) in the partition, 392 of 31,033 (1.3%) at the top | met |
 | SRAM macros | 63 at 14 rows | 72 at 16 rows (runs/first-synthesis.rst) | ring depth set from the first count |
-| SLVT share | at most 28% | 6.6% partition, 6.0% top, 6.4% both | met |
-| Utilization | 54% | 56.0% partition; top strips 55.0% (sign-off measure 89.0%, partitions counted as macros) | met |
-| Outline | partition at most 28,500 um2, top at most 140,000 um2 | 27,310 um2; 523.0 x 258.1 um = 135,008 um2 (2.03 wide) | met |
-| Channels | at most 10 um | 9.72 um (horizontal), 9.94 um (vertical) | met |
-| Routing layers | M1-M6 partition, M1-M7 top, M8-M9 power | partition M2-M6, top M2-M7, M8 and M9 only in the grid | met |
-| Static IR drop, partition | 0.7% at the workload | VDD 0.56%, VSS 0.46% at 80.5 mW | met |
-| Static IR drop, top | 1.7% at the workload | VDD 0.46%, VSS 1.31% at 361.4 mW, partitions included | met |
-| Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.27%, VSS 2.21% | met |
-| DRC | no marker beyond a stock block's | partition 0; top 6,312 on ring macro pins that the tool leaves out; `make drc-macro-pins`: no marker beyond the stock rules in all 64 ring macro windows | open (tool), stand-in passes |
-| Memory BIST on the final netlist | pass | gate simulation of both levels: pass, fault runs fail | met |
-| Scan shift | every chain | 4 partition chains and 20 top chains of the final netlists, one lockup latch each | met |
-| Coverage | 90% lines and branches | 99.5% and 99.4% | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; partition 28 of 30 and 16 of 20 | met |
+| Utilization | 54% | 56.0% partition; top strips (sign-off measure 89.1%, partitions counted as macros) | met |
+| Outline | partition at most 28,500 um2, top at most 140,000 um2 | 27,310 um2; 523.0 x 258.1 um = 135,008 um2 | met |
+| Static IR drop, partition | 0.7% at the workload | VDD 0.52%, VSS 0.45% at 80.5 mW | met |
+| Static IR drop, top | 1.7% at the workload | VDD 0.48%, VSS 1.29% at 362.1 mW, partitions included | met |
+| Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.24%, VSS 2.17% | met |
+| DRC | no marker beyond a stock block's | partition 0; both tops 6,328 M4.W.3 and 28 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins`: no marker beyond the stock rules in every ring macro window | open (tool), stand-in passes |
+| Metal-only change | base layers unchanged | frozen check PASS (base layers, pins, pin order, outline); masks V1 to M7 | met |
+| Bypass | word for word with the model | 8 runs of the bypass bench pass on the RTL and on the changed netlist | met |
+| Memory BIST on the final netlist | pass | gate simulation of all three layouts: pass, fault runs fail; bit 42 stuck at 1 and 0 found on the changed netlist | met |
+| Scan shift | every chain | 4 partition chains and 20 top chains of the base and changed netlists, spare flops included | met |
+| Coverage | 90% lines and branches | 99.3% and 99.2% with the patch (99.5% and 99.4% without) | met |
+| Mutants | 26 of 30, 14 of 20 in control | changed top 28 of 30 and 18 of 20; 11 of 11 hand mutants of the bypass logic | met |
 
-Release 1.1's own aims, against release 1.0 (runs/release-1.1.rst):
+Release 1.1's own aims, on the release 1.2 base (runs/release-1.2.rst):
 
 | Aim | Measured | State |
 |---|---|---|
-| Scan hold cells and latches under 10% of 1.0's, partition | 78 + 4 latches = 82 of 754 (10.9%) | missed: the partition's 15 ps hold repair margin, which stays |
-| The same at the top | 176 + 4 latches = 180 of 2,446 (7.4%) | met |
-| The top's functional hold cells under a third of 1.0's | 695 of 2,246 (30.9%) | met |
-| Placed cells at least 4,000 fewer | 7,556 fewer | met |
-| The top's power at the peak workload under 1.0's 361.47 mW | 361.36 mW | met, by 0.11 mW |
+| Scan hold cells and latches under 10% of 1.0's, partition | 116 + 4 latches = 120 of 754 (15.9%) | missed, as at 1.1 (10.9%), and worse |
+| The same at the top | 212 + 4 latches = 216 of 2,446 (8.8%) | met |
+| The top's functional hold cells under a third of 1.0's | 1,031 of 2,246 (45.9%) | missed: the top's tree is 42 ps later (runs/release-1.2.rst) |
+| Placed cells at least 4,000 fewer than 1.0's | 6,420 fewer, spares included | met |
+| The top's power at the peak workload under 1.0's 361.47 mW | 362.08 mW base, 362.06 mW changed | missed by 0.6 mW |
 
 ## What is open
 
-- DRC at the top (`signoff/pending`, a tool row). The sign-off command draws a black-box macro's
+- DRC at both tops (`signoff/pending`, tool rows). The sign-off command draws a black-box macro's
   LEF pins only where the checked level places it, so inside the partitions' GDS each via and
-  route end on a ring macro's M4 pin stands alone. In the release 1.1 run the markers of rules
-  that stock blocks do not break are 6,284 M4.W.3 and 28 M4.S.2; the partition's own run, which
-  draws the pins, finds none. `make drc-macro-pins` draws the pins into a copy of the top's GDS
-  and runs the flow's deck on every window that holds a ring macro pin (runs/macro-pin-drc.rst).
-- The partition misses release 1.1's scan hold aim by 7 cells: 79 scan hops keep 8 ps without
-  their cell but not the partition's 15 ps repair margin.
+  route end on a ring macro's M4 pin stands alone. In the release 1.2 runs the markers of rules
+  that stock blocks do not break are 6,328 M4.W.3 and 28 M4.S.2 in each top; the partition's own
+  run, which draws the pins, finds none. `make drc-macro-pins` and `make drc-macro-pins-eco` draw
+  the pins into a copy of each top's GDS and run the flow's deck on every window that holds a ring
+  macro pin (runs/macro-pin-drc.rst).
+- The top's clock tree is 42 ps later than at release 1.1, after the balance step between the
+  top's registers and the partitions' added a buffer on each side, and the top needs 1,031
+  functional hold cells against 695. Two trials did not do better (runs/release-1.2.rst).
+- The partition's scan hold cells rose from 78 to 116, further from release 1.1's aim.
+- A fault that ORed the bypass bit onto the BIST data would pass every test, since that bit is
+  always 0 when BIST can start (R37).
+- The project's own equivalence script gave no answer on the routed changed top within its
+  budget; the sign-off command's equivalence check of that netlist passes.
 - The nine ungated register groups of over 64 flops stay ungated, each listed with its enable or
   reason in runs/clock-gating-1.0.rst.
 - The sign-off DRC samples windows, 276 of the top's 1,378 and 58 of the partition's 286.
@@ -103,6 +116,12 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make model-test` | reference model and curve tables (`model/`) |
 | `make bench` | lock, design and testbench checks of the sign-off command |
 | `make mutants` | the same with mutants |
+| `make eco-rtl` | the RTL with the bypass patch, in build/eco/rtl |
+| `make mutants-eco xprop-eco` | mutants and coverage, and the four-state run, on the patched RTL with the bypass bench |
+| `make bypass-bench` | the bypass bench on the patched RTL (`scripts/bypass_mutants.sh` runs hand mutants against it) |
+| `make route-eco signoff-eco` | the metal-only bypass change on the routed top, to GDS, and its whole sign-off |
+| `make mask-list-eco` | GDS layers that differ between the base top and the changed top |
+| `make scan-eco bypass-gates-eco` | scan shift and the bypass bench on the changed top's netlist |
 | `make synth equiv` | synthesis of both levels and equivalence with the RTL |
 | `make place-layer check-layer` | floorplan and placement of the partition, and the floorplan check |
 | `make place-top check-top` | the same for the top |
@@ -110,7 +129,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make xprop` | four-state run from X: controls known after reset |
 | `make gate-assert-selftest` | the clock gate's assertion stops a four-state run whose gate enable comes from an unreset register, and passes it with the register reset |
 | `make route-layer route-top` | clock tree, routing, hold ECO, GDS and views of each level |
-| `make signoff` | both levels to GDS, both whole sign-off runs and every check of the project's own, each step run even when one before fails |
+| `make signoff` | both levels to GDS, the changed top, the three whole sign-off runs and every check of the project's own, each step run even when one before fails |
 | `make signoff-layer signoff-top` | the whole sign-off of one level (the partition's with its clock check) |
 | `make flat-timing` | flat timing of both final netlists, every mode at SS and FF |
 | `make macro-timing` | worst setup and hold at the macro pins of both levels |
@@ -140,4 +159,6 @@ ASAP7 kit and the open tools installed with it.
 - `doc/pins.rst` and `doc/size.rst`: the top's pin list and the size of each level by unit.
 - `doc/release-1.0.rst`: the deliverables of release 1.0, its open items and known weaknesses.
 - `doc/release-1.1.rst`: what release 1.1 changed, its before-and-after table and its aims.
+- `doc/release-1.2.rst`: the spare cells and the bypass made in metal, with their before-and-after
+  table and known limits.
 - `runs/index.rst`: the table of runs and a record of each run that decided something.
