@@ -340,3 +340,36 @@ fix that followed.
      - 6,312 (tool)
      - --
      - `Release 1.1 from a clean checkout <clean-signoff-1.1.rst>`_
+   * - release 1.2 spare trial, four clusters
+     - bkr_layer
+     - 9f23505 and the spare stage
+     - logic, timing and layout groups, floorplan check, scan shift: all pass
+     - +26.8
+     - 0
+     - +10.4
+     - 0
+     - --
+     - 3,480
+     - `Spare cell trial, release 1.2 <spare-trial-1.2.rst>`_
+   * - release 1.2 base sign-off runs
+     - both
+     - 699bfa7 (layouts)
+     - whole sign-off, partition PASS, top OPEN on DRC (tool)
+     - +56.8 / +20.0
+     - 0
+     - +9.1 / +5.5
+     - 0
+     - 0 / 6,356 (tool)
+     - 3,460 / 5,192
+     - `Release 1.2 <release-1.2.rst>`_
+   * - release 1.2 changed top (metal-only bypass)
+     - bkr_top
+     - 699bfa7 (eco/bypass/eco.tcl)
+     - whole sign-off OPEN on DRC (tool), frozen PASS, masks V1 to M7
+     - +18.7
+     - 0
+     - +5.5
+     - 0
+     - 6,356 (tool)
+     - 5,192
+     - `Release 1.2 <release-1.2.rst>`_
