@@ -12,16 +12,23 @@ scan chains cover the core. The block is a hard macro of ASAP7 cells with four
 hardened partitions (``bkr_layer``) and 72 SRAM macros inside, and it is
 powered through bumps on M9 over its whole area.
 
+Release 1.2 adds spare cells to both levels and one functional change, the
+``BYPASS`` register, made on the top in metal and via layers alone. The block
+you receive is this changed top. It holds the base layout's cells in their
+places, and its partitions are the base's (Spare cells and metal-only
+changes).
+
 These notes give what you need to place the block on the chip and to bring it
 up. The arithmetic and the internals are in the Jyvaskyla-BKR specification,
 and the full register and port reference in the Jyvaskyla-BKR interface.
 Figures that depend on the layout carry the commit of the run that made them,
-marked for refresh.
+marked for refresh. Where the base top and the changed top differ, the changed
+top's figure is given with the base's in parentheses.
 
 Outline and pins
 ================
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -95,7 +102,9 @@ ranges, the stream pins to the middle half of the west and east edges
 (y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
 channel. The pin placer chooses the order of the bits inside those ranges, so a
 new layout of the top can move a bit. Take the positions from the pin list of
-the layout you receive, not from these notes.
+the layout you receive, not from these notes. A metal-only change keeps the
+outline, the pins and their order, and the changed top's sign-off checks that
+they match the base's.
 
 Port budgets
 ------------
@@ -177,13 +186,14 @@ pin (below).
 on an input in the same cycle. ``scan_en`` and ``test_mode`` are static in each
 mode and are not timed as data.
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
-The whole sign-off run of the top (``make signoff-top``, figures in
-runs/signoff.csv) measured the clock and the slacks below. The worst setup
-path at every corner is ``out_ready`` into the compositor's store control. The
-worst hold path at FF runs from a channel's second sum register into the
-compositor.
+The whole sign-off run of the changed top (``make signoff-eco``, figures in
+runs/signoff.csv) measured the clock and the slacks below, and the base top's
+run (``make signoff-top``) is given where it differs. The worst setup path at
+SS is ``in_valid`` into the parser's input register, and at TT and FF it is the
+scan hop from chain 16's lockup latch into the compositor. The worst hold path
+at FF runs from a channel's second sum register into the compositor.
 
 .. list-table::
    :header-rows: 1
@@ -194,36 +204,41 @@ compositor.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 425 ps
-     - 321 ps
-     - 263 ps
+     - 465 ps
+     - 353 ps (352 ps)
+     - 288 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
-     - 74 ps
+     - 75 ps
      - 55 ps
      - 44 ps
    * - Worst setup slack, func and mbist
-     - +18.6 ps
-     - +131.0 ps
-     - +192.0 ps
+     - +18.7 ps (+20.0 ps)
+     - +129.4 ps (+129.2 ps)
+     - +185.5 ps (+185.3 ps)
    * - Worst hold slack, every mode
-     - +23.4 ps
-     - +11.7 ps
-     - +5.3 ps
+     - +18.3 ps (+18.2 ps)
+     - +10.7 ps (+10.6 ps)
+     - +5.5 ps
+
+The clock arrives about 40 ps later than in release 1.1 (425 ps at SS), so
+allow for the new insertion delay when you balance your clock to the stripe
+reader and the upsampler.
 
 The sign-off run times each partition through its own timing view. A flat run
-of both final netlists on their extracted wires (``make flat-timing``) agrees
-with it. Its worst setup slack is +33.0 ps at SS and its worst hold slack
-+5.3 ps at FF.
+of both final netlists on their extracted wires (``make flat-timing-eco``, and
+``make flat-timing`` for the base top) agrees with it. Its worst setup slack is
++21.0 ps (+20.9 ps) at SS and its worst hold slack +5.5 ps at FF.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
-checks taken 10% larger (``make macro-timing``). The least hold on a macro pin
-is +9.0 ps at FF in the top, on a delay macro's write data, and +11.1 ps in a
-partition, on bank 13's chip enable. Setup on a macro pin has at least
-+116.8 ps, at SS. Inside a partition the clock reaches each ring macro 42.7 to
-74.2 ps before its bank's flops at SS, inside the window of 40 to 80 ps that
-the partition's clock check sets (``make clock-layer``). At FF the lead is
-27.2 to 45.7 ps and is only reported, because hold at FF is judged on the macro
-pins themselves.
+checks taken 10% larger (``make macro-timing-eco``, and ``make macro-timing``
+for the base top). The least hold on a macro pin is +13.8 ps (+13.7 ps) at FF
+in the top, on a delay macro's write data, and +13.4 ps in a partition, on
+bank 4's write data. Setup on a macro pin has at least +156.9 ps (+181.7 ps),
+at SS on a delay macro's write data. Inside a partition the clock reaches each
+ring macro 51.2 to 72.3 ps before its bank's flops at SS, inside the window of
+40 to 80 ps that the partition's clock check sets (``make clock-layer``). At FF
+the lead is 34.3 to 49.9 ps and is only reported, because hold at FF is judged
+on the macro pins themselves.
 
 Clocks and modes
 ================
@@ -359,10 +374,18 @@ register. Writes go to a shadow set in stream order, and the next ``sos``
 pixel loads them into the active set, so the stripe in progress keeps the set
 it started with. Registers cannot be read back. The registers are ``HEIGHT``
 (0x00), ``FOCUS`` (0x01), the layer bounds (0x02 to 0x04), ``RAMP_SCALE``
-(0x05) and the two curve tables (0x10 to 0x1F, 0x20 to 0x5F). Their fields and
-reset values are in the interface document's section Configuration. The
-reset values give a usable default rendering, so a stream that carries no
-configuration works.
+(0x05), ``BYPASS`` (0x07) and the two curve tables (0x10 to 0x1F, 0x20 to
+0x5F). Their fields and reset values are in the interface document's section
+Configuration. The reset values give a usable default rendering, so a stream
+that carries no configuration works.
+
+``BYPASS`` (data bit 0, reset 0) turns the blur off for whole stripes. Every
+output word of a stripe that started with it set carries its pixel's own
+colour in place of the composited one, while the depth, the flags, the word
+count, the latency and the stall behaviour stay as they are. Filler words
+after a framing error stay composited. The interface document describes the
+register in its section Depth-of-field bypass. The base top has no such
+register and treats 0x07 as an unknown address.
 
 Framing checks
 --------------
@@ -393,7 +416,8 @@ and ``HEIGHT``, and keeps one sticky bit for each kind of error until
        column without ``eos``
      - the stripe ends with this pixel
    * - 4
-     - a configuration word with an unknown address
+     - a configuration word whose bits 41:32 lie outside 0x000 to 0x005,
+       0x007 and 0x010 to 0x05F
      - the word is ignored
    * - 5
      - bits 47:46 not zero, on any word
@@ -408,7 +432,8 @@ and drops every pixel before that ``sos`` (setting bit 1). A stripe cut by an
 error therefore gives 256 output words for every row it reached, and the output
 count equals the input pixel count only for stripes without errors. To recover
 you need do nothing but send the next stripe from its ``sos``. Bits 4 and 5
-end nothing.
+end nothing. Note that a write to 0x07 no longer sets bit 4 in the changed
+top, while the base top still sets it.
 
 Latency and throughput
 ======================
@@ -418,15 +443,17 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
 With pixels offered at full rate and ``out_ready`` high, the word of a pixel
 is taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
 2,048 cycles and 62 cycles of pipeline. A simulation of the RTL on the
 testbench's workload stream measured that figure on every pixel of its first
-two stripes, at commit 988e223, and the RTL has not changed since. Inside it,
-the 18 cycles from the ring read to ``out_valid`` are held by assertions in
-the RTL, against the specification's limit of 20. The cycle count follows the
+two stripes, at commit 988e223, and the logic of the base RTL has not changed
+since. The bypass adds no pipeline stage (Jyvaskyla-BKR specification,
+Depth-of-field bypass), so the changed top has the same count. Inside it, the
+18 cycles from the ring read to ``out_valid`` are held by assertions in the
+RTL, against the specification's limit of 20. The cycle count follows the
 input. A reader that runs slower delays its output by the same 8 rows of its
 own pace.
 
@@ -437,10 +464,10 @@ most 256 cycles later than they would behind a following stripe (249 cycles
 in the same simulation).
 
 The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s, and gives
-one output word for each. Configuration words can come in consecutive
-cycles. You may offer words at any time, and ``in_ready`` paces them. The
-testbench's workload run in the top's sign-off measured 7.9994 cycles a pixel
-in and 8.0000 out over three back-to-back stripes, from the first to the last
+one output word for each. Configuration words can come in consecutive cycles.
+You may offer words at any time, and ``in_ready`` paces them. The testbench's
+workload run in the sign-off of both tops measured 7.9994 cycles a pixel in
+and 8.0000 out over three back-to-back stripes, from the first to the last
 input pixel taken with ``out_ready`` high, and failed above 8.0. A reader
 pause before an ``sos`` costs at most its own length. A pause of 256 cycles or
 more, while rows still wait to retire, starts a flush row, and a pixel that
@@ -497,7 +524,9 @@ and is 0 outside Shift-IR and Shift-DR.
      - captures 0
 
 A controller's fields read zero until its done bit reads 1. An error bit
-appears at Capture-DR within three ``tck`` periods of being set.
+appears at Capture-DR within three ``tck`` periods of being set. The
+``BYPASS`` instruction is unrelated to the configuration register of the same
+name.
 
 Memory BIST
 -----------
@@ -521,18 +550,19 @@ pass that writes zero everywhere, so the ring is clear when it reports done.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
-operations on each of 256 words) and the clear pass of 256. At the ports,
-from the last rising ``clk`` edge before the falling ``tck`` edge in Update-DR
-to the first rising edge with ``in_ready`` high again, it takes 5,390 cycles
-with any partition controller selected and 5,387 with the delay controller
-alone, one more where the start synchroniser resolves late. At 1.188 GHz that
-is 4.54 us. The testbench's ``bist`` run checks the count, and it read 5,390
-and 5,387 in the top's whole sign-off run (``make signoff-top``). Loading
-start = 0 before done cancels the run, the controllers clear their macros and
-``in_ready`` returns 320 cycles after the synchronised start falls.
+operations on each of 256 words) and the clear pass of 256. At the ports, from
+the last rising ``clk`` edge before the falling ``tck`` edge in Update-DR to
+the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
+any partition controller selected and 5,387 with the delay controller alone,
+one more where the start synchroniser resolves late. At 1.188 GHz that is
+4.54 us. The testbench's ``bist`` run checks the count, and it read 5,390 and
+5,387 in the whole sign-off runs of both tops (``make signoff-top
+signoff-eco``). Loading start = 0 before done cancels the run, the controllers
+clear their macros and ``in_ready`` returns 320 cycles after the synchronised
+start falls.
 
 Scan
 ----
@@ -541,14 +571,18 @@ Enter shift mode with ``scan_en`` = 1 and ``test_mode`` = 1, and shift at
 250 MHz (4 ns) on ``clk``. In ``test_mode`` the reset synchroniser is
 bypassed, so the tester controls ``rst_n`` directly. Every flop in the
 ``clk`` domain is an ASAP7 ``SDFH`` scan flop, which has only an inverted
-output, so each flop passes its bit on inverted. A chain with an odd number of
-flops gives its pattern back inverted.
+output, so each flop passes its bit on inverted. So does each inverter that
+the flow put on a scan path, and a chain with an odd number of flops and
+inverters together gives its pattern back inverted. Take each chain's polarity
+from the table below, not from its length.
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
-The chains below were traced from ``scan_in`` to ``scan_out`` in the final
-netlists (``make scan-report``), and ``make scan-layer scan-top`` shifted
-through every one of them in simulation.
+The chains below were traced from ``scan_out`` back to ``scan_in`` in the
+final netlists of the partition and of both tops, which have the same chains.
+``make scan-layer scan-top`` and ``make scan-eco`` shifted through every one of
+them in simulation. The lengths include the spare flops, 30 in each partition
+and 56 at the top, each of them on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -558,17 +592,21 @@ through every one of them in simulation.
      - Run through
      - Flops
      - At ``scan_out``
-   * - 0, 4, 8, 12
-     - partition 0, 1, 2, 3, its chain 0
-     - 956
-     - as shifted in
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+   * - 0, 1, 4, 5, 8, 9, 12, 13
      - partition k = n / 4, its chain n mod 4
-     - 957
+     - 964
+     - as shifted in
+   * - 2, 6, 10, 14
+     - partition k = n / 4, its chain 2
+     - 964
+     - inverted
+   * - 3, 7, 11, 15
+     - partition k = n / 4, its chain 3
+     - 965
      - inverted
    * - 16 to 19
      - the top's own flops
-     - 1,844
+     - 1,858
      - as shifted in
 
 Each chain holds one lockup latch (``scan_lockup_N`` in its level,
@@ -578,9 +616,9 @@ lengths above are the shift cycles. Your pattern generator must model it as a
 latch between two flops, not as a chain element. No chain ends on a latch.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
-load of 1,844 shift cycles, 7.4 us at 4 ns. Of the 22,799 flops of the block,
-22,684 are on chains, 99.5%: all 3,827 of each partition and 7,376 of the
-top's 7,491. No chain ends on the first stage of a synchroniser. The 115 flops
+load of 1,858 shift cycles, 7.4 us at 4 ns. Of the 22,975 flops of the block,
+22,860 are on chains, 99.5%: all 3,857 of each partition and 7,432 of the
+top's 7,547. No chain ends on the first stage of a synchroniser. The 115 flops
 left off are the TAP's own, because the TAP controls the test while the chains
 shift, runs on ``tck`` and is reset asynchronously by ``trst_n``, which the
 scan flop cannot take.
@@ -614,23 +652,28 @@ scan flop cannot take.
      - 10
      - two-stage synchronisers of the 5 done bits into ``tck``
 
+Generate the scan patterns from the hand-off netlist, which is the changed
+top's. The spare flops lengthen the chains, and the change connects spare
+gates and flops that the base netlist leaves tied, so patterns of release 1.1
+or of the base top do not fit.
+
 Power
 =====
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
-The figures below come from the whole sign-off runs of both levels (power at
-TT in func mode, ``make signoff-layer signoff-top``, runs/signoff.csv). The
-workload is the testbench's ``workload`` run: three back-to-back stripes of 16
-rows at full rate with ``out_ready`` high, every pixel within 40 depth codes of
-a layer bound so that it splits between two layers, every pixel at the largest
-disc radius of 7, which keeps the most ring banks busy, and random colours.
-The activity is that run's own at 1.188 GHz, about 202 us with a second pass
-that has reader pauses. It comes from a simulation without cell delays, so
-glitch power is left out. The SRAM macros' power is an estimate, from their
-Liberty view at that activity and a fixed share that the sign-off
-configuration adds for each macro (1.2 mW a ring bank, 0.5 mW a delay
-macro).
+The figures below come from the whole sign-off runs of the partition and the
+changed top (power at TT in func mode, ``make signoff-layer signoff-eco``,
+runs/signoff.csv). The workload is the testbench's ``workload`` run: three
+back-to-back stripes of 16 rows at full rate with ``out_ready`` high, every
+pixel within 40 depth codes of a layer bound so that it splits between two
+layers, every pixel at the largest disc radius of 7, which keeps the most ring
+banks busy, and random colours. The activity is that run's own at 1.188 GHz,
+about 202 us with a second pass that has reader pauses. It comes from a
+simulation without cell delays, so glitch power is left out. The SRAM macros'
+power is an estimate, from their Liberty view at that activity and a fixed
+share that the sign-off configuration adds for each macro (1.2 mW a ring bank,
+0.5 mW a delay macro).
 
 .. list-table::
    :header-rows: 1
@@ -642,28 +685,33 @@ macro).
      - Of which leakage
      - Of which clock tree
    * - one partition
-     - 80.51 mW
+     - 80.49 mW
      - 72.52 mW (16 ring banks)
      - 2.11 mW
-     - 2.78 mW
+     - 2.77 mW
    * - the top's own cells and delay macros
-     - 39.3 mW
+     - 40.1 mW
      - 30.6 mW (8 delay macros)
-     - 1.10 mW
-     - 3.33 mW
+     - 1.13 mW
+     - 3.88 mW (3.89 mW)
    * - the whole block
-     - 361.4 mW
+     - 362.1 mW
      - 320.7 mW
      - 9.6 mW
-     - 14.4 mW
+     - 15.0 mW
 
-The top's own figures are the top's run less four times the partition's.
+The top's own figures are the top's run less four times the partition's. The
+base top's run gave 362.08 mW and the changed top's 362.06 mW, both with
+``BYPASS`` at 0. The spare flops draw 46 uW of clock power in each partition
+and 69 uW at the top (84 uW in the base top), and the spares' leakage is below
+1 uW at either level.
 
 The block's supply is 0.7 V. The drop limit is 3% per rail at 1.25 times the
 peak workload's power, with the drops of both levels added, which leaves 0.7%
 to a partition and 1.7% to the top at the workload's own power. Drop is linear
 in current, so the 1.25 column is the measured drop scaled. ``make ir-sum``
-adds the levels.
+adds the levels for the base top and ``make ir-sum-eco`` for the changed top,
+and both give the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -676,40 +724,40 @@ adds the levels.
      - Worst point
    * - partition
      - VDD
-     - 0.56% (3.90 mV)
-     - 0.70%
-     - a leaf clock buffer near the south edge
+     - 0.52% (3.62 mV)
+     - 0.65%
+     - the clock buffer of bank 9's macro, at the north edge
    * - partition
      - VSS
-     - 0.46% (3.20 mV)
-     - 0.57%
-     - the clock buffer of bank 14's macro, at the north edge
+     - 0.45% (3.13 mV)
+     - 0.56%
+     - the clock buffer of bank 13's macro, at the north edge
    * - top
      - VDD
-     - 0.46% (3.19 mV)
-     - 0.57%
+     - 0.48% (3.34 mV)
+     - 0.60%
      - the clock root buffer beside the clock pin
    * - top
      - VSS
-     - 1.31% (9.19 mV)
-     - 1.64%
-     - the clock buffer of a delay macro at the north-east corner, where M8
-       is fed from one side
+     - 1.29% (9.01 mV)
+     - 1.61%
+     - the clock buffer of a delay macro on the east edge near the south-east
+       corner, where M8 is fed from one side
    * - both levels
      - VDD
      -
-     - 1.27%
+     - 1.24%
      - limit 3%
    * - both levels
      - VSS
      -
-     - 2.21%
+     - 2.17%
      - limit 3%
 
 Power grid and bumps
 --------------------
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -821,35 +869,93 @@ exception.
 Inside each partition the scan ports are false in func and mbist for the same
 reason, and mbist holds the partition controller's select at 1 in the same way.
 
+Spare cells and metal-only changes
+==================================
+
+.. figure-from: 699bfa7 (release 1.2 layouts)
+
+Both levels carry spare cells, so that a later fix needs new metal and via
+masks only. The spares stand in clusters of 14 cells (two scan flops, NAND2,
+NOR2, two inverters, two AO22, OA22, XOR2, BUFx2, BUFx4 and a tie pair), and
+each is named ``spare_cNN_KIND``, where NN is the cluster. A cluster goes to
+every tile of a regular pitch that holds logic, so the spares follow the logic
+into every strip and channel and never lie on a macro. Their gate inputs are
+tied within the cluster and their outputs are open. The spare flops are on the
+scan chains (Scan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 18 28
+
+   * - Level
+     - Clusters
+     - Spares (flops)
+     - Used by the bypass
+   * - ``bkr_layer``
+     - 15, on a 45 um pitch
+     - 210 (30)
+     - none
+   * - ``bkr_top``
+     - 28, 24 of them on a 60 um pitch, two beside the parser's
+       configuration decode and two beside the compositor's output register
+     - 392 (56)
+     - 69 (13)
+
+A change is made as a script on the top's final database that connects spare
+cells by their instance and net names. It adds, removes and moves no cell,
+and it stops if the instance count changes. Only the nets that gain or lose a
+pin are routed again. Hold on the new paths, and on the scan hops of spare
+flops moved to another clock leaf, is met with the nearest unused spare
+buffers. The changed top is signed off under its own configuration, whose
+``[frozen]`` table checks that the base layers, the pins, their order and the
+outline are the base's. ``make mask-list-eco`` then compares the base and the
+changed GDS layer by layer and fails if a front-end layer up to V0 differs.
+
+The bypass (``eco/bypass/eco.tcl``) connects 51 spares by name, 13 of them
+flops, and 18 spare buffers for hold, 69 of the top's 392. It needs new masks
+for V1 to M7, 12 masks in all, and the partitions' GDS stays the base's.
+After it, 323 spares remain at the top, 43 of them flops, and all 210 in each
+partition.
+
 Open items
 ==========
 
-.. figure-from: 898775f (release 1.1 layouts)
+.. figure-from: 699bfa7 (release 1.2 layouts)
 
-The partition's whole sign-off run gives SIGNOFF PASS. The top's run gives
-SIGNOFF OPEN on one row alone, its DRC tool row, which stands in
-``signoff/pending``. No other check of the top fails.
+The partition's whole sign-off run gives SIGNOFF PASS. The runs of the base
+top and the changed top give SIGNOFF OPEN on one row alone, their DRC tool
+row, which stands in ``signoff/pending``. No other check of either top fails.
+The base top's record check first failed on the cell area that the spares add,
+and its figures were recorded again.
 
-The DRC deck ran on 276 of the top's 1,378 windows and found 6,412 markers of
-two rules, 6,384 of M4.W.3 and 28 of M4.S.2. Every one lies inside a ring
-macro's outline in a partition, and none is on the top's own delay macros or
-anywhere else. The sign-off command draws a black-box macro's LEF pins only
-where the checked level places it, so at the top each M4 via and route end on
-a ring macro's pin stands alone, while the partition's own run, which draws
-the pins, finds none. This is taken as a fault of the tool. The project's own
-check, ``make drc-macro-pins``, draws the ring macros' pins into a copy of the
-top's GDS and runs the flow's deck on all 64 ring macro windows. It finds no
-marker beyond the rules that stock blocks break.
+In each top the DRC deck ran on 276 of the 1,378 windows and found 6,356
+markers of two rules, 6,328 of M4.W.3 and 28 of M4.S.2. Every one lies inside
+a ring macro's outline in a partition, and none is on the top's own delay
+macros or anywhere else. The sign-off command draws a black-box macro's LEF
+pins only where the checked level places it, so at the top each M4 via and
+route end on a ring macro's pin stands alone, while the partition's own run,
+which draws the pins, finds none. This is taken as a fault of the tool. The
+project's own check, ``make drc-macro-pins``, draws the ring macros' pins into
+a copy of the top's GDS and runs the flow's deck on all 64 ring macro windows.
+It finds no marker beyond the rules that stock blocks break, in the base top
+and in the changed top (``make drc-macro-pins-eco``).
 
-The row on the ring macros' clock lead at FF is closed, because hold at FF is
-now judged on the macro pins with the macros' checks derated (Port budgets).
 The limits below remain, and you should weigh them when you use the block.
 
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +5.3 ps at FF, runs between registers
+  corners. The top's worst hold path, +5.5 ps at FF, runs between registers
   and touches no macro.
+* The top's clock tree is about 40 ps later than in release 1.1. The
+  partition's insertion delay rose by 13.6 ps, and the flow's balance step
+  between the top's own registers and the partitions' then added a buffer on
+  each side. The top's functional hold repair grew from 695 to
+  1,031 cells, which misses release 1.1's aim of under 749.
+* The partition's hold cells on scan paths rose from 78 to 116, so the
+  partition still misses release 1.1's aim for them.
+* A fault that ORed the bypass bit onto the BIST data would pass every test,
+  because bit 42 of the delay word is always 0 when a BIST run can start.
 * The power and drop figures rest on estimated macro power, and on activity
   without glitches.
 * Some answers to surviving mutants rest on the project's ring macro model,
@@ -858,8 +964,8 @@ The limits below remain, and you should weigh them when you use the block.
 * The top's equivalence proof lets the reference's unknown values take any
   value (tools/README.rst).
 * The sign-off's comparison of each netlist with the RTL is not a full proof.
-  38 of the top's 23,452 compare points (in the evaluator's multiplier) and
-  84 of the partition's 12,760 (in the scatter unit) rest on 20,000 random
-  cycles.
+  37 of the changed top's 23,519 compare points (38 of the base top's 23,488),
+  in the evaluator's multiplier, and 87 of the partition's 12,781, in the
+  scatter unit, rest on 20,000 random cycles.
 * The pins other than ``clk`` and ``rst_n`` are placed, not fixed, and can move
   when the top is laid out again.

@@ -6,7 +6,7 @@ Release 1.2 puts spare cells into the base layout of both levels and proves them
 functional change, the depth-of-field bypass, made on the top in metal and via layers alone. The
 base layouts are built from the release 1.1 RTL with the spare stage added. The changed top is
 made from the base top's final database by ``eco/bypass/eco.tcl``. Every figure below comes from
-the layouts built at commit 9610bd3 with eight threads, and from the whole sign-off runs of those
+the layouts built from the files of commit 699bfa7 with eight threads, and from the whole sign-off runs of those
 layouts. The baseline is release 1.1 (runs/census-1.1.csv and its sign-off runs).
 
 Trial
@@ -162,9 +162,11 @@ gave one more. Afterwards no endpoint is under 8 ps at FF.
    slow: setup WNS 14.1 ps   out_ready -> u_compositor.out_data[42]$_DFFE_PP_/D
 
 The worst new setup path has 135 ps of slack (the delay word across the die), and the worst
-new hold path at FF 12.5 ps before the buffers. The top's worst setup path is still ``out_ready``
-into the compositor's output register, 14.1 ps in the flow's timing (15.6 ps in the base) and
-18.7 ps in sign-off (20.0 ps in the base).
+new hold path at FF 12.5 ps before the buffers. Release 1.1's worst setup path at the top,
+``out_ready`` into the compositor's output register, keeps +14.1 ps in the flow's timing after the
+change (+15.6 ps in the base) and +25.1 ps in flat timing on the extracted wires (+25.6 ps in the
+base). In sign-off and flat timing the worst setup path of both tops is now ``in_valid`` into
+``u_parser.head[20]``: +18.7 ps in the changed top's sign-off run and +20.0 ps in the base's.
 
 Mask list
 =========
