@@ -130,6 +130,14 @@ Before and after
      - 56.0%
      - 89.0%
      - 89.1%
+   * - SLVT share of placed cells
+     - 6.6%
+     - 6.2%
+     - 6.0%
+     - 12.4%
+
+The top's SLVT share doubled, within the specification's 28%. Its setup repair after the later
+tree chose SLVT cells more often, and the share was not examined further.
 
 The spares cost 46 uW of clock power in each partition (30 flops) and leak 0.3 uW there. At the
 top the power rose by 0.72 mW, from the spare flops and the longer tree with its hold cells.

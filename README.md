@@ -59,8 +59,11 @@ The pictures show the placed layouts of both levels (`make picture-layer picture
 | Cells | about 116,000 | 4 x 23,441 + 31,033 = 124,797 placed, 1,232 of them spares; design cells 4 x 23,231 + 30,641 = 123,565 | 6.5% over without spares, the design's size (doc/size.rst) |
 | Spare cells | about 1% of each level | 210 of 23,441 (0.9%) in the partition, 392 of 31,033 (1.3%) at the top | met |
 | SRAM macros | 63 at 14 rows | 72 at 16 rows (runs/first-synthesis.rst) | ring depth set from the first count |
-| Utilization | 54% | 56.0% partition; top strips (sign-off measure 89.1%, partitions counted as macros) | met |
-| Outline | partition at most 28,500 um2, top at most 140,000 um2 | 27,310 um2; 523.0 x 258.1 um = 135,008 um2 | met |
+| SLVT share | at most 28% | 6.2% partition, 12.4% top, 7.8% both | met |
+| Utilization | 54% | 56.0% partition; top strips 55.5% (sign-off measure 89.1%, partitions counted as macros) | met |
+| Outline | partition at most 28,500 um2, top at most 140,000 um2 | 27,310 um2; 523.0 x 258.1 um = 135,008 um2 (2.03 wide) | met |
+| Channels | at most 10 um | 9.72 um (horizontal), 9.94 um (vertical) | met |
+| Routing layers | M1-M6 partition, M1-M7 top, M8-M9 power | partition M2-M6, top M2-M7, M8 and M9 only in the grid | met |
 | Static IR drop, partition | 0.7% at the workload | VDD 0.52%, VSS 0.45% at 80.5 mW | met |
 | Static IR drop, top | 1.7% at the workload | VDD 0.48%, VSS 1.29% at 362.1 mW, partitions included | met |
 | Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.24%, VSS 2.17% | met |
