@@ -136,8 +136,8 @@ Before and after
      - 6.0%
      - 12.4%
 
-The top's SLVT share doubled, within the specification's 28%. Its setup repair after the later
-tree chose SLVT cells more often, and the share was not examined further.
+The top's SLVT share doubled (1,787 to 3,848 cells), within the specification's 28%. Which repair
+step chose the extra SLVT cells was not examined.
 
 The spares cost 46 uW of clock power in each partition (30 flops) and leak 0.3 uW there. At the
 top the power rose by 0.72 mW, from the spare flops and the longer tree with its hold cells.
