@@ -72,9 +72,12 @@ handoff-views:
 	@echo "handoff: copied $(words $(HANDOFF_COPIES)) files of the layouts"
 
 # Bump table, the same map as the one that fed the sign-off's drop analysis
+# The feed points are compared without the header, which names the layout they were read from.
 	$(PYTHON) scripts/bump_map.py --def $(HANDOFF_TOP_PNR)/final.def \
 	  --table $(HANDOFF_DIR)/bkr_top/bkr_top.bumps.csv --sources $(HANDOFF_WORK)/power_sources.toml
-	@cmp -s $(HANDOFF_WORK)/power_sources.toml $(TOP_SOURCES) || \
+	@grep -v '^#' $(HANDOFF_WORK)/power_sources.toml > $(HANDOFF_WORK)/power_sources.points
+	@grep -v '^#' $(TOP_SOURCES) > $(HANDOFF_WORK)/committed_sources.points
+	@cmp -s $(HANDOFF_WORK)/power_sources.points $(HANDOFF_WORK)/committed_sources.points || \
 	  { echo "handoff: the bump map differs from $(TOP_SOURCES), which the sign-off read"; exit 1; }
 
 # LEF with the bump pads as supply pins
