@@ -373,3 +373,14 @@ fix that followed.
      - 6,356 (tool)
      - 5,192
      - `Release 1.2 <release-1.2.rst>`_
+   * - make signoff from a clean checkout
+     - both
+     - c99ad2d
+     - all three layouts rebuilt to the release 1.2 GDS, every step passed (107 min)
+     - +18.7 (changed top)
+     - 0
+     - +5.5
+     - 0 (top)
+     - 6,356 (tool)
+     - --
+     - `Release 1.2 from a clean checkout <clean-signoff-1.2.rst>`_
