@@ -31,7 +31,8 @@ and the floorplan checks pass. Under the project's rules neither top is therefor
 Figures are those of release 1.2. They come from the release 1.2 layouts, built from the files of
 commit 699bfa7 (the base of both levels and the changed top), and from the whole sign-off runs of
 those layouts (runs/signoff.csv, runs/figures.rst). `make signoff` from a clean checkout of commit
-c99ad2d is recorded in runs/clean-signoff-1.2.rst. Release 1.1 came from commit 7551366, with
+c99ad2d rebuilt all three layouts byte for byte and passed every step, and `make handoff` passed
+there (runs/clean-signoff-1.2.rst). Release 1.1 came from commit 7551366, with
 layouts built from commit 898775f, and release 1.0 from commit e96a997 with layouts from 57aa19c;
 their figures stand in runs/release-1.1.rst and runs/baseline-1.0.rst, and the before-and-after
 table of release 1.2 is in runs/release-1.2.rst.
