@@ -8,7 +8,7 @@ module bkr_compositor #(
 
   input  logic            sum_valid,
   input  logic [3:0][63:0] sum_data,
-  input  logic [41:0]     sharp_word,
+  input  logic [42:0]     sharp_word,
   input  logic            sharp_emit,
   input  logic            sharp_sos,
   input  logic            sharp_eol,
@@ -127,7 +127,7 @@ module bkr_compositor #(
   logic [LAYERS-1:0][18:0]      divisor_7;
   logic [LAYERS-1:0][2:0][15:0] color;
   logic [13:0]                  total_q;
-  logic [41:0]                  sharp_early;
+  logic [42:0]                  sharp_early;
   logic [2:0]                   flags_early;
 
   always_ff @(posedge gclk_load) begin
@@ -248,7 +248,7 @@ module bkr_compositor #(
   logic [16:0] double_total_5;
   logic [16:0] double_total_7;
   logic [9:0]  low_bits;
-  logic        no_cover;
+  logic        use_sharp;
   logic [41:0] sharp_late;
   logic [2:0]  flags_late;
 
@@ -258,8 +258,8 @@ module bkr_compositor #(
     double_total_5 <= 17'({total_q, 1'b0}) + 17'({total_q, 3'b000});
     double_total_7 <= 17'({total_q, 4'b0000}) - 17'({total_q, 1'b0});
     low_bits <= total_q[9:0];
-    no_cover <= total_q == 14'd0;
-    sharp_late <= sharp_early;
+    use_sharp <= (total_q == 14'd0) | sharp_early[42];
+    sharp_late <= sharp_early[41:0];
     flags_late <= flags_early;
   end
 
@@ -332,7 +332,7 @@ module bkr_compositor #(
     end
   end
 
-  // Stage 12: last quotient bit, clamp, sharp pixel where nothing covers
+  // Stage 12: last quotient bit, clamp, sharp pixel where nothing covers or the stripe is bypassed
   logic [47:0]     result;
   logic [2:0][9:0] blended;
   logic [2:0]      last_digit;
@@ -340,7 +340,7 @@ module bkr_compositor #(
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       last_digit[c] = {out_remainder[c][14:0], low_bits[0]} >= {1'b0, double_total};
-      if (no_cover) begin
+      if (use_sharp) begin
         blended[c] = sharp_late[10 * c +: 10];
       end else if (overflow[c]) begin
         blended[c] = 10'd1023;

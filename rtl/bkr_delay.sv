@@ -9,13 +9,13 @@ module bkr_delay (
   input  logic [$clog2(bkr_pkg::HALF)-1:0] delay_row,
   input  logic                          delay_read,
   input  logic                          delay_write,
-  input  logic [41:0]                   delay_word,
+  input  logic [42:0]                   delay_word,
   input  logic                          emit,
   input  logic                          emit_sos,
   input  logic                          emit_eol,
   input  logic                          emit_eos,
 
-  output logic [41:0]                   sharp_word,
+  output logic [42:0]                   sharp_word,
   output logic                          sharp_emit,
   output logic                          sharp_sos,
   output logic                          sharp_eol,
@@ -51,7 +51,7 @@ module bkr_delay (
   logic [7:0]          address;
   logic [ROW_BITS-1:0] row;
   logic                write;
-  logic [41:0]         word;
+  logic [42:0]         word;
   logic [3:0]          flags;
 
   bkr_clock_gate u_gate_command (
@@ -92,7 +92,7 @@ module bkr_delay (
       .ce        (enable[j]),
       .we        (write_enable),
       .addr      (address),
-      .wdata     ({22'd0, word}),
+      .wdata     ({21'd0, word}),
       .rdata     (rdata[j]),
       .bist_sel  (bist_sel),
       .bist_ce   (bist_ce),
@@ -105,7 +105,7 @@ module bkr_delay (
   // Hold the word read, then hand it on
   logic        gclk_read;
   logic        gclk_hand;
-  logic [41:0] read_word;
+  logic [42:0] read_word;
   logic [3:0]  read_flags;
 
   bkr_clock_gate u_gate_read (
@@ -125,7 +125,7 @@ module bkr_delay (
   );
 
   always_ff @(posedge gclk_read) begin
-    read_word <= rdata[row][41:0];
+    read_word <= rdata[row][42:0];
     read_flags <= flags;
   end
 

@@ -28,6 +28,7 @@ module bkr_evaluator (
   input  logic [7:0][3:0]       shadow_def_exp,
   input  logic [7:0][3:0][17:0] shadow_ramp_coef,
   input  logic [7:0][3:0][17:0] shadow_def_coef,
+  input  logic                  shadow_bypass,
 
   output logic                  busy,
   output logic                  result_valid,
@@ -44,7 +45,8 @@ module bkr_evaluator (
   output logic [2:0]            result_radius,
   output logic [1:0]            result_bound,
   output logic [15:0]           result_front,
-  output logic [15:0]           result_back
+  output logic [15:0]           result_back,
+  output logic                  result_bypass
 );
 
   localparam int RMAX = bkr_pkg::RMAX;
@@ -60,9 +62,10 @@ module bkr_evaluator (
   localparam int READ_SCALE = 2;
   localparam int READ_RAMP_SEGMENT = 5;
   localparam int READ_RAMP_ROW = 6;
-  localparam int READS = 6;
+  localparam int READ_BYPASS = 7;
+  localparam int READS = 7;
   localparam int READ_OFFSETS [READS] = '{READ_BOUNDS, READ_DEF_SEGMENT, READ_DEF_ROW, READ_SCALE, READ_RAMP_SEGMENT,
-                                          READ_RAMP_ROW};
+                                          READ_RAMP_ROW, READ_BYPASS};
 
   // Schedule of the shared multiplier, in cycles after a pixel enters
   // Pixels enter only in phase 7, so each offset below has a fixed phase and a pixel's
@@ -100,6 +103,7 @@ module bkr_evaluator (
   logic [7:0][3:0]       def_exp;
   logic [7:0][3:0][17:0] ramp_coef;
   logic [7:0][3:0][17:0] def_coef;
+  logic                  bypass;
   logic                  gclk_bounds;
   logic                  gclk_segments;
   logic                  gclk_ramp_coef;
@@ -141,6 +145,7 @@ module bkr_evaluator (
     focus <= shadow_focus;
     bound <= shadow_bound;
     ramp_scale <= shadow_ramp_scale;
+    bypass <= shadow_bypass;
   end
 
   always_ff @(posedge gclk_segments) begin
@@ -304,6 +309,7 @@ module bkr_evaluator (
   logic [15:0] ramp_u;
   logic [1:0]  bound_late;
   logic        below_late;
+  logic        bypass_late;
 
   assign ramp_u_next = local_coordinate(ramp_diff, ramp_shift);
 
@@ -312,6 +318,7 @@ module bkr_evaluator (
     side_late <= side_early;
     bound_late <= bound_index;
     below_late <= bound_below;
+    bypass_late <= bypass;
   end
 
   // Shared multiply-add
@@ -464,6 +471,7 @@ module bkr_evaluator (
     result_bound <= bound_late;
     result_back <= below_late ? complement : share;
     result_front <= below_late ? share : complement;
+    result_bypass <= bypass_late;
   end
 
   // Local coordinate u = min(65535, offset << (16 - e))

@@ -32,6 +32,7 @@ module bkr_parser (
   output logic [7:0][3:0]       shadow_def_exp,
   output logic [7:0][3:0][17:0] shadow_ramp_coef,
   output logic [7:0][3:0][17:0] shadow_def_coef,
+  output logic                  shadow_bypass,
 
   output logic                  word_waiting,
   output logic                  config_waiting,
@@ -46,6 +47,7 @@ module bkr_parser (
   localparam logic [9:0] ADDR_FOCUS = 10'h001;
   localparam logic [9:0] ADDR_BOUND = 10'h002;
   localparam logic [9:0] ADDR_RAMP_SCALE = 10'h005;
+  localparam logic [9:0] ADDR_BYPASS = 10'h007;
   localparam logic [9:0] ADDR_RAMP_SEG = 10'h010;
   localparam logic [9:0] ADDR_DEF_SEG = 10'h018;
   localparam logic [9:0] ADDR_RAMP_COEF = 10'h020;
@@ -210,6 +212,9 @@ module bkr_parser (
     if ((address >= ADDR_RAMP_SEG) && (address < ADDR_DEF_COEF + 10'd32)) begin
       known = 1'b1;
     end
+    if (address == ADDR_BYPASS) begin
+      known = 1'b1;
+    end
   end
 
   // Keep sticky errors
@@ -288,6 +293,16 @@ module bkr_parser (
       shadow_ramp_scale <= 17'd8192;
     end else begin
       shadow_ramp_scale <= data[16:0];
+    end
+  end
+
+  // Bypass register
+  // Bit 0 of a write to 0x007 sets the depth-of-field bypass of the set being loaded; reset clears it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_bypass <= 1'b0;
+    end else if (write & (address == ADDR_BYPASS)) begin
+      shadow_bypass <= data[0];
     end
   end
 

@@ -21,6 +21,7 @@ module bkr_sequencer #(
   input  logic [1:0]            result_bound,
   input  logic [15:0]           result_front,
   input  logic [15:0]           result_back,
+  input  logic                  result_bypass,
 
   input  logic                  eval_take,
   input  logic                  eval_busy,
@@ -45,7 +46,7 @@ module bkr_sequencer #(
   output logic [$clog2(bkr_pkg::HALF)-1:0] delay_row,
   output logic                  delay_read,
   output logic                  delay_write,
-  output logic [41:0]           delay_word,
+  output logic [42:0]           delay_word,
   output logic                  emit,
   output logic                  emit_sos,
   output logic                  emit_eol,
@@ -67,6 +68,7 @@ module bkr_sequencer #(
   localparam int IDLE_CYCLES = 256;
 
   typedef struct packed {
+    logic        bypass;
     logic        marker;
     logic        first;
     logic        end_row;
@@ -130,7 +132,7 @@ module bkr_sequencer #(
     );
 
     always_ff @(posedge gclk) begin
-      entry <= {result_marker, result_first, result_end_row, result_end_stripe, result_cut, result_row_phase,
+      entry <= {result_bypass, result_marker, result_first, result_end_row, result_end_stripe, result_cut, result_row_phase,
                   result_rows_below, result_rows_above, result_depth, result_color, result_radius, result_bound,
                   result_front, result_back};
     end
@@ -395,7 +397,7 @@ module bkr_sequencer #(
     delay_row <= delay_index;
     delay_read <= retire_emit;
     delay_write <= ~this_flush;
-    delay_word <= pixel ? {head.depth, head.color} : 42'd0;
+    delay_word <= pixel ? {head.bypass, head.depth, head.color} : 43'd0;
     emit <= retire_emit;
     emit_sos <= retire_first & (column == 8'd0);
     emit_eol <= row_end;

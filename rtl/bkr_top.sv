@@ -105,6 +105,7 @@ module bkr_top (
   logic [7:0][3:0]       shadow_def_exp;
   logic [7:0][3:0][17:0] shadow_ramp_coef;
   logic [7:0][3:0][17:0] shadow_def_coef;
+  logic                  shadow_bypass;
   logic                  word_waiting;
   logic                  config_waiting;
   logic [7:0]            errors;
@@ -139,6 +140,7 @@ module bkr_top (
     .shadow_def_exp   (shadow_def_exp),
     .shadow_ramp_coef (shadow_ramp_coef),
     .shadow_def_coef  (shadow_def_coef),
+    .shadow_bypass    (shadow_bypass),
     .word_waiting     (word_waiting),
     .config_waiting   (config_waiting),
     .errors           (errors)
@@ -162,6 +164,7 @@ module bkr_top (
   logic [1:0]  result_bound;
   logic [15:0] result_front;
   logic [15:0] result_back;
+  logic        result_bypass;
 
   bkr_evaluator u_evaluator (
     .clk              (clk),
@@ -190,6 +193,7 @@ module bkr_top (
     .shadow_def_exp   (shadow_def_exp),
     .shadow_ramp_coef (shadow_ramp_coef),
     .shadow_def_coef  (shadow_def_coef),
+    .shadow_bypass    (shadow_bypass),
     .busy             (eval_busy),
     .result_valid     (result_valid),
     .result_marker    (result_marker),
@@ -205,7 +209,8 @@ module bkr_top (
     .result_radius    (result_radius),
     .result_bound     (result_bound),
     .result_front     (result_front),
-    .result_back      (result_back)
+    .result_back      (result_back),
+    .result_bypass    (result_bypass)
   );
 
   // BIST start into the clk domain
@@ -240,7 +245,7 @@ module bkr_top (
   logic [ROW_BITS-1:0]  delay_row;
   logic                 delay_read;
   logic                 delay_write;
-  logic [41:0]          delay_word;
+  logic [42:0]          delay_word;
   logic                 emit;
   logic                 emit_sos;
   logic                 emit_eol;
@@ -267,6 +272,7 @@ module bkr_top (
     .result_bound     (result_bound),
     .result_front     (result_front),
     .result_back      (result_back),
+    .result_bypass    (result_bypass),
     .eval_take        (entry_valid & entry_ready),
     .eval_busy        (eval_busy),
     .room             (room),
@@ -470,7 +476,7 @@ module bkr_top (
   logic [7:0]               delay_bist_addr;
   logic [63:0]              delay_bist_wdata;
   logic [HALF-1:0][63:0]    delay_rdata;
-  logic [41:0]              sharp_word;
+  logic [42:0]              sharp_word;
   logic                     sharp_emit;
   logic                     sharp_sos;
   logic                     sharp_eol;
