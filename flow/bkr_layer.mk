@@ -52,8 +52,14 @@ export CLOCK_PORT = clk
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CLOCK_MAX_SKEW = 20
+# The builder keeps 35 to 39 ps of this limit back for routing, so at 20 ps it had no room left,
+# and its levels followed sub-micron moves of the registers (one more level and 15 to 40 ps
+# later once the spare cells were legalized in). From 25 ps up the tree comes out the same.
+export CLOCK_MAX_SKEW = 25
 export CLOCK_MAX_SLEW = 40
+
+# Spare flops stay out of the tree's balance and hang on one of their nearest leaves afterwards
+export SPARE_LEAF_TRIES = 8
 
 # Macro clock lead over the bank's flops, in ps, and the chains that may give it
 export MACRO_MASTER = fakeram_256x64

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/macro_clock.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/spare_clock.tcl
 read_kit_corners
 read_db $::env(RESULTS_DIR)/6_detail_place.odb
 read_sdc $::env(SDC_FILE)
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "took [llength $macros] macros off the clock"
+set spare_flops [take_spare_flops_off_clock]
 
 # Build the register tree on low-resistance wires with a bound on skew
 # Clock gates keep their place in the tree and are not copied.
@@ -212,6 +214,10 @@ dict for {bank entry} $hung {
 # Legalize the tree's cells and the macro buffers
 detailed_placement
 check_placement
+
+# Hang the spare flops on their nearest leaves
+estimate_parasitics -placement
+hang_spare_flops $spare_flops {slow fast} $::env(SPARE_LEAF_TRIES)
 
 # Time the ports from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -1,0 +1,119 @@
+# Spare flops on the clock tree
+
+# Take the spare flops off the clock
+# On the port's net they are sinks of their own far from any register group, and they gave the
+# partition's tree a whole extra level. They are hung on a leaf once the tree stands.
+proc take_spare_flops_off_clock {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_c* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || $clock eq ""} continue
+    $clock disconnect
+    lappend flops $inst
+  }
+  puts "took [llength $flops] spare flops off the clock"
+  return $flops
+}
+
+# Read the late rising clock arrival at a pin
+proc spare_clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $corner"
+  }
+  return $late
+}
+
+# Hang each spare flop on the nearest leaf that leaves the tree's latest arrival as it is
+# A leaf is a net that clocks design registers, below a clock buffer or a clock gate. The nearest
+# register of each leaf sets its distance. A flop whose arrival would pass the latest design
+# register at either corner moves on to the next leaf.
+proc hang_spare_flops {flops corners tries} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set latest [dict create]
+  foreach corner $corners {
+    dict set latest $corner 0.0
+  }
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} continue
+    set box [$inst getBBox]
+    dict lappend leaves [get_full_name $net] [list [$box xCenter] [$box yCenter]]
+    foreach corner $corners {
+      dict set latest $corner [expr {max([dict get $latest $corner], [spare_clock_arrival $pin $corner])}]
+    }
+  }
+  puts [format "spare flops: %d leaves, latest register %s" [dict size $leaves] \
+    [join [lmap corner $corners {format "%.1f ps at %s" [dict get $latest $corner] $corner}] ", "]]
+
+  # Rank the leaves of each flop by distance
+  set choices [dict create]
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set ranked {}
+    dict for {net points} $leaves {
+      set nearest -1
+      foreach point $points {
+        lassign $point x y
+        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend ranked [list $nearest $net]
+    }
+    dict set choices [$flop getName] [lrange [lsort -integer -index 0 $ranked] 0 [expr {$tries - 1}]]
+  }
+
+  # Connect, time and move the late ones on
+  set pending $flops
+  set choice [dict create]
+  foreach flop $flops {
+    dict set choice [$flop getName] 0
+  }
+  while {[llength $pending]} {
+    foreach flop $pending {
+      set name [$flop getName]
+      set entry [lindex [dict get $choices $name] [dict get $choice $name]]
+      set clock [$flop findITerm CLK]
+      if {[$clock getNet] ne "NULL"} {
+        $clock disconnect
+      }
+      $clock connect [$block findNet [lindex $entry 1]]
+    }
+    estimate_parasitics -placement
+    set late {}
+    foreach flop $pending {
+      set name [$flop getName]
+      foreach corner $corners {
+        if {[spare_clock_arrival [get_pins $name/CLK] $corner] > [dict get $latest $corner]} {
+          lappend late $flop
+          break
+        }
+      }
+    }
+    foreach flop $late {
+      set name [$flop getName]
+      dict incr choice $name
+      if {[dict get $choice $name] >= [llength [dict get $choices $name]]} {
+        error "spare flops: no leaf within $tries of $name keeps the latest arrival"
+      }
+    }
+    set pending $late
+  }
+
+  # Report each flop's leaf
+  foreach flop $flops {
+    set name [$flop getName]
+    lassign [lindex [dict get $choices $name] [dict get $choice $name]] distance net
+    puts [format "spare flops: %s on %s, %.1f um from its nearest register, %s" $name $net \
+      [to_microns $distance] [join [lmap corner $corners {
+        format "%.1f ps at %s" [spare_clock_arrival [get_pins $name/CLK] $corner] $corner}] ", "]]
+  }
+}
