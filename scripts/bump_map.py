@@ -8,6 +8,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import record_paths
+
 RAILS = ("VDD", "VSS")
 PITCH_UM = 50.0
 
@@ -252,10 +254,17 @@ def main():
     parser.add_argument("--list", help="bump list to write (CSV)")
     parser.add_argument("--table", help="bump table with the pad size to write (CSV), for the hand-off")
     parser.add_argument("--sources", help="feed points to write (TOML), needs --def with an M9 grid")
+    record_paths.add_options(parser)
     args = parser.parse_args()
 
     # Read the die outline and the grid
     try:
+        recorder = record_paths.from_arguments(args)
+        origin = args.bumps or args.def_file
+        if origin:
+            origin = recorder.path(origin)
+            if recorder.note():
+                origin += f" ({record_paths.BUILD_LABEL} is {recorder.note()})"
         if args.def_file:
             print(f"bump map: reading {args.def_file}")
             (width, height), straps = read_def(args.def_file)
@@ -265,11 +274,10 @@ def main():
         if args.bumps:
             print(f"bump map: reading {args.bumps}")
             pads = read_map(args.bumps)
-            origin = args.bumps
         else:
             pads = generate_map(width, height, args.pad)
-            origin = args.def_file or f"a die of {width} x {height} um"
-    except InputError as error:
+            origin = origin or f"a die of {width} x {height} um"
+    except (InputError, record_paths.PathError) as error:
         print(f"bump map: ERROR: {error}", file=sys.stderr)
         return 2
 

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+import record_paths
+
 KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
 GATE = re.compile(r"^ICG")
@@ -275,9 +277,9 @@ def read_power(path, flops):
     return {name: power[name] for name, gate, root in flops}
 
 
-def report(path, power_path, min_flops):
+def report(path, recorded, power_path, min_flops):
     module, flops, gate_cells, spares = trace_level(path)
-    print(f"gating: {module} from {path}")
+    print(f"gating: {module} from {recorded}")
     power = read_power(power_path, flops + [spare[:3] for spare in spares]) if power_path else None
 
     # Coverage
@@ -339,14 +341,19 @@ def main():
     parser.add_argument("--power", action="append", default=[],
                         help="instance power table of the same level's sign-off run, one for each netlist")
     parser.add_argument("--min-flops", type=int, default=64, help="list ungated groups larger than this")
+    record_paths.add_options(parser)
     args = parser.parse_args()
 
     try:
         if args.power and len(args.power) != len(args.netlist):
             raise Failure(f"{len(args.netlist)} netlists but {len(args.power)} power tables")
+        recorder = record_paths.from_arguments(args)
+        recorded = [recorder.path(path) for path in args.netlist]
+        if recorder.note():
+            print(f"gating: {record_paths.BUILD_LABEL} is {recorder.note()}")
         for index, path in enumerate(args.netlist):
-            report(path, args.power[index] if args.power else None, args.min_flops)
-    except Failure as failure:
+            report(path, recorded[index], args.power[index] if args.power else None, args.min_flops)
+    except (Failure, record_paths.PathError) as failure:
         print(f"gating: FAIL {failure}")
         return 1
     print("gating: done")

@@ -3,8 +3,12 @@
 
 import argparse
 import collections
+import glob
+import os
 import re
 import sys
+
+import size_table
 
 # ASAP7 cell names end in the flavour of their threshold voltage
 FLAVOURS = (("_ASAP7_75t_SL", "SLVT"), ("_ASAP7_75t_SRAM", "SRAM"),
@@ -150,14 +154,93 @@ def sort_cells(totals):
     return by_flavour, macros, physical
 
 
+# Kinds of placed cell by instance name, in the layout's own terms
+def kind_of(name, first_stage):
+    if size_table.SPARE.match(name):
+        return "spares"
+    if size_table.CLOCK_TREE.match(name):
+        return "clock buffers"
+    if name.startswith("scan_lockup_"):
+        return "lockup latches"
+    match = size_table.REPAIR.match(name)
+    if match:
+        return {"hold": "hold buffers", "eco_hold": "hold buffers", "rebuffer": "setup buffers",
+                "split": "setup buffers", "input": "port buffers", "output": "port buffers",
+                "port_buffer": "port buffers"}.get(match.group(1), "slew and length buffers")
+    if name not in first_stage:
+        return "logic added by repair"
+    return "synthesized SLVT" if flavour(first_stage[name]) == "SLVT" else "resized to SLVT"
+
+
+STAGE_KINDS = ["synthesized SLVT", "resized to SLVT", "logic added by repair", "setup buffers", "slew and length buffers",
+               "port buffers", "hold buffers", "clock buffers", "lockup latches", "spares"]
+
+
+def read_components(path):
+    components = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return components
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                components[words[1].replace("\\", "")] = words[2]
+    raise NetlistError(f"{path}: no complete COMPONENTS section")
+
+
+# Count SLVT cells by kind in every stage layout of a folder
+# Synthesis cells are those of the first stage, and a resized one had another flavour there. A cell turns SLVT at a stage when it is new there
+# or had another flavour at the stage before.
+def stage_counts(folder):
+    stages = sorted(glob.glob(os.path.join(folder, "*_*.def")),
+                    key=lambda path: int(re.match(r"(\d+)_", os.path.basename(path)).group(1)))
+    stages = [path for path in stages if re.fullmatch(r"\d+_[a-z_]+\.def", os.path.basename(path))]
+    if not stages:
+        raise NetlistError(f"{folder}: no stage layouts N_name.def")
+    first = previous = None
+    print(f"{'stage':18}{'placed':>8}{'SLVT':>7}{'share':>8}{'turned':>8}{'left':>6}  SLVT by kind")
+    for path in stages:
+        components = {name: master for name, master in read_components(path).items()
+                      if flavour(master) and not master.startswith(PHYSICAL)}
+        if first is None:
+            first = components
+        by_kind = collections.Counter(kind_of(name, first) for name, master in components.items()
+                                      if flavour(master) == "SLVT")
+        turned = left = 0
+        if previous is not None:
+            turned = sum(1 for name, master in components.items() if flavour(master) == "SLVT"
+                         and flavour(previous.get(name, "")) != "SLVT")
+            left = sum(1 for name, master in previous.items() if flavour(master) == "SLVT"
+                       and flavour(components.get(name, "")) != "SLVT")
+        slvt = sum(by_kind.values())
+        kinds = ", ".join(f"{kind} {by_kind[kind]}" for kind in STAGE_KINDS if by_kind[kind])
+        stage = os.path.basename(path)[:-4]
+        print(f"{stage:18}{len(components):>8}{slvt:>7}{100.0 * slvt / len(components):>7.1f}%{turned:>8}{left:>6}  {kinds}")
+        previous = components
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", nargs="?")
+    parser.add_argument("--stages", metavar="FOLDER",
+                        help="count SLVT cells by kind in each stage layout N_name.def of a layout folder")
     parser.add_argument("--top", help="top module (default: the one module that nothing instantiates)")
     parser.add_argument("--cells", action="store_true", help="also list every cell type")
     parser.add_argument("--max-slvt", type=float, metavar="PCT",
                         help="fail if SLVT cells exceed this share of the standard cells")
     args = parser.parse_args()
+    if args.stages:
+        try:
+            return stage_counts(args.stages)
+        except (OSError, NetlistError) as error:
+            print(f"vt_mix: {error}", file=sys.stderr)
+            return 2
+    if not args.netlist:
+        parser.error("give a netlist or --stages")
 
     try:
         modules = read_modules(args.netlist)
