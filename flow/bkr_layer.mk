@@ -31,6 +31,8 @@ export SCAN_TAIL_EXCLUDE = stage\\?\[0\\?\]
 # than this many ps gets one lockup latch
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_SKEW = 7
+# The flop that goes first, with the latch beside it, lies within this many um of the next flop
+export SCAN_LOCKUP_REACH = 25
 # Leaves run strictly by arrival here, because a same-leaf hop keeps about 15 ps of hold slack,
 # which is the partition's whole repair margin.
 export SCAN_ORDER_BAND = 0

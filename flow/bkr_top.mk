@@ -35,6 +35,8 @@ export SCAN_TAIL_EXCLUDE = stage\\?\[0\\?\]
 # than this many ps gets one lockup latch
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_SKEW = 7
+# The flop that goes first, with the latch beside it, lies within this many um of the next flop
+export SCAN_LOCKUP_REACH = 25
 # Leaves within 2 ps of arrival are taken nearest first. The top repairs hold to 5 ps, so a hop
 # may rise by a few ps, and ordering by arrival alone left the top 142% congested.
 export SCAN_ORDER_BAND = 2
@@ -64,11 +66,16 @@ export CLOCK_TRUNK_STEP = 45
 export CLOCK_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_BUFFER_MASTERS = BUF*
-export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-export CLOCK_BALANCE_TOLERANCE = 10
-export CLOCK_BALANCE_MOST = 12
+# Balance between the top's registers and the partitions', in ps at SS and FF
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE = 2
+export CLOCK_BALANCE_OFFSETS = 0 20 40 60 80
 export CLOCK_MAX_SKEW = 30
 export CLOCK_MAX_SLEW = 50
+
+# Spare flops stay out of the tree's balance and hang on one of their nearest leaves afterwards
+export SPARE_LEAF_TRIES = 8
 export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_BUFFER_GAP = 1.0
 export CLOCK_MACRO_REACH = 200

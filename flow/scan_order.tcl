@@ -219,6 +219,28 @@ proc order_scan_chains {chain_ports corner tail_exclude lockup_cell lockup_skew 
         }
       }
     }
+
+    # Keep the latch beside the flop that it feeds
+    # The latch stands at the flop that goes first, and its path to the next flop has half a
+    # period. Where the chosen flop lies further than the reach from that next flop, the earliest
+    # flop within the reach goes first instead. A latch 264 um from its load missed setup at the
+    # top, and the repair that it set off sized thousands of cells on paths that met.
+    set start [$first_flop getBBox]
+    set reach [to_dbu $::env(SCAN_LOCKUP_REACH)]
+    set box [[lindex $order $earliest] getBBox]
+    if {abs([$box xCenter] - [$start xCenter]) + abs([$box yCenter] - [$start yCenter]) > $reach} {
+      set nearby -1
+      for {set index 1} {$index < [llength $order]} {incr index} {
+        set box [[lindex $order $index] getBBox]
+        if {abs([$box xCenter] - [$start xCenter]) + abs([$box yCenter] - [$start yCenter]) > $reach} continue
+        if {$nearby < 0 || [lindex $times $index] < [lindex $times $nearby]} {
+          set nearby $index
+        }
+      }
+      if {$nearby > 0} {
+        set earliest $nearby
+      }
+    }
     if {[tcl::mathfunc::max {*}$times] - [lindex $times $earliest] > $lockup_skew} {
       set order [linsert [lreplace $order $earliest $earliest] 0 [lindex $order $earliest]]
       set times [linsert [lreplace $times $earliest $earliest] 0 [lindex $times $earliest]]

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/report.tcl
 source $::env(CLOCK_REPORT_TCL)
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/spare_clock.tcl
 read_kit_corners
 read_db $::env(RESULTS_DIR)/6_detail_place.odb
 read_sdc $::env(SDC_FILE)
@@ -61,6 +62,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "took [llength $macros] delay macros off the clock"
+set spare_flops [take_spare_flops_off_clock]
 
 # Find the partitions' clock pins and the trunk's points
 # The trunk turns where the vertical channel above the clock port meets the middle of the
@@ -115,6 +117,28 @@ foreach buffer $trunk {
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -no_gate_clones
 set_propagated_clock [all_clocks]
+
+# Take out any buffer that the builder put on the turn
+# The builder balances the partitions against the register tree with a buffer in front of one
+# side's head, 15 ps at SS in one build, and the balance step below would then delay the other side.
+# The step alone sets the gap, so both heads and the core root hang on the turn again.
+foreach pin [get_pins -of_objects [get_nets $centre_net] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {$name in $trunk || ![string match $::env(CLOCK_BUFFER_MASTERS) [get_property $cell ref_name]]} continue
+  set output [get_nets -of_objects [get_pins $name/Y]]
+  set loads [get_pins -of_objects $output -filter "direction == input"]
+  foreach load $loads {
+    set load_cell [get_cells -of_objects $load]
+    unset_dont_touch $load_cell
+    disconnect_pin [get_name $output] [get_full_name $load]
+    connect_pin $centre_net [get_full_name $load]
+    set_dont_touch $load_cell
+  }
+  delete_instance $name
+  delete_net [get_name $output]
+  puts "took the builder's $name off the turn, with [llength $loads] loads"
+}
 estimate_parasitics -placement
 
 # Collect the nets of the tree from the clock port down to the clock gates, with their drivers
@@ -183,51 +207,198 @@ foreach macro $macros {
 estimate_parasitics -placement
 
 # Balance the register tree against the partitions' registers
-# The partitions' registers follow their clock pin by the insertion delay of their timing view,
-# which the top's own registers must match at SS. The tree builder reads the same views, so this
-# is a check, and only a gap over the tolerance gives the earlier side buffers in front of its
-# root, one a round, until the gap is under half a buffer's delay. Each side moves as a whole, so
-# a round reads only the arrival at its root.
+# The partitions' registers follow their clock pin by the latest insertion delay of their timing
+# view, which the top's own registers must match. The tree builder reads the same views, so this
+# is a check first. Over the tolerance, one side alone changes: the size of its head buffer, a
+# buffer in front of it, or the trunk point that it taps. Gate delay at FF is about two thirds of
+# SS while wire delay is not, so each remedy is timed at both corners and the one with the smaller
+# worse gap is kept. The top side is read at its root's output plus a fixed offset to its
+# registers' mean, so a try costs one estimate.
 set block_masters [list $::env(PARTITION_MASTER)]
 set block_pins [lindex [clock_sinks $clock_port] 2]
-set corner slow
-set top_probe [get_pins $core_root/A]
-set block_probe [get_pins [lindex $west 0]/A]
-set top_offset [expr {[mean_register_arrival $clock_port $corner] - [clock_arrival $top_probe $corner]}]
-set block_offset [expr {[mean_block_arrival $block_pins $corner] - [clock_arrival $block_probe $corner]}]
-proc balance_gap {} {
-  global block_probe block_offset top_probe top_offset corner
+set balance_corners {slow fast}
+set partition_heads [list [lindex $west 0] [lindex $east 0]]
+set top_probe [get_pins $core_root/Y]
+set top_offset [dict create]
+foreach corner $balance_corners {
+  dict set top_offset $corner [expr {[mean_register_arrival $clock_port $corner] - [clock_arrival $top_probe $corner]}]
+}
+
+proc balance_gaps {} {
+  global top_probe top_offset block_pins balance_corners
   estimate_parasitics -placement
-  set top [expr {[clock_arrival $top_probe $corner] + $top_offset}]
-  set partitions [expr {[clock_arrival $block_probe $corner] + $block_offset}]
-  puts [format "balance: own registers %.1f ps, partitions' registers %.1f ps, gap %+.1f ps" \
-    $top $partitions [expr {$partitions - $top}]]
-  return [expr {$partitions - $top}]
+  return [lmap corner $balance_corners {
+    expr {[mean_block_arrival $block_pins $corner] - [clock_arrival $top_probe $corner] - [dict get $top_offset $corner]}
+  }]
 }
-set gap [balance_gap]
-set added 0
-set limit $::env(CLOCK_BALANCE_TOLERANCE)
-while {abs($gap) > $limit && $added < $::env(CLOCK_BALANCE_MOST)} {
-  if {$gap > 0} {
-    set loads [list [get_full_name $top_probe]]
-  } else {
-    set loads [list [lindex $west 0]/A [lindex $east 0]/A]
+
+proc worse_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+proc format_gaps {gaps} {
+  lassign $gaps slow fast
+  return [format "%+.1f ps at SS, %+.1f ps at FF" $slow $fast]
+}
+
+# Apply a remedy to one side, or take it back
+proc side_cells {side} {
+  global core_root partition_heads
+  return [expr {$side eq "top" ? [list $core_root] : $partition_heads}]
+}
+
+proc apply_remedy {side kind value {offset 0}} {
+  global block port_x centre_y
+  set cells [side_cells $side]
+  switch $kind {
+    size {
+      foreach cell $cells {
+        replace_cell $cell $value
+      }
+    }
+    head {
+      set ::balance_head [get_name [insert_buffer -buffer_cell $value -load_pins [lmap cell $cells {string cat $cell /A}] \
+        -location [list $port_x [expr {$centre_y - $offset}]] -buffer_name clk_balance_$side -net_name clk_balance_$side]]
+    }
+    tap {
+      set ::tapped_from [dict create]
+      foreach cell $cells {
+        set net [get_name [get_nets -of_objects [get_pins $cell/A]]]
+        dict set ::tapped_from $cell $net
+        disconnect_pin $net $cell/A
+        connect_pin $value $cell/A
+      }
+    }
   }
-  set heads [get_cells -of_objects [get_pins $loads]]
-  unset_dont_touch $heads
-  set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $loads \
-    -location [list $port_x $centre_y] -buffer_name clk_balance -net_name clk_balance]
-  set_dont_touch [concat $heads [list $buffer]]
-  incr added
-  set before $gap
-  set gap [balance_gap]
-  set limit [expr {abs($before - $gap) / 2}]
 }
-puts "balance: $added buffers added"
+
+proc undo_remedy {side kind value original {offset 0}} {
+  global block
+  set cells [side_cells $side]
+  switch $kind {
+    size {
+      foreach cell $cells {
+        replace_cell $cell $original
+      }
+    }
+    head {
+      set buffer [$block findInst $::balance_head]
+      set net [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach cell $cells {
+        set input [[$block findInst $cell] findITerm A]
+        $input disconnect
+        $input connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    tap {
+      foreach cell $cells {
+        disconnect_pin $value $cell/A
+        connect_pin [dict get $::tapped_from $cell] $cell/A
+      }
+    }
+  }
+}
+
+# List the remedies, each a list of changes to one side
+# Either side's head may change size. The earlier side may get a buffer in front of its head,
+# beside the turn or down the channel, where the wire to and from it adds delay that is the same
+# at both corners. The later side may tap an earlier trunk point, so that it gets earlier. The
+# earlier side may also tap an earlier point and take a buffer down the channel, which trades gate
+# delay for wire. No remedy delays the later side.
+set trunk_master [get_property [get_cells $core_root] ref_name]
+set early_nets [list [get_name [get_nets -of_objects [get_ports $clock_port]]]]
+foreach buffer [lrange $rise 0 end-1] {
+  lappend early_nets [get_name [get_nets -of_objects [get_pins $buffer/Y]]]
+}
+set early_nets [lrange $early_nets end-1 end]
+set gaps [balance_gaps]
+set earlier [expr {[lindex $gaps 0] > 0 ? "top" : "partitions"}]
+set later [expr {$earlier eq "top" ? "partitions" : "top"}]
+set remedies {}
+foreach side {top partitions} {
+  foreach cell $::env(CLOCK_BALANCE_CELLS) {
+    if {$cell ne $trunk_master} {
+      lappend remedies [list [list $side size $cell $trunk_master 0]]
+    }
+  }
+}
+foreach net [concat [list {}] $early_nets] {
+  foreach cell $::env(CLOCK_BALANCE_CELLS) {
+    foreach offset $::env(CLOCK_BALANCE_OFFSETS) {
+      set head [list $earlier head $cell {} $offset]
+      lappend remedies [expr {$net eq "" ? [list $head] : [list [list $earlier tap $net {} 0] $head]}]
+    }
+  }
+}
+foreach net $early_nets {
+  lappend remedies [list [list $later tap $net {} 0]]
+}
+
+proc describe_remedy {remedy} {
+  return [join [lmap change $remedy {
+    lassign $change side kind value original offset
+    string cat "$side $kind $value" [expr {$kind eq "head" ? " $offset um down" : ""}]
+  }] " and "]
+}
+
+# Try each remedy, when the gap is over the tolerance at either corner
+unset_dont_touch [get_cells [concat [list $core_root] $partition_heads]]
+puts "balance: gap [format_gaps $gaps] before the step"
+set baseline $gaps
+set best [list [worse_gap $gaps] {} $gaps]
+if {[worse_gap $gaps] > $::env(CLOCK_BALANCE_TOLERANCE)} {
+  foreach remedy $remedies {
+    foreach change $remedy {
+      apply_remedy {*}[lrange $change 0 2] [lindex $change 4]
+    }
+    set tried [balance_gaps]
+    foreach change [lreverse $remedy] {
+      undo_remedy {*}$change
+    }
+    puts "balance: [describe_remedy $remedy] gives [format_gaps $tried]"
+    if {[worse_gap $tried] < [lindex $best 0]} {
+      set best [list [worse_gap $tried] $remedy $tried]
+    }
+  }
+}
+
+# Check that every try was taken back
+set again [balance_gaps]
+if {[worse_gap [lmap now $again before $baseline {expr {$now - $before}}]] > 0.1} {
+  error "balance: the tries left the gap at [format_gaps $again], against [format_gaps $baseline] before them"
+}
+lassign $best worse remedy gaps
+if {[llength $remedy]} {
+  foreach change $remedy {
+    apply_remedy {*}[lrange $change 0 2] [lindex $change 4]
+  }
+  puts "balance: kept [describe_remedy $remedy], [format_gaps $gaps]"
+} else {
+  puts "balance: kept the tree as built"
+}
+set balanced [concat [list $core_root] $partition_heads]
+if {[llength [get_cells -quiet clk_balance_*]]} {
+  lappend balanced {*}[get_name [get_cells clk_balance_*]]
+}
+set_dont_touch [get_cells $balanced]
 
 # Legalize the tree
 detailed_placement
 check_placement
+estimate_parasitics -placement
+
+# Measure the gap again over every register
+set gaps {}
+foreach corner $balance_corners {
+  lappend gaps [expr {[mean_block_arrival $block_pins $corner] - [mean_register_arrival $clock_port $corner]}]
+}
+puts "balance: gap [format_gaps $gaps] after the step"
+
+# Hang the spare flops on their nearest leaves
+hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES)
 estimate_parasitics -placement
 
 # Move port registers that the tree clocks far from the mean onto a leaf near the mean
@@ -280,6 +451,7 @@ set port_registers [concat \
   [get_fanout -from [get_ports $data_ports -filter "direction == input"] -endpoints_only -only_cells] \
   [get_fanin -to [get_ports $data_ports -filter "direction == output"] -startpoints_only -only_cells]]
 set moved 0
+set move_back {}
 set copies [dict create]
 set copy_names [dict create]
 foreach register [lsort -unique $port_registers] {
@@ -335,11 +507,42 @@ foreach register [lsort -unique $port_registers] {
     set net $copy
   }
   puts "port registers: [get_full_name $register] from [get_full_name [get_nets -of_objects $pin]] to $net, below $source"
+  lappend move_back [list $iterm [get_full_name $pin] [$iterm getNet] [dict get $arrival [get_full_name $pin]]]
   $iterm disconnect
   $iterm connect [$block findNet $net]
   incr moved
 }
 global_connect
+
+# Move back each register that its new leaf put further from the mean
+# A copy hangs on the leaf's input net, whose wire then reaches across to the register. Far from
+# the tree's branches that wire made some registers 50 ps late.
+estimate_parasitics -placement
+set returned 0
+foreach entry $move_back {
+  lassign $entry iterm pin_name old_net old_arrival
+  set new_arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  if {abs($new_arrival - $mean) > abs($old_arrival - $mean)} {
+    puts [format "port registers: %s back to %s, %.1f ps from the mean on the new leaf against %.1f" \
+      [[$iterm getInst] getName] [$old_net getName] [expr {$new_arrival - $mean}] [expr {$old_arrival - $mean}]]
+    $iterm disconnect
+    $iterm connect $old_net
+    incr returned
+    incr moved -1
+  }
+}
+
+# Remove the copies left without a register
+dict for {name unused} $copy_names {
+  set copy [$block findInst $name]
+  set net [[$copy findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $net
+    puts "port registers: $name removed"
+  }
+}
+puts "port registers: $returned moved back"
 puts [format "port registers: %d moved to leaves within %.1f ps of the mean arrival %.1f ps" \
   $moved [expr {$aim / 2}] $mean]
 estimate_parasitics -placement
