@@ -10,10 +10,9 @@ HANDOFF_TIMER = sta -threads $(HANDOFF_THREADS) -no_splash -exit
 # Name the commit of the layouts when they were built from another one
 HANDOFF_LAYOUT_COMMIT ?= HEAD
 
-# Inputs, as make route-eco, make signoff-eco and make signoff-layer leave them
-# The top's views come from the changed top, which carries the bypass; the partition is the base's.
-HANDOFF_TOP_PNR = build/pnr/bkr_top_eco
-HANDOFF_TOP_OUT = build/signoff/eco_full
+# Inputs, as make signoff-layer and make signoff-top leave them
+HANDOFF_TOP_PNR = build/pnr/bkr_top
+HANDOFF_TOP_OUT = build/signoff/top_full
 HANDOFF_LAYER_OUT = build/signoff/layer_full
 HANDOFF_CORNERS = SS TT FF
 handoff_view_slow = SS
@@ -65,7 +64,7 @@ handoff:
 handoff-views:
 	@missing=""; for input in $(HANDOFF_INPUTS); do [ -s $$input ] || missing="$$missing $$input"; done; \
 	if [ -n "$$missing" ]; then \
-	  echo "handoff: missing$$missing; run make signoff-layer and make signoff-eco first"; exit 1; fi
+	  echo "handoff: missing$$missing; run make signoff-layer and make signoff-top first"; exit 1; fi
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR)/bkr_top $(HANDOFF_DIR)/bkr_layer $(HANDOFF_WORK)
 	@for copy in $(HANDOFF_COPIES); do cp $${copy#*:} $(HANDOFF_DIR)/$${copy%%:*}; done

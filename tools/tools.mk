@@ -4,7 +4,6 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 LAYER_FILES := $(call design_files,designs/bkr_layer.json)
 TOP_FILES := $(call design_files,design.json)
-ECO_FILES := $(call design_files,eco/bypass/design.json)
 
 # Content stamps
 # A stamp holds the hashes of its inputs and is rewritten only when one of them changes, so a step
@@ -12,11 +11,11 @@ ECO_FILES := $(call design_files,eco/bypass/design.json)
 # beside the step's folder, which the step clears.
 stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: synth synth-layer synth-top synth-eco equiv equiv-layer equiv-top equiv-eco equiv-placed-layer \
+.PHONY: synth synth-layer synth-top equiv equiv-layer equiv-top equiv-placed-layer \
   placed-layer-netlist stamps-force
 
-synth: synth-layer synth-top synth-eco
-equiv: equiv-layer equiv-top equiv-eco
+synth: synth-layer synth-top
+equiv: equiv-layer equiv-top
 stamps-force:
 
 # Partition
@@ -69,21 +68,3 @@ build/eq/bkr_top.stamp: build/synth/bkr_top/synth.v stamps-force
 
 build/eq/bkr_top/pass: build/eq/bkr_top.stamp
 	tools/equiv.sh bkr_top "clk tck" "bkr_layer" "rst_n trst_n"
-
-# Top level from the RTL with the bypass patch, the reference of the metal-only change
-synth-eco: build/synth/bkr_top_eco/synth.v
-
-build/synth/bkr_top_eco.stamp: eco-rtl stamps-force
-	@$(call stamp,$(ECO_FILES) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc \
-	  tools/synth.sh tools/synth.tcl)
-
-build/synth/bkr_top_eco/synth.v: build/synth/bkr_top_eco.stamp
-	SYNTH_OUT=build/synth/bkr_top_eco tools/synth.sh bkr_top constraints/bkr_top.func.sdc "bkr_layer" 1 $(ECO_FILES)
-
-equiv-eco: build/eq/bkr_top_eco/pass
-
-build/eq/bkr_top_eco.stamp: build/synth/bkr_top_eco/synth.v stamps-force
-	@$(call stamp,$< build/synth/bkr_top_eco.stamp tools/equiv.sh tools/drop_ports.py)
-
-build/eq/bkr_top_eco/pass: build/eq/bkr_top_eco.stamp
-	EQ_SYNTH=build/synth/bkr_top_eco EQ_WORK=build/eq/bkr_top_eco tools/equiv.sh bkr_top "clk tck" "bkr_layer" "rst_n trst_n"
