@@ -11,18 +11,17 @@ include tools/sim.mk
 include tools/handoff.mk
 include tools/analysis.mk
 
-.PHONY: help model-test cases bench mutants mutants-eco function early-layer early-top equiv-placed-layer \
+.PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
-	route-layer clock-layer signoff-layer route-eco signoff-eco figures \
+	route-layer clock-layer signoff-layer figures \
 	macro-timing xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
 
 help:
 	@echo "make ci            the checks of continuous integration (the test command)"
 	@echo "make model-test    reference model and curve tables"
 	@echo "make bench         lock, design and testbench checks of the sign-off command"
-	@echo "make eco-rtl       the RTL with the bypass patch, in build/eco/rtl"
-	@echo "make mutants       the same with mutants"
-	@echo "make mutants-eco   the same on the RTL with the bypass patch and the bypass bench"
+	@echo "make mutants       the same with mutants and coverage, the bypass bench included"
+	@echo "make bypass-bench  the bypass bench on the RTL"
 	@echo "make synth equiv   synthesis of both levels and equivalence with the RTL"
 	@echo "make place-layer   floorplan and placement of the partition"
 	@echo "make place-top     floorplan and placement of the top, against the partition's views"
@@ -40,13 +39,12 @@ help:
 	@echo "make route-top     clock tree, routing and GDS of the top, against the routed partition"
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
-	@echo "make route-eco     the metal-only bypass change on the routed top, to GDS"
-	@echo "make signoff-eco   the whole sign-off of the changed top"
 	@echo "make drc-macro-pins  the flow's DRC deck around each ring macro of the routed top, pins drawn"
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
-	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift"
-	@echo "                   and floorplan checks, then the same for the changed top, its bypass bench"
-	@echo "                   on the netlist and its mask list"
+	@echo "make bypass-gates-top  the bypass bench on the top's final netlist, then its BIST case with"
+	@echo "                   bit 42 of a delay macro's write data forced to 1 and to 0, which must fail"
+	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift,"
+	@echo "                   floorplan checks and the bypass bench on the top's final netlist"
 	@echo "make size-table    doc/size.rst, cells and area by unit from the final netlists"
 	@echo "make census        cells by class, repair buffers, clock, power and slack of a build's layouts"
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
@@ -54,6 +52,7 @@ help:
 	@echo "make gating-report flops behind a clock gate and ungated register groups of both final netlists"
 	@echo "make spare-selftest  spare cells in the size table and the gating report, on a small netlist"
 	@echo "make mask-list BASE=GDS ECO=GDS  layers that differ between two layouts, failing on a base layer"
+	@echo "make frozen BASE_DEF=DEF CHANGED=DEF  the sign-off command's frozen check of a metal-only change"
 	@echo "make mask-list-selftest  the mask list on small layouts, one with a moved cell"
 	@echo "make hold-causes   launch, capture and need of the repair buffers of both final layouts"
 	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
@@ -69,30 +68,12 @@ cases:
 	$(PYTHON) model/gen_tables.py
 	$(PYTHON) model/gen_cases.py
 
-# RTL of the bypass change: a copy of rtl/ with the patch applied
-# The base design's RTL stays as it is, so that its layout rebuilds unchanged.
-ECO_RTL = build/eco/rtl
-
-.PHONY: eco-rtl
-# The copy is replaced only when its content changes, since runs may be reading it.
-eco-rtl:
-	@rm -rf $(ECO_RTL).new && mkdir -p $(ECO_RTL).new && cp -r rtl $(ECO_RTL).new/rtl
-	@patch -s -p1 -d $(ECO_RTL).new --no-backup-if-mismatch < eco/bypass/rtl.patch
-	@if diff -r -q $(ECO_RTL).new/rtl $(ECO_RTL) > /dev/null 2>&1; then rm -rf $(ECO_RTL).new; \
-	  else rm -rf $(ECO_RTL) && mv $(ECO_RTL).new/rtl $(ECO_RTL) && rm -rf $(ECO_RTL).new; fi
-	@echo "eco-rtl: $(ECO_RTL) holds rtl/ with eco/bypass/rtl.patch"
-
 # Testbench through the sign-off command
 bench:
 	$(SIGNOFF) run signoff/bkr_top.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) run signoff/bkr_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
-
-# The same on the RTL with the bypass patch, the bypass bench included
-mutants-eco: eco-rtl
-	$(SIGNOFF) run signoff/bkr_top_eco.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/mutants_eco
 
 # Layout stages
 place-layer: synth-layer
@@ -114,9 +95,13 @@ clock-layer: route-layer
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_layer clock_check
 
 # Run the sign-off even when the clock check fails, and fail if either does
+# The clock check is called through a variable because make -n runs every recipe line that names
+# $(MAKE) itself, and this line would then start the whole sign-off run.
+LAYER_CLOCK_CHECK = $(MAKE) -f tools/flow.mk LEVEL=bkr_layer clock_check
+
 signoff-layer: route-layer
 	status=0; \
-	$(MAKE) -f tools/flow.mk LEVEL=bkr_layer clock_check || status=1; \
+	$(LAYER_CLOCK_CHECK) || status=1; \
 	$(SIGNOFF) run signoff/bkr_layer.toml -j $(JOBS) --out build/signoff/layer_full || status=1; \
 	exit $$status
 
@@ -155,13 +140,6 @@ bump-sources:
 # of the final layout.
 route-top: place-top
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_top final gds
-
-# Metal-only bypass change on the routed top, and its sign-off
-route-eco: route-top
-	$(MAKE) -f tools/flow.mk LEVEL=bkr_top bypass_eco
-
-signoff-eco: route-eco synth-eco
-	$(SIGNOFF) run signoff/bkr_top_eco.toml -j $(JOBS) --out build/signoff/eco_full
 
 clock-report-top:
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_top clock_report
@@ -258,39 +236,15 @@ ir-sum:
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
 SIGNOFF_STEPS = flat-timing macro-timing ir-sum drc-macro-pins scan-layer scan-top check-layer check-top \
-  flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco scan-eco bypass-gates-eco mask-list-eco
+  bypass-gates-top
 
-# The changed top's checks, on its own layout and sign-off run, with the base partition
-.PHONY: flat-timing-eco macro-timing-eco ir-sum-eco drc-macro-pins-eco bypass-gates-eco mask-list-eco
-ECO_PNR = build/pnr/bkr_top_eco
-
-flat-timing-eco:
-	$(MAKE) flat-timing FLAT_DIR=build/flat_eco FLAT_TOP_OUT=build/signoff/eco_full
-
-macro-timing-eco:
-	$(MAKE) macro-timing MACRO_DIR=build/macro_timing_eco FLAT_TOP_OUT=build/signoff/eco_full
-
-ir-sum-eco:
-	$(MAKE) ir-sum IR_TOP_REPORT=build/signoff/eco_full/report.json
-
-drc-macro-pins-eco:
-	$(MAKE) drc-macro-pins MACRO_PIN_GDS=$(ECO_PNR)/final.gds MACRO_PIN_TOP_DEF=$(ECO_PNR)/final.def \
-	  MACRO_PIN_OUT=build/macro_pin_drc_eco
-
-bypass-gates-eco:
-	$(MAKE) bypass-gates NETLIST=$(ECO_PNR)/final.v BYPASS_WORK=build/bypass_eco
-
-mask-list-eco:
-	$(MAKE) mask-list BASE=build/pnr/bkr_top/final.gds ECO=$(ECO_PNR)/final.gds MASK_OUT=build/mask_list
-
-# The partition first, then the base top and the changed top side by side, then the checks that
-# read their layouts and sign-off runs
+# The partition first, then the top, then the checks that read their layouts and sign-off runs
 signoff:
 	@failed=""; \
 	echo "signoff: signoff-layer"; \
 	$(MAKE) signoff-layer || failed="$$failed signoff-layer"; \
-	echo "signoff: signoff-top and signoff-eco"; \
-	$(MAKE) -k -j 2 signoff-top signoff-eco || failed="$$failed signoff-top/signoff-eco"; \
+	echo "signoff: signoff-top"; \
+	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
@@ -298,26 +252,36 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# Paths in generated records
+# A record names a path under the repository or its build link as it stands there. Give a build
+# folder outside the repository in RECORD_BUILD_ROOT, and the checkout it was built from in
+# RECORD_BUILD_NOTE, and its paths are written as <build>/... with that note. The generators fail on
+# any other absolute path.
+RECORD_BUILD_ROOT ?=
+RECORD_BUILD_NOTE ?=
+RECORD_BUILD = $(if $(RECORD_BUILD_ROOT),--build-root $(RECORD_BUILD_ROOT) --build-note "$(RECORD_BUILD_NOTE)")
+
 # Figures of the targets table from the final layouts and their whole sign-off runs
 # The floorplan check's own verdict is not the target's, so its exit status is ignored here, and
 # the figures script fails instead when the log lacks a verdict or a figure.
 FIGURES_PNR ?= build/pnr
 FIGURES_LAYER_REPORT ?= build/signoff/layer_full/report.json
 FIGURES_TOP_REPORT ?= build/signoff/top_full/report.json
+FIGURES_WORK ?= build/figures
 FIGURES_OUT ?= runs/figures.rst
 
 figures:
-	@mkdir -p build/figures
+	@mkdir -p $(FIGURES_WORK)
 	@for level in bkr_layer bkr_top; do \
-	  echo "figures: floorplan check of $(FIGURES_PNR)/$$level/final.def, log in build/figures/check_$$level.log"; \
+	  echo "figures: floorplan check of $(FIGURES_PNR)/$$level/final.def, log in $(FIGURES_WORK)/check_$$level.log"; \
 	  $(MAKE) -s -f tools/flow.mk LEVEL=$$level check_only CHECK_DEF=$(FIGURES_PNR)/$$level/final.def \
-	    > build/figures/check_$$level.log 2>&1; \
-	  grep '^check_floorplan:' build/figures/check_$$level.log; \
+	    > $(FIGURES_WORK)/check_$$level.log 2>&1; \
+	  grep '^check_floorplan:' $(FIGURES_WORK)/check_$$level.log; \
 	done; true
 	$(PYTHON) scripts/figures.py --command "make figures" --pnr $(FIGURES_PNR) \
 	  --partition-report $(FIGURES_LAYER_REPORT) --top-report $(FIGURES_TOP_REPORT) \
-	  --partition-check build/figures/check_bkr_layer.log --top-check build/figures/check_bkr_top.log \
-	  --out $(FIGURES_OUT)
+	  --partition-check $(FIGURES_WORK)/check_bkr_layer.log --top-check $(FIGURES_WORK)/check_bkr_top.log \
+	  --out $(FIGURES_OUT) $(RECORD_BUILD)
 
 # DRC around the ring macros of the routed top
 # The top's GDS holds the partitions' layout with the ring macros empty, so their pins are drawn
@@ -351,6 +315,7 @@ clean:
 SIZE_PNR ?= build/pnr
 SIZE_VIEWS ?= build/views
 SIZE_SOURCE ?= commit $(shell git rev-parse --short HEAD)
+SIZE_OUT ?= doc/size.rst
 SIZE_LEFS = --lef "$(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(KIT_DIR)/lef/fakeram_256x64.lef \
   --lef $(SIZE_VIEWS)/bkr_layer.lef
 
@@ -358,7 +323,7 @@ size-table:
 	$(PYTHON) scripts/size_table.py \
 	  --level bkr_layer:$(SIZE_PNR)/bkr_layer/final.v:$(SIZE_PNR)/bkr_layer/final.def \
 	  --level bkr_top:$(SIZE_PNR)/bkr_top/final.v:$(SIZE_PNR)/bkr_top/final.def \
-	  $(SIZE_LEFS) --source "$(SIZE_SOURCE)" --notes doc/size_notes.rst --out doc/size.rst
+	  $(SIZE_LEFS) --source "$(SIZE_SOURCE)" --notes doc/size_notes.rst --out $(SIZE_OUT) $(RECORD_BUILD)
 
 # Reject a netlist with a cell that no LEF holds, and an empty netlist
 define size_reject
@@ -389,7 +354,8 @@ census:
 	@mkdir -p $(CENSUS_OUT)
 	$(PYTHON) scripts/census.py --pnr $(CENSUS_PNR) --layer-report $(CENSUS_LAYER_REPORT) \
 	  --top-report $(CENSUS_TOP_REPORT) --label "$(CENSUS_LABEL)" --kit $(KIT_DIR) \
-	  --csv $(CENSUS_OUT)/census.csv --rst $(CENSUS_OUT)/census.rst $(if $(CENSUS_BEFORE),--before $(CENSUS_BEFORE))
+	  --csv $(CENSUS_OUT)/census.csv --rst $(CENSUS_OUT)/census.rst $(if $(CENSUS_BEFORE),--before $(CENSUS_BEFORE)) \
+	  $(RECORD_BUILD)
 
 # Registers on and off the scan chains of the final netlists
 scan-report:
@@ -449,3 +415,15 @@ mask-list:
 mask-list-selftest:
 	$(KLAYOUT_PYTHON) scripts/mask_list.py --selftest $(MASK_OUT)/selftest $(MASK_ARGS) \
 	  --kit-gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# Frozen check of a metal-only change, the changed top's DEF against the base top's final DEF
+# The configuration is the top's own with its layout and frozen tables replaced.
+.PHONY: frozen
+FROZEN_OUT ?= build/signoff/frozen
+FROZEN_KEEP ?= base_layers pins pin_order outline
+
+frozen:
+	@[ -n "$(BASE_DEF)" ] && [ -n "$(CHANGED)" ] || { echo "frozen: give BASE_DEF=DEF and CHANGED=DEF"; exit 1; }
+	$(PYTHON) scripts/frozen_config.py --config signoff/bkr_top.toml --start $(BASE_DEF) --changed $(CHANGED) \
+	  --keep $(FROZEN_KEEP) --out $(FROZEN_OUT)_config/bkr_top_frozen.toml
+	$(SIGNOFF) run $(FROZEN_OUT)_config/bkr_top_frozen.toml -j $(JOBS) --only frozen --out $(FROZEN_OUT)

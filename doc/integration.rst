@@ -12,11 +12,13 @@ scan chains cover the core. The block is a hard macro of ASAP7 cells with four
 hardened partitions (``bkr_layer``) and 72 SRAM macros inside, and it is
 powered through bumps on M9 over its whole area.
 
-Release 1.2 adds spare cells to both levels and one functional change, the
-``BYPASS`` register, made on the top in metal and via layers alone. The block
-you receive is this changed top. It holds the base layout's cells in their
-places, and its partitions are the base's (Spare cells and metal-only
-changes).
+Both levels carry spare cells, so that a later fix needs new metal and via
+masks only. Release 1.2 made one such change, the ``BYPASS`` register, on the
+top in metal and via layers alone. From release 1.3 on the register is part of
+the RTL, so the block you receive is the top built from its own RTL, and every
+spare is free again (Spare cells and metal-only changes). Figures that carry
+the commit of the release 1.2 layouts come from that release's changed top,
+which has the same function at the ports.
 
 These notes give what you need to place the block on the chip and to bring it
 up. The arithmetic and the internals are in the Jyvaskyla-BKR specification,
@@ -103,8 +105,8 @@ ranges, the stream pins to the middle half of the west and east edges
 channel. The pin placer chooses the order of the bits inside those ranges, so a
 new layout of the top can move a bit. Take the positions from the pin list of
 the layout you receive, not from these notes. A metal-only change keeps the
-outline, the pins and their order, and the changed top's sign-off checks that
-they match the base's.
+outline, the pins and their order, and its frozen check confirms that they
+match the base's.
 
 Port budgets
 ------------
@@ -188,9 +190,10 @@ mode and are not timed as data.
 
 .. figure-from: 699bfa7 (release 1.2 layouts)
 
-The whole sign-off run of the changed top (``make signoff-eco``, figures in
-runs/signoff.csv) measured the clock and the slacks below, and the base top's
-run (``make signoff-top``) is given where it differs. The worst setup path at
+The whole sign-off run of release 1.2's changed top (``make signoff-eco`` at
+commit 1e442b5, figures in runs/signoff.csv) measured the clock and the slacks
+below, and the base top's run (``make signoff-top``) is given where it
+differs. The worst setup path at
 SS is ``in_valid`` into the parser's input register, and at TT and FF it is the
 scan hop from chain 16's lockup latch into the compositor. The worst hold path
 at FF runs from a channel's second sum register into the compositor.
@@ -225,14 +228,15 @@ allow for the new insertion delay when you balance your clock to the stripe
 reader and the upsampler.
 
 The sign-off run times each partition through its own timing view. A flat run
-of both final netlists on their extracted wires (``make flat-timing-eco``, and
-``make flat-timing`` for the base top) agrees with it. Its worst setup slack is
-+21.0 ps (+20.9 ps) at SS and its worst hold slack +5.5 ps at FF.
+of both final netlists on their extracted wires (``make flat-timing``, run at
+commit 1e442b5 on the changed top and on the base top) agrees with it. Its
+worst setup slack is +21.0 ps (+20.9 ps) at SS and its worst hold slack
++5.5 ps at FF.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
-checks taken 10% larger (``make macro-timing-eco``, and ``make macro-timing``
-for the base top). The least hold on a macro pin is +13.8 ps (+13.7 ps) at FF
-in the top, on a delay macro's write data, and +13.4 ps in a partition, on
+checks taken 10% larger (``make macro-timing``, run at commit 1e442b5 on both
+tops). The least hold on a macro pin is +13.8 ps (+13.7 ps) at FF in the top,
+on a delay macro's write data, and +13.4 ps in a partition, on
 bank 4's write data. Setup on a macro pin has at least +156.9 ps (+181.7 ps),
 at SS on a delay macro's write data. Inside a partition the clock reaches each
 ring macro 51.2 to 72.3 ps before its bank's flops at SS, inside the window of
@@ -559,10 +563,9 @@ the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
 4.54 us. The testbench's ``bist`` run checks the count, and it read 5,390 and
-5,387 in the whole sign-off runs of both tops (``make signoff-top
-signoff-eco``). Loading start = 0 before done cancels the run, the controllers
-clear their macros and ``in_ready`` returns 320 cycles after the synchronised
-start falls.
+5,387 in the whole sign-off runs of both release 1.2 tops. Loading start = 0
+before done cancels the run, the controllers clear their macros and
+``in_ready`` returns 320 cycles after the synchronised start falls.
 
 Scan
 ----
@@ -579,9 +582,9 @@ from the table below, not from its length.
 .. figure-from: 699bfa7 (release 1.2 layouts)
 
 The chains below were traced from ``scan_out`` back to ``scan_in`` in the
-final netlists of the partition and of both tops, which have the same chains.
-``make scan-layer scan-top`` and ``make scan-eco`` shifted through every one of
-them in simulation. The lengths include the spare flops, 30 in each partition
+final netlists of the partition and of both release 1.2 tops, which have the
+same chains. ``make scan-layer scan-top`` shifted through every one of them in
+simulation. The lengths include the spare flops, 30 in each partition
 and 56 at the top, each of them on a chain.
 
 .. list-table::
@@ -652,10 +655,9 @@ scan flop cannot take.
      - 10
      - two-stage synchronisers of the 5 done bits into ``tck``
 
-Generate the scan patterns from the hand-off netlist, which is the changed
-top's. The spare flops lengthen the chains, and the change connects spare
-gates and flops that the base netlist leaves tied, so patterns of release 1.1
-or of the base top do not fit.
+Generate the scan patterns from the hand-off netlist, which is the top's own
+final netlist. The chains are stitched by location in each layout and the
+spare flops lengthen them, so patterns of an earlier release do not fit.
 
 Power
 =====
@@ -663,17 +665,17 @@ Power
 .. figure-from: 699bfa7 (release 1.2 layouts)
 
 The figures below come from the whole sign-off runs of the partition and the
-changed top (power at TT in func mode, ``make signoff-layer signoff-eco``,
-runs/signoff.csv). The workload is the testbench's ``workload`` run: three
-back-to-back stripes of 16 rows at full rate with ``out_ready`` high, every
-pixel within 40 depth codes of a layer bound so that it splits between two
-layers, every pixel at the largest disc radius of 7, which keeps the most ring
-banks busy, and random colours. The activity is that run's own at 1.188 GHz,
-about 202 us with a second pass that has reader pauses. It comes from a
-simulation without cell delays, so glitch power is left out. The SRAM macros'
-power is an estimate, from their Liberty view at that activity and a fixed
-share that the sign-off configuration adds for each macro (1.2 mW a ring bank,
-0.5 mW a delay macro).
+changed top of release 1.2 (power at TT in func mode, ``make signoff-layer``
+and ``make signoff-eco`` at commit 1e442b5, runs/signoff.csv). The workload is
+the testbench's ``workload`` run: three back-to-back stripes of 16 rows at
+full rate with ``out_ready`` high, every pixel within 40 depth codes of a
+layer bound so that it splits between two layers, every pixel at the largest
+disc radius of 7, which keeps the most ring banks busy, and random colours.
+The activity is that run's own at 1.188 GHz, about 202 us with a second pass
+that has reader pauses. It comes from a simulation without cell delays, so
+glitch power is left out. The SRAM macros' power is an estimate, from their
+Liberty view at that activity and a fixed share that the sign-off
+configuration adds for each macro (1.2 mW a ring bank, 0.5 mW a delay macro).
 
 .. list-table::
    :header-rows: 1
@@ -710,8 +712,8 @@ The block's supply is 0.7 V. The drop limit is 3% per rail at 1.25 times the
 peak workload's power, with the drops of both levels added, which leaves 0.7%
 to a partition and 1.7% to the top at the workload's own power. Drop is linear
 in current, so the 1.25 column is the measured drop scaled. ``make ir-sum``
-adds the levels for the base top and ``make ir-sum-eco`` for the changed top,
-and both give the figures below.
+adds the levels. At commit 1e442b5 it was run for the base top and for the
+changed top, and both gave the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +892,7 @@ scan chains (Scan).
    * - Level
      - Clusters
      - Spares (flops)
-     - Used by the bypass
+     - Used by release 1.2's bypass
    * - ``bkr_layer``
      - 15, on a 45 um pitch
      - 210 (30)
@@ -901,21 +903,68 @@ scan chains (Scan).
      - 392 (56)
      - 69 (13)
 
+In release 1.3 the bypass is built from the RTL, and no spare is used.
+
+Making a change
+---------------
+
 A change is made as a script on the top's final database that connects spare
 cells by their instance and net names. It adds, removes and moves no cell,
 and it stops if the instance count changes. Only the nets that gain or lose a
 pin are routed again. Hold on the new paths, and on the scan hops of spare
 flops moved to another clock leaf, is met with the nearest unused spare
-buffers. The changed top is signed off under its own configuration, whose
-``[frozen]`` table checks that the base layers, the pins, their order and the
-outline are the base's. ``make mask-list-eco`` then compares the base and the
-changed GDS layer by layer and fails if a front-end layer up to V0 differs.
+buffers. The RTL change is kept as a patch that make applies to a copy of
+``rtl/``, so that the base RTL and its layout rebuild unchanged, and the
+synthesis of the patched copy is the reference for the equivalence of the
+changed netlist.
 
-The bypass (``eco/bypass/eco.tcl``) connects 51 spares by name, 13 of them
-flops, and 18 spare buffers for hold, 69 of the top's 392. It needs new masks
-for V1 to M7, 12 masks in all, and the partitions' GDS stays the base's.
-After it, 323 spares remain at the top, 43 of them flops, and all 210 in each
-partition.
+The changed top is signed off under a configuration of its own, which
+includes the locked limits, names the patched RTL as its design and carries a
+``[frozen]`` table. Its start is the base top's final DEF, and it keeps the
+base layers, the pins, their order and the outline. Two targets take the two
+layouts as arguments, so you can run them on any base and change:
+
+.. code-block:: sh
+
+   make frozen BASE_DEF=base/final.def CHANGED=changed/final.def
+   make mask-list BASE=base/final.gds ECO=changed/final.gds
+
+``make frozen`` writes a configuration from the top's own, with the changed
+DEF as its layout and the frozen table above on the base DEF, into
+``build/signoff/frozen_config``, and runs the sign-off command's frozen check
+alone into ``build/signoff/frozen``. It fails when a cell of the base has
+moved, changed its master or gone, or when a pin or the outline differs.
+``make mask-list`` compares the two GDS files layer by layer, writes the layers that
+differ, which are the masks to make, and fails when a front-end or
+middle-of-line layer up to V0 differs. ``make mask-list-selftest`` shows it
+failing on a moved cell.
+
+Release 1.2 as an example
+-------------------------
+
+Release 1.2 (project commit 1e442b5) made the bypass this way, with its
+layouts built from the files of commit 699bfa7. The script
+(``eco/bypass/eco.tcl``), the patch (``eco/bypass/rtl.patch``) and the
+changed top's configuration (``signoff/bkr_top_eco.toml``) stand at that
+commit. The script connects 51 spares by name, 13 of them flops, and 18 spare
+buffers for hold, 69 of the top's 392. It needs new masks for V1 to M7, 12
+masks in all, and the partitions' GDS stays the base's. After it, 323 spares
+remain at the top, 43 of them flops, and all 210 in each partition. The
+changed top's frozen check passed on all four items.
+
+To rebuild release 1.2, check out its commit in a clean work tree with an
+empty ``build`` folder and run the whole sign-off. It builds both levels, the
+base top and the changed top, and runs every check of both tops, the changed
+top's bypass bench on its netlist and its mask list included:
+
+.. code-block:: sh
+
+   git checkout 1e442b5
+   make signoff
+
+A clean checkout of commit c99ad2d, whose flow and checks are those of
+1e442b5, rebuilt all three layouts byte for byte this way and passed every
+step.
 
 Open items
 ==========
@@ -938,7 +987,7 @@ which draws the pins, finds none. This is taken as a fault of the tool. The
 project's own check, ``make drc-macro-pins``, draws the ring macros' pins into
 a copy of the top's GDS and runs the flow's deck on all 64 ring macro windows.
 It finds no marker beyond the rules that stock blocks break, in the base top
-and in the changed top (``make drc-macro-pins-eco``).
+and in the changed top of release 1.2.
 
 The limits below remain, and you should weigh them when you use the block.
 

@@ -384,3 +384,14 @@ fix that followed.
      - 6,356 (tool)
      - --
      - `Release 1.2 from a clean checkout <clean-signoff-1.2.rst>`_
+   * - metal-change tools and bypass bench on a netlist
+     - bkr_top
+     - 44d92a8 (release 1.2 layouts)
+     - frozen check PASS on release 1.2's changed top and FAIL on a moved cell; mask list PASS; bypass bench PASS on the netlist and FAIL with bit 42 forced
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Metal-change tools at release 1.3 <metal-change-tools-1.3.rst>`_

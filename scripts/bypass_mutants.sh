@@ -75,16 +75,13 @@ copy_rtl() {
   local folder=$1
   rm -rf "$folder"
   mkdir -p "$(dirname "$folder")" || fail "cannot make $folder"
-  cp -r build/eco/rtl "$folder" || fail "cannot copy build/eco/rtl to $folder"
+  cp -r rtl "$folder" || fail "cannot copy rtl to $folder"
 }
 
 # Take the mutants named on the command line, or all of them
 names=$(mutate) || fail "cannot list the mutants"
 [ $# -eq 0 ] || names="$*"
 mkdir -p "$work" || fail "cannot make $work"
-
-# Apply the bypass patch to a fresh copy of the RTL
-make -s eco-rtl || fail "cannot apply the bypass patch"
 
 # Check that the unchanged copy passes every run
 echo "bypass mutants: unchanged RTL, runs ${runs[*]}"

@@ -36,7 +36,6 @@ step model make model-test
 step vt-mix-test python3 scripts/test_vt_mix.py
 step bumps-selftest make bumps-selftest
 step function make mutants
-step function-eco make mutants-eco
 step bypass-bench make bypass-bench
 step bypass-mutants scripts/bypass_mutants.sh
 step gate-assert make gate-assert-selftest

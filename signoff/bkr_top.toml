@@ -103,3 +103,12 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_layer*.scan_in"]
 reason = "the scan inputs reach only the scan inputs of the partitions' flops, which are selected only with scan_en high in shift mode; scan_en is held low in the functional and BIST modes"
+
+# Bypass cases in a bench of their own, since the locked bench predicts error bit 4 from the
+# release 1.1 addresses
+[[extra_bench]]
+top = "bkr_bypass_tb"
+files = ["tests/bkr_bypass_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stripes", "+test=write", "+test=cut", "+test=stalls +seed=1", "+test=reset +seed=1", "+test=bist42"]

@@ -16,9 +16,9 @@ Release 1.2. Both levels carry spare cells in their base layout (210 in each par
 top, about 1% of the placed cells), and the depth-of-field bypass, a new configuration register
 `BYPASS`, is made on the top by metal and via layers alone (doc/release-1.2.rst). The base is
 release 1.1's RTL and flow with the spare stage added. The changed top is made from the base top's
-final database by `eco/bypass/eco.tcl`, with the RTL change kept as a patch (`eco/bypass/rtl.patch`).
-It uses 69 of the top's spares and needs new masks for V1 to M7 only; no front-end layer and no
-M1 shape differs (`make mask-list-eco`).
+final database by `eco/bypass/eco.tcl`, with the RTL change kept as a patch (`eco/bypass/rtl.patch`),
+both in release 1.2 (commit 1e442b5). It uses 69 of the top's spares and needs new masks for V1 to
+M7 only; no front-end layer and no M1 shape differs (`make mask-list-eco` at that commit).
 
 The partition's whole sign-off run gives **SIGNOFF PASS**. The base top's and the changed top's
 give SIGNOFF OPEN on one item only, their DRC, where the sign-off command draws no ring macro pins
@@ -92,9 +92,9 @@ Release 1.1's own aims, on the release 1.2 base (runs/release-1.2.rst):
   LEF pins only where the checked level places it, so inside the partitions' GDS each via and
   route end on a ring macro's M4 pin stands alone. In the release 1.2 runs the markers of rules
   that stock blocks do not break are 6,328 M4.W.3 and 28 M4.S.2 in each top; the partition's own
-  run, which draws the pins, finds none. `make drc-macro-pins` and `make drc-macro-pins-eco` draw
-  the pins into a copy of each top's GDS and run the flow's deck on every window that holds a ring
-  macro pin (runs/macro-pin-drc.rst).
+  run, which draws the pins, finds none. `make drc-macro-pins` draws the pins into a copy of the
+  top's GDS and runs the flow's deck on every window that holds a ring macro pin
+  (runs/macro-pin-drc.rst).
 - The top's clock tree is 42 ps later than at release 1.1, after the balance step between the
   top's registers and the partitions' added a buffer on each side, and the top needs 1,031
   functional hold cells against 695. Two trials did not do better (runs/release-1.2.rst).
@@ -119,13 +119,11 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 |---|---|
 | `make model-test` | reference model and curve tables (`model/`) |
 | `make bench` | lock, design and testbench checks of the sign-off command |
-| `make mutants` | the same with mutants |
-| `make eco-rtl` | the RTL with the bypass patch, in build/eco/rtl |
-| `make mutants-eco xprop-eco` | mutants and coverage, and the four-state run, on the patched RTL with the bypass bench |
-| `make bypass-bench` | the bypass bench on the patched RTL (`scripts/bypass_mutants.sh` runs hand mutants against it) |
-| `make route-eco signoff-eco` | the metal-only bypass change on the routed top, to GDS, and its whole sign-off |
-| `make mask-list-eco` | GDS layers that differ between the base top and the changed top |
-| `make scan-eco bypass-gates-eco` | scan shift and the bypass bench on the changed top's netlist |
+| `make mutants` | the same with coverage and mutants, the bypass bench included |
+| `make bypass-bench` | the bypass bench on the RTL (`scripts/bypass_mutants.sh` runs hand mutants against it) |
+| `make bypass-gates-top` | the bypass bench on the top's final netlist, then its BIST case with bit 42 of a delay macro's write data forced to 1 and to 0, which must fail |
+| `make frozen BASE_DEF=DEF CHANGED=DEF` | the sign-off command's frozen check of a metal-only change, the changed top against the base top's final DEF |
+| `make mask-list BASE=GDS ECO=GDS` | GDS layers that differ between a base layout and its metal-only change, failing on a base layer (`make mask-list-selftest` shows a moved cell failing) |
 | `make synth equiv` | synthesis of both levels and equivalence with the RTL |
 | `make place-layer check-layer` | floorplan and placement of the partition, and the floorplan check |
 | `make place-top check-top` | the same for the top |
@@ -133,7 +131,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make xprop` | four-state run from X: controls known after reset |
 | `make gate-assert-selftest` | the clock gate's assertion stops a four-state run whose gate enable comes from an unreset register, and passes it with the register reset |
 | `make route-layer route-top` | clock tree, routing, hold ECO, GDS and views of each level |
-| `make signoff` | both levels to GDS, the changed top, the three whole sign-off runs and every check of the project's own, each step run even when one before fails |
+| `make signoff` | both levels to GDS, both whole sign-off runs and every check of the project's own, the bypass bench on the top's final netlist included, each step run even when one before fails |
 | `make signoff-layer signoff-top` | the whole sign-off of one level (the partition's with its clock check) |
 | `make flat-timing` | flat timing of both final netlists, every mode at SS and FF |
 | `make macro-timing` | worst setup and hold at the macro pins of both levels |
