@@ -60,8 +60,10 @@ export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 export CLOCK_MAX_SKEW = 25
 export CLOCK_MAX_SLEW = 40
 
-# Spare flops stay out of the tree's balance and hang on one of their nearest leaves afterwards
+# Spare flops stay out of the tree's balance and hang afterwards on one of their nearest leaves
+# whose registers are at least the margin, in ps, ahead of the latest
 export SPARE_LEAF_TRIES = 8
+export SPARE_LEAF_MARGIN = 10
 
 # Macro clock lead over the bank's flops, in ps, and the chains that may give it
 export MACRO_MASTER = fakeram_256x64

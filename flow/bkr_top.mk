@@ -74,8 +74,10 @@ export CLOCK_BALANCE_OFFSETS = 0 20 40 60 80
 export CLOCK_MAX_SKEW = 30
 export CLOCK_MAX_SLEW = 50
 
-# Spare flops stay out of the tree's balance and hang on one of their nearest leaves afterwards
+# Spare flops stay out of the tree's balance and hang afterwards on one of their nearest leaves
+# whose registers are at least the margin, in ps, ahead of the latest
 export SPARE_LEAF_TRIES = 8
+export SPARE_LEAF_MARGIN = 10
 export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_BUFFER_GAP = 1.0
 export CLOCK_MACRO_REACH = 200

@@ -25,14 +25,16 @@ proc spare_clock_arrival {pin corner} {
   return $late
 }
 
-# Hang each spare flop on the nearest leaf that leaves the tree's latest arrival as it is
+# Hang each spare flop on the nearest leaf that stays clear of the tree's latest arrival
 # A leaf is a net that clocks design registers, below a clock buffer or a clock gate. The nearest
-# register of each leaf sets its distance. A flop whose arrival would pass the latest design
-# register at either corner moves on to the next leaf.
-proc hang_spare_flops {flops corners tries} {
+# register of each leaf sets its distance. Leaves whose registers come within the margin of the
+# latest design register are left out, and a flop whose own arrival comes within 1 ps of it at
+# either corner moves on to the next leaf, so that no spare flop sets or loads the latest branch.
+proc hang_spare_flops {flops corners tries margin} {
   set block [ord::get_db_block]
   set leaves [dict create]
   set latest [dict create]
+  set leaf_latest [dict create]
   foreach corner $corners {
     dict set latest $corner 0.0
   }
@@ -46,29 +48,51 @@ proc hang_spare_flops {flops corners tries} {
     set box [$inst getBBox]
     dict lappend leaves [get_full_name $net] [list [$box xCenter] [$box yCenter]]
     foreach corner $corners {
-      dict set latest $corner [expr {max([dict get $latest $corner], [spare_clock_arrival $pin $corner])}]
+      set arrival [spare_clock_arrival $pin $corner]
+      dict set latest $corner [expr {max([dict get $latest $corner], $arrival)}]
+      set key [list [get_full_name $net] $corner]
+      dict set leaf_latest $key [expr {[dict exists $leaf_latest $key] ? max([dict get $leaf_latest $key], $arrival) : $arrival}]
     }
   }
-  puts [format "spare flops: %d leaves, latest register %s" [dict size $leaves] \
+  set all_leaves $leaves
+  foreach net [dict keys $leaves] {
+    foreach corner $corners {
+      if {[dict get $leaf_latest [list $net $corner]] > [dict get $latest $corner] - $margin} {
+        dict unset leaves $net
+        break
+      }
+    }
+  }
+  puts [format "spare flops: %d leaves clear of the latest register by %.0f ps, latest %s" [dict size $leaves] $margin \
     [join [lmap corner $corners {format "%.1f ps at %s" [dict get $latest $corner] $corner}] ", "]]
 
-  # Rank the leaves of each flop by distance
+  # Rank the leaves of each flop by distance, the clear ones first
+  # A flop inside the latest region has no clear leaf near enough, and then takes the nearest
+  # leaf of any kind on which it stays ahead of the latest register.
   set choices [dict create]
   foreach flop $flops {
     set box [$flop getBBox]
-    set ranked {}
-    dict for {net points} $leaves {
-      set nearest -1
-      foreach point $points {
-        lassign $point x y
-        set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-        if {$nearest < 0 || $distance < $nearest} {
-          set nearest $distance
+    set order {}
+    foreach group [list $leaves $all_leaves] {
+      set ranked {}
+      dict for {net points} $group {
+        set nearest -1
+        foreach point $points {
+          lassign $point x y
+          set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+          if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        lappend ranked [list $nearest $net]
+      }
+      foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$tries - 1}]] {
+        if {[lsearch -exact -index 1 $order [lindex $entry 1]] < 0} {
+          lappend order $entry
         }
       }
-      lappend ranked [list $nearest $net]
     }
-    dict set choices [$flop getName] [lrange [lsort -integer -index 0 $ranked] 0 [expr {$tries - 1}]]
+    dict set choices [$flop getName] $order
   }
 
   # Connect, time and move the late ones on
@@ -92,7 +116,7 @@ proc hang_spare_flops {flops corners tries} {
     foreach flop $pending {
       set name [$flop getName]
       foreach corner $corners {
-        if {[spare_clock_arrival [get_pins $name/CLK] $corner] > [dict get $latest $corner]} {
+        if {[spare_clock_arrival [get_pins $name/CLK] $corner] > [dict get $latest $corner] - 1.0} {
           lappend late $flop
           break
         }
@@ -102,7 +126,7 @@ proc hang_spare_flops {flops corners tries} {
       set name [$flop getName]
       dict incr choice $name
       if {[dict get $choice $name] >= [llength [dict get $choices $name]]} {
-        error "spare flops: no leaf within $tries of $name keeps the latest arrival"
+        error "spare flops: no leaf among the $tries nearest to $name stays clear of the latest arrival"
       }
     }
     set pending $late
@@ -112,7 +136,8 @@ proc hang_spare_flops {flops corners tries} {
   foreach flop $flops {
     set name [$flop getName]
     lassign [lindex [dict get $choices $name] [dict get $choice $name]] distance net
-    puts [format "spare flops: %s on %s, %.1f um from its nearest register, %s" $name $net \
+    puts [format "spare flops: %s on %s%s, %.1f um from its nearest register, %s" $name $net \
+      [expr {[dict exists $leaves $net] ? "" : " (inside the latest region)"}] \
       [to_microns $distance] [join [lmap corner $corners {
         format "%.1f ps at %s" [spare_clock_arrival [get_pins $name/CLK] $corner] $corner}] ", "]]
   }
