@@ -100,6 +100,7 @@ export HOLD_MARGIN = 15
 # Hold ECO on the extracted routes
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so the partition keeps 8.
 export ECO_HOLD_MARGIN = 8
+export ECO_PORT_HOLD_MARGIN = 20
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_ROUNDS = 3
 # Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF

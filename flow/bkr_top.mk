@@ -108,6 +108,7 @@ export CASE_PORTS = scan_en test_mode
 # Hold ECO on the extracted routes
 # Sign-off reads the macros' hold up to 3 ps below these wires, so the top keeps 8 too.
 export ECO_HOLD_MARGIN = 8
+export ECO_PORT_HOLD_MARGIN = 8
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_ROUNDS = 3
 # Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF

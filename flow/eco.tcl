@@ -10,14 +10,23 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 time_scan_port_hold
 time_test_reset_hold
 set margin $::env(ECO_HOLD_MARGIN)
+
+# Give paths from the input ports a margin of their own
+# Sign-off times each corner in a session of its own and takes the register nearest that corner's
+# mean arrival as the ports' reference, while this session, with both corners, takes the one
+# nearest both means. At the partition the two stood 11.6 ps apart at FF.
 proc short_endpoints {margin} {
   extract_parasitics -for_timing
   set short {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $margin -sort_by_slack] {
-    lappend short [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
   }
-  return $short
+  foreach end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN) -sort_by_slack] {
+    dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  return [lmap {pin slack} $short {list $pin $slack}]
 }
 set short [short_endpoints $margin]
 puts "eco: [llength $short] hold endpoints under $margin ps"
