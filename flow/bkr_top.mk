@@ -71,8 +71,14 @@ export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 2
 export CLOCK_BALANCE_OFFSETS = 0 20 40 60 80
-export CLOCK_MAX_SKEW = 30
+# The builder keeps about 56 ps of its limit back for routing. At 30 ps it had no room, and its
+# tree followed small changes of the placement; from 50 ps up it gives the same tree.
+export CLOCK_MAX_SKEW = 50
 export CLOCK_MAX_SLEW = 50
+
+# Later launch for the shadow-to-active copy, one buffer in front of each shadow gate
+export CLOCK_SHADOW_GATES = u_parser.*u_gate_*.u_icg
+export CLOCK_SHADOW_DELAY_CELL = BUFx4_ASAP7_75t_L
 
 # Spare flops stay out of the tree's balance and hang afterwards on one of their nearest leaves
 # whose registers are at least the margin, in ps, ahead of the latest

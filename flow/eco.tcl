@@ -22,7 +22,7 @@ proc short_endpoints {margin} {
       -slack_max $margin -sort_by_slack] {
     dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
   }
-  foreach end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1000 \
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN) -sort_by_slack] {
     dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
   }

@@ -397,8 +397,25 @@ foreach corner $balance_corners {
 }
 puts "balance: gap [format_gaps $gaps] after the step"
 
+# Delay the clock gates of the parser's shadow configuration set
+# Every shadow register is copied into the evaluator's active set through a single inverter, so
+# each of the 1,400 copy paths needed hold repair wherever the evaluator's gated branch came out
+# a few ps later than the parser's: over 500 hold cells in one build. A buffer in front of each
+# shadow gate's clock pin moves the launch later. The copy has the whole cycle for setup, and the
+# shadow registers' own inputs gain hold and lose the same on setup.
+set delayed 0
+foreach gate [get_cells -quiet $::env(CLOCK_SHADOW_GATES)] {
+  set pin [get_full_name $gate]/CLK
+  insert_buffer -buffer_cell $::env(CLOCK_SHADOW_DELAY_CELL) -load_pins [get_pins $pin] \
+    -buffer_name clk_shadow_delay -net_name clk_shadow_delay
+  incr delayed
+}
+puts "shadow gates: $delayed delayed by a $::env(CLOCK_SHADOW_DELAY_CELL) each"
+detailed_placement
+estimate_parasitics -placement
+
 # Hang the spare flops on their nearest leaves
-hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES)
+hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES) $::env(SPARE_LEAF_MARGIN)
 estimate_parasitics -placement
 
 # Move port registers that the tree clocks far from the mean onto a leaf near the mean
