@@ -217,7 +217,7 @@ check_placement
 
 # Hang the spare flops on their nearest leaves
 estimate_parasitics -placement
-hang_spare_flops $spare_flops {slow fast} $::env(SPARE_LEAF_TRIES)
+hang_spare_flops $spare_flops {slow fast} $::env(SPARE_LEAF_TRIES) $::env(SPARE_LEAF_MARGIN)
 
 # Time the ports from the mean arrival of the built tree
 set ::clock_tree_built 1
