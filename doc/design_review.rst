@@ -16,8 +16,10 @@ pictures), with no flow run. R26 to R30 come from a review of the plan for relea
 recovers area and power after release 1.0, and R31 to R33 record that release's changes to the
 scan structure, the hold repair and the RTL. R34 to R37 come from a review of the plan for
 release 1.2, which adds spare cells and a metal-only functional change, and R38 to R40 record
-its changes to the scan structure, the clock tree and the RTL. Later work that changes the architecture is reviewed
-the same way and added here.
+its changes to the scan structure, the clock tree and the RTL. R41 to R45 come from a review of the
+plan for release 1.3, a full-mask revision that takes the bypass into the RTL and fixes the clock
+trees, and R46 to R49 record its changes to the RTL, both clock trees and the scan structure. Later
+work that changes the architecture is reviewed the same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -429,9 +431,10 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        used spare's D, its clock pin and its loads, and hold on its scan hops
        is checked again on the extracted wires of the changed top.
      - the floorplan check on the placed base (both levels); ``make
-       scan-layer``, ``make scan-top`` and ``make scan-eco`` (every chain of
-       the base and the changed netlist); the scan report; 14 scan hops
-       repaired with spare buffers in the change (run record "Release 1.2")
+       scan-layer`` and ``make scan-top`` (every chain of the base), and
+       ``make scan-eco`` on the changed netlist at commit 1e442b5; the scan
+       report; 14 scan hops repaired with spare buffers in the change (run
+       record "Release 1.2")
    * - R35
      - release 1.2 plan
      - The plan's load rule for the active set was out of date, so the
@@ -458,7 +461,9 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        (``a stripe that starts with BYPASS set outputs its input colours,
        filler words composited`` and ``the bypass check rejects a bit from
        the newest set and a bit on filler words``); ``make bypass-gates`` on
-       the ECO netlist (run record "Release 1.2")
+       the changed netlist at commit 1e442b5 (run record "Release 1.2") and
+       ``make bypass-gates-top`` on the top's final netlist from release 1.3
+       (R42)
    * - R36
      - release 1.2 plan
      - A ``BYPASS`` write was an unknown address to the parser and to the
@@ -498,7 +503,8 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        it. An OR onto the BIST data is not caught, because the delay word's
        bit 42 is always 0 when a BIST run can start (the grant waits for the
        flush slots, which write an all-zero word). Hold at the macro pins in
-       the changed top's sign-off run and ``make macro-timing-eco``
+       the changed top's sign-off run and ``make macro-timing-eco`` at commit
+       1e442b5
    * - R38
      - release 1.2 changes
      - Scan structure: 30 spare flops in each partition and 56 at the top
@@ -508,8 +514,8 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
      - low
      - The chains keep one lockup latch each where needed. The changed top's
        scan hops under 8 ps get spare buffers in the ECO script.
-     - ``make scan-layer``, ``make scan-top``, ``make scan-eco``; the shift
-       mode of both top sign-off runs
+     - ``make scan-layer``, ``make scan-top``, and ``make scan-eco`` at
+       commit 1e442b5; the shift mode of both top sign-off runs
    * - R39
      - release 1.2 changes
      - Clock tree: spare flops are sinks of the tree in the base, and the
@@ -519,14 +525,174 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
      - Each moved flop takes the nearest leaf of its group's gate. The
        clock checks and the hold of the changed top are read again.
      - the clocks check of both top sign-off runs; ``make clock-layer``;
-       the ECO script's hold report
+       the ECO script's hold report at commit 1e442b5
    * - R40
      - release 1.2 changes
      - RTL: the bypass register and its path through five units are a
        functional change on the frozen RTL.
      - medium
-     - The change is a patch (``eco/bypass/rtl.patch``) applied to a copy, so
-       the base RTL and its layout stay as they were.
-     - ``make equiv-eco``; equivalence of the changed top's netlist with the
-       patched RTL's synthesis in its sign-off run; ``make mutants-eco`` and
-       ``make xprop-eco``
+     - The change is a patch (``eco/bypass/rtl.patch`` at commit 1e442b5)
+       applied to a copy, so the base RTL and its layout stay as they were.
+       Release 1.3 takes it into ``rtl/`` (R46).
+     - At commit 1e442b5: ``make equiv-eco``; equivalence of the changed
+       top's netlist with the patched RTL's synthesis in its sign-off run;
+       ``make mutants-eco`` and ``make xprop-eco``
+   * - R41
+     - release 1.3 plan
+     - The hand-off, ``make signoff`` and continuous integration all read the
+       changed top or the patch that release 1.3 removes. On a clean checkout
+       the hand-off stops for want of the changed top's database and run. In
+       a build folder that still holds release 1.2 it hands off that
+       release's changed top, whose bump points equal the new top's, so its
+       check passes. ``make signoff`` runs the changed top's steps, and
+       continuous integration runs the mutants, the bypass testbench and its
+       hand mutants through the patch, which no longer applies once the
+       bypass is in ``rtl/``.
+     - high
+     - Fixed. The hand-off takes the top's views and their bump point check
+       from the top's own final database and whole sign-off run. The bypass
+       testbench, its hand mutants and the four-state run read ``rtl/`` and
+       the top's design file. The changed top's configuration, patch and
+       metal change script leave the head with every target that used them,
+       and so does its pending row. ``make frozen`` and ``make mask-list``
+       stay for the next metal-only change.
+     - ``make handoff`` and ``make signoff`` from a clean checkout with an
+       empty ``build`` folder; continuous integration (``make ci``) with an
+       empty ``HOME``
+   * - R42
+     - release 1.3 plan
+     - The bypass cases would stop reaching the final netlist. An extra
+       testbench of a sign-off configuration counts for coverage and mutants
+       only, and the sign-off command's gate simulation runs the locked
+       testbench, which never writes 0x007. In release 1.2 the bypass run on
+       the changed netlist, with bit 42 stuck, was a step of the changed top,
+       which release 1.3 removes.
+     - medium
+     - Fixed. ``make bypass-gates-top`` runs the bypass testbench on the
+       top's final netlist, then its ``bist42`` case twice more with bit 42
+       of the write data of delay macro 3 forced to 1 and to 0, and passes
+       only when both forced runs stop on the testbench's BIST check. ``make
+       signoff`` runs it as a step.
+     - ``make bypass-gates-top`` in a clean ``make signoff``, which covers
+       R35 to R37 on the netlist; the step seen to fail with the force on a
+       pin that nothing reads (run record "Metal-change tools at release
+       1.3")
+   * - R43
+     - release 1.3 plan
+     - The power aim left no room for the spares that the revision keeps.
+       Release 1.1 drew 106 uW less than release 1.0, while in release 1.2
+       the 30 spare flops of each partition drew 46 uW of clock power, so
+       the partitions' spare flops alone cost about 184 uW, and the top's 56
+       drew 84 uW in the base top.
+     - medium
+     - The aim is release 1.1's power plus the measured power of the spare
+       cells and of the bypass logic, each reported. ``make census`` takes
+       both from the instance power table of the whole top run, the spares
+       of the top and of the partitions with their flops apart, and the
+       registers and gates that serve the bypass alone.
+     - ``make census`` on the release 1.3 layouts and their whole sign-off
+       runs (spare cell and bypass logic power beside the workload's power)
+   * - R44
+     - release 1.3 plan
+     - The partition's scan aim counted the spare flops' hops against a
+       figure that had none. Release 1.1's 78 hold cells and 4 latches came
+       without spare flops, and a spare flop clocked from its nearest leaf
+       needs its hops repaired. Release 1.1 had already shown the aim of
+       under 75 out of reach at the partition's 15 ps repair margin.
+     - medium
+     - The scan hold repair and latches on the design's flops are held to at
+       most 82, and the spare flops' hops and their repair are reported
+       apart. The aim of under 75 is dropped and the margin stays. The
+       census counts a hop as a spare hop when a spare flop stands at either
+       end, and each hold buffer and latch once.
+     - ``make census`` on the release 1.3 partition (scan hold repair and
+       latches on the design's flops and on the spare flops' hops); ``make
+       hold-causes``
+   * - R45
+     - release 1.3 plan
+     - The balance gap was bounded at SS only, against a partition figure
+       that the step does not use. Gate delay at FF is about two thirds of
+       its SS value and wire delay is not, so a gap of -14.9 ps at SS closed
+       with wire opens to about +5 ps at FF, the whole of the top's hold
+       margin. The step measures the partitions from their clock pins plus
+       the view's latest insertion delay, while the aim named their mean
+       latency, and the tolerance of 10 ps let gaps of 5 to 10 ps stand.
+     - medium
+     - Fixed. Each remedy is timed at SS and at FF and the smaller worse gap
+       is kept. The gap after the step must be under 5 ps at both corners,
+       and the tolerance is 2 ps. The census reports the view's latest
+       insertion delay at SS and FF beside the partition's mean latency.
+     - The balance step's log at SS and FF (``balance: gap ... after the
+       step`` in ``build/pnr/bkr_top/7_clock_tree.log``), which ``make
+       census`` reads; the top's functional hold repair at global route and
+       in the final layout
+   * - R46
+     - release 1.3 changes
+     - RTL: the bypass goes into ``rtl/`` after the freeze, through six
+       units of the top, in place of the patch of release 1.2.
+     - medium
+     - The change was specified, tested and signed off in metal in release
+       1.2, and a base revision carries it in the RTL (commit 44d92a8). Only
+       units of the top change, and the partition's RTL files are unchanged.
+       The bypass testbench runs as an extra testbench of the top's sign-off
+       configuration, beside the locked testbench.
+     - ``make equiv``; ``make mutants`` and ``scripts/bypass_mutants.sh``;
+       ``make bypass-bench``; ``make xprop`` (run record "Metal-change tools
+       at release 1.3"); ``make bypass-gates-top`` and the equivalence,
+       coverage and mutants of the whole top sign-off run
+   * - R47
+     - release 1.3 changes
+     - Clock tree of the partition: in release 1.2 its mean insertion delay
+       rose by 13.6 ps (233.5 to 247.1 ps at SS) when its 30 spare flops
+       joined the tree. At a skew limit of 20 ps the tree builder kept 35 to 39 ps back
+       for routing and had no room, so its levels followed sub-micron moves
+       of the registers. With the spare cells legalized in, the tree gained
+       a level above the clock gates and its mean at placement rose from 223
+       to 239 ps, and to 265 ps with the spare flops merely taken off (commit
+       821833a).
+     - medium
+     - The spare flops are taken off the clock before the tree is built and
+       each hangs afterwards on the nearest leaf that keeps the tree's latest
+       register, at SS and at FF. The skew limit is 25 ps, and from 25 ps up
+       the same placement gives the same tree with or without the spare
+       flops, 216.7 ps at placement (commit 821833a).
+     - ``make clock-layer`` on the routed partition; the clocks check of the
+       partition's whole sign-off run; the partition's mean latency and the
+       view's latest insertion delay in ``make census``
+   * - R48
+     - release 1.3 changes
+     - Clock tree of the top: in release 1.2 the balance step moved a side by
+       a whole clock buffer of about 40 ps, and where that overshot it
+       delayed the other side too. The tree ended 42 ps later at every sink,
+       its skew rose from 45.3 to 67.5 ps and its functional hold repair from
+       695 to 1,031 cells. The tree builder's own buffer on the turn could
+       delay a side a second time, and a port register moved to a new leaf
+       could end further from the mean arrival than before.
+     - medium
+     - The step changes one side only, with a delay that fits the gap: the
+       size of a side's head buffer, a buffer in front of the earlier side's
+       head beside the turn or down the channel, an earlier trunk point for
+       the later side, or an earlier point with a buffer down the channel
+       for the earlier side. Each try is timed at SS and FF and checked to be
+       taken back. The builder's turn buffer is taken out first, the spare
+       flops hang on leaves after the step, and a port register goes back to
+       its old leaf when the new one is worse.
+     - The balance step's log (R45); ``make clock-report-top`` and the clocks
+       check of the whole top sign-off run; flat timing; the top's skew and
+       functional hold repair in ``make census``
+   * - R49
+     - release 1.3 changes
+     - Scan structure: the spare flops now hang on leaves after the tree, so
+       their scan hops are ordered on the arrivals of those leaves. In
+       release 1.2 a lockup latch at the top stood 264 um from the flop that
+       it feeds, missed setup at the clock tree stage (-24.6 ps) and set off
+       Vt sizing over the whole design (run record "SLVT cells of the top,
+       1.2").
+     - medium
+     - The chains are ordered after the spare flops hang, each spare flop at
+       its leaf's arrival. The flop that leads a chain, with its lockup
+       latch, lies within 25 um of the next flop
+       (``SCAN_LOCKUP_REACH``), at both levels.
+     - ``make scan-layer`` and ``make scan-top`` on the final netlists; the
+       census's split of scan repair between the design's flops and the
+       spare flops (R44); the shift mode of both whole sign-off runs

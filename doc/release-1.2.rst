@@ -7,8 +7,9 @@ bypass, made on the top in metal and via layers alone. It comes in two tops buil
 
 - the base, release 1.1's RTL and flow with 210 spare cells in each partition and 392 at the top
   (about 1% of the placed cells);
-- the changed top, made from the base top's final database by ``eco/bypass/eco.tcl``. It uses 69
-  of the top's spares and needs new masks for V1 to M7 only. The partitions are the base's.
+- the changed top, made from the base top's final database by ``eco/bypass/eco.tcl`` (commit
+  1e442b5). It uses 69 of the top's spares and needs new masks for V1 to M7 only. The partitions
+  are the base's.
 
 The partition is signed off (SIGNOFF PASS). The base top and the changed top pass every check of
 the sign-off command but DRC, which stays open on the fault of the command known since release

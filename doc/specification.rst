@@ -583,8 +583,9 @@ from each pixel's own set and carried through the registers below.
      - the late stage's gate
 
 The shadow bit is clocked by ``clk`` directly and keeps its value through its
-enable, because a change made in metal can use spare flops but has no spare
-clock gate. The other new registers share the gates of the groups they join.
+enable. It was built that way for the metal-only change of release 1.2, which
+had spare flops but no spare clock gate, and the RTL keeps that structure. The
+other new registers share the gates of the groups they join.
 The delay word holds the colour in bits 29:0, the depth in bits 41:30 and the
 bypass bit in bit 42, and its top 21 bits are written as zero. A filler slot
 writes an all-zero word, so filler words stay composited, and a flush slot
@@ -595,26 +596,29 @@ sharp colour where nothing covers, so the select stage and the latency are
 unchanged.
 
 The locked testbench predicts error bit 4 from the address set without 0x07,
-so the bypass cases run in a testbench of their own (``make bypass-bench`` on
-the RTL and ``make bypass-gates`` on a netlist of the top).
+so the bypass cases run in a testbench of their own, which ``make
+bypass-bench`` runs on the RTL. It is also an extra testbench of the top's
+sign-off configuration, so its runs count for coverage and mutants while the
+locked testbench runs beside it unchanged. The sign-off command's gate simulation
+runs the locked testbench alone, so ``make signoff`` runs the bypass
+testbench on the top's final netlist as well (``make bypass-gates-top``). That
+step then repeats the BIST case ``bist42`` with bit 42 of the write data of
+delay macro 3 forced to 1 and to 0 in the netlist, and it passes only when
+both forced runs stop on the testbench's BIST check.
 
-Base and changed RTL
---------------------
+The bypass in the RTL
+---------------------
 
-The RTL in ``rtl/`` stays exactly as it was at release 1.1, so the base layout
-of release 1.2, which carries the spare cells, rebuilds from it with every
-script unchanged. The bypass is kept as a patch, ``eco/bypass/rtl.patch``,
-on the six units that it changes (``bkr_parser``, ``bkr_evaluator``,
-``bkr_sequencer``, ``bkr_delay``, ``bkr_compositor`` and ``bkr_top``).
-``make eco-rtl`` applies it to a copy of ``rtl/`` in ``build/eco/rtl``, and
-``eco/bypass/design.json`` names that copy as the changed top's design. The
-partition does not change.
+Release 1.2 made the bypass as a metal-only change of the top (Metal-only
+changes). Its RTL change was kept as a patch applied to a copy of ``rtl/``, so
+that the base layout rebuilt from release 1.1's RTL, and the changed top was
+made from the base top's final database. Both stand at commit 1e442b5.
 
-The changed top is never synthesized for layout. It is made from the base
-top's final database by a metal-only change (ECO) that connects spare cells.
-Synthesis of the patched RTL (``make synth-eco`` into
-``build/synth/bkr_top_eco``) is proved equal to that RTL by ``make
-equiv-eco``, and it is the reference for the equivalence of the ECO netlist.
+From release 1.3 the bypass is part of ``rtl/``, and both levels are built from
+it with every spare cell free. It changes six units of the top
+(``bkr_parser``, ``bkr_evaluator``, ``bkr_sequencer``, ``bkr_delay``,
+``bkr_compositor`` and ``bkr_top``). The partition's RTL files are those of
+release 1.2, byte for byte.
 
 Output error budget
 ===================
@@ -885,7 +889,12 @@ passes a lockup latch (``DLLx1_ASAP7_75t_L``, open while its clock is low,
 named ``scan_lockup_N``). The chain starts on an early flop, because the
 ``scan_in`` port is timed from the mean arrival, and the latch after that flop
 hands the bit to the chain's latest flop half a period later. The latch adds
-no shift cycle and no inversion. Every chain still ends on a flop at its
+no shift cycle and no inversion. The flop that goes first, with its latch,
+must lie within 25 um of the flop that follows it. The latch's path to that
+flop has half a period, and the flow times it at the functional clock,
+because scan enable is left free there. A latch 264 um from its load missed
+setup at the top in release 1.2, and its repair set off Vt sizing over the
+whole design. Every chain still ends on a flop at its
 ``scan_out`` port, because a latch there would launch at the falling edge,
 2,000 ps into the 4,000 ps shift period, against the 2,000 ps output delay of
 ``scan_out``.
@@ -1206,6 +1215,34 @@ see the same wire. The top's own registers hang off the same trunk and are
 balanced to the partitions' internal insertion delay, read from their timing
 views, and flat timing across both levels checks that.
 
+The balance step measures the gap between the mean arrival at the top's own
+registers and each partition's ``clk`` pin plus the latest insertion delay of
+the partition's timing view, at SS and at FF. It changes one side only and
+never delays both. The remedies it tries are:
+
+- a different size for either side's head buffer
+- a buffer in front of the earlier side's head, beside the turn or down the
+  channel
+- an earlier trunk point for the later side
+- an earlier point with a buffer down the channel for the earlier side
+
+Each remedy is timed at both corners and taken back, and the one with the
+smaller gap at its worse corner is kept. Gate delay at FF is about two thirds
+of its SS value while wire delay is not, so a gap closed with wire at SS opens
+again at FF, where hold is checked. The gap after the step must be under 5 ps
+at SS and at FF, and the step leaves a gap of 2 ps or less as it is. The tree
+builder's own buffer on the turn is taken out before the step, so that no side
+is delayed twice.
+
+After the balance, a register at a data port that the tree clocks far from the
+mean arrival moves to a leaf nearer the mean below the same clock gate or root.
+Where the new leaf puts it further from the mean, it goes back to its old leaf.
+
+The partition's tree is built with a skew limit of 25 ps. The builder keeps
+35 to 39 ps of its limit back for routing, so at 20 ps it had no room, and its
+levels followed sub-micron moves of the registers. From 25 ps up the same
+placement gives the same tree with or without the spare flops.
+
 Inside a partition each macro's clock pin is taken from an earlier branch
 than its bank's flops, 40 to 80 ps ahead at the slow corner. That time adds
 to the read-accumulate path, and it gives most of the macros' 50 ps input
@@ -1311,7 +1348,9 @@ logic into every strip and channel and never land on a macro. The pitch is
 45 um in the partition and 60 um at the top, which gives about 1% of the
 placed cells. The top adds two clusters beside the parser's configuration
 decode (``u_parser.head``) and two beside the compositor's output register
-(``u_compositor.out_data``), where functional changes are most likely.
+(``u_compositor.out_data``), where functional changes are most likely. The
+counts below are those of the release 1.2 layouts (commit 1e442b5, layouts
+from 699bfa7).
 
 .. list-table::
    :header-rows: 1
@@ -1335,39 +1374,59 @@ all others low. Outputs stay open. The gates, the tie cells and the two tie
 nets are dont_touch, so that no repair buffers, resizes or removes them.
 
 The spare flops are scan flops like every other register (review row R34).
-Their D is tied low, their SE takes the scan enable net of the nearest
-functional scan flop, and their clock is the core clock before the tree, so
-the tree builder puts them on leaves. The chains are stitched over them and
-ordered by clock arrival with the rest, and the scan report and the floorplan
-check count them as members. A change that uses a spare flop moves only its D,
-its clock pin to the leaf of the register group that it joins, and its loads.
-The flops carry no dont_touch, which would stop the tree builder.
+Their D is tied low and their SE takes the scan enable net of the nearest
+functional scan flop. Unlike the gates, they carry no dont_touch.
 
-The spares cost little power. In the partition's whole sign-off run the 30
-spare flops draw 46 uW of clock power and all 210 spares leak 0.3 uW, out of
-80.49 mW.
+No spare flop may set the latency of a clock tree. A spare flop stands apart
+from every register group, so as a sink of the tree it can add a level or a
+long branch and set the tree's latency (review rows R39 and R47). The spare
+flops are therefore taken off the clock before the tree is built, and at the
+top they stay off until the balance step has ended. Each is then hung on the
+nearest leaf on which its arrival, at SS and at FF, is no later than that of
+the latest design register of the tree. A leaf is a net below a clock buffer
+or a clock gate that clocks design registers, and each flop tries its 8
+nearest leaves.
+
+The chains are stitched over the spare flops and ordered by clock arrival with
+the rest, each spare flop at the arrival of its leaf, and the scan report and
+the floorplan check count them as members. A change that uses a spare flop
+moves only its D, its clock pin to the leaf of the register group that it
+joins, and its loads.
+
+The spares cost little power. In the partition's whole sign-off run of release
+1.2 (commit 1e442b5) the 30 spare flops drew 46 uW of clock power and all 210
+spares leaked 0.3 uW, out of 80.49 mW.
 
 Metal-only changes
 ==================
 
 A change made after tape-out works on the base top's final database and
-changes no cell (``eco/bypass/eco.tcl`` is the first). Its script lists every
-pin that it connects, by the base database's instance and net names. Spare
-gate inputs that it does not name stay on their tie nets. It destroys and
-routes again only the nets that gain or lose a pin, and stops if a cell was
-added or removed. Hold under the ECO's 8 ps margin, on the new paths and on
-the scan hops of moved spare flops, is met with the nearest unused spare
-buffers, in up to three rounds on extracted wires.
+changes no cell. Its script lists every pin that it connects, by the base
+database's instance and net names. Spare gate inputs that it does not name
+stay on their tie nets. It destroys and routes again only the nets that gain
+or lose a pin, and stops if a cell was added or removed. Hold under the ECO's
+8 ps margin, on the new paths and on the scan hops of moved spare flops, is
+met with the nearest unused spare buffers on extracted wires.
 
-The changed top is signed off under its own configuration
-(``signoff/bkr_top_eco.toml``), which includes the locked limits, the patched
-RTL's design file and the bypass bench. Its ``[frozen]`` table starts from the
-base top's final layout and keeps the base layers (the same cells in the same
-places, fill included), the pins, their order and the outline. The
-equivalence check compares the changed netlist with the synthesis of the
-patched RTL. ``make mask-list-eco`` compares the two GDS files layer by layer
-and fails if a front-end layer up to V0 differs. The partitions' views and
-GDS are the base's.
+The RTL of the change is kept apart from ``rtl/`` until the next full-mask
+revision, so that the base rebuilds unchanged, and the synthesis of the
+changed RTL is the reference for the equivalence of the changed netlist. The
+changed top is signed off under a configuration of its own, which includes
+the locked limits, names the changed RTL as its design and carries a
+``[frozen]`` table. That table starts from the base top's final layout and
+keeps the base layers (the same cells in the same places, fill included), the
+pins, their order and the outline. ``make frozen BASE_DEF=... CHANGED=...``
+runs that check alone on any base and change, and ``make mask-list BASE=...
+ECO=...`` compares the two GDS files layer by layer and fails if a front-end
+layer up to V0 differs. The partitions' views and GDS are the base's. The
+Jyvaskyla-BKR integration notes give the steps (Spare cells and metal-only
+changes).
+
+Release 1.2 (commit 1e442b5) is the worked example. Its bypass was made by a
+script on the base top of that release, with the RTL change as a patch, and
+its changed top was signed off under a configuration of its own. The script,
+the patch and the configuration stand at that commit. Release 1.3 carries the
+bypass in the RTL instead (Depth-of-field bypass).
 
 Partition port budgets
 ======================
@@ -1447,7 +1506,8 @@ flow items. From now on an RTL change needs a reason from a report, a review or 
 named in its commit message.
 
 Three changes followed from the top's first whole sign-off runs and one from the review of release
-1.1, and none of these four changes the logic. The fifth is the functional change of release 1.2.
+1.1, and none of these four changes the logic. The fifth is the functional change of release 1.2,
+and the sixth takes it into ``rtl/`` for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1481,4 +1541,15 @@ Three changes followed from the top's first whole sign-off runs and one from the
      - ``BYPASS`` (0x07, data bit 0, reset 0) joins the parser's known set and shadow set. Its
        bit is read from each pixel's own active set and travels with the pixel to the
        compositor's sharp select (Depth-of-field bypass). The change was then taken out of
-       ``rtl/`` into ``eco/bypass/rtl.patch``, so the base keeps the release 1.1 RTL.
+       ``rtl/`` into a patch (``eco/bypass/rtl.patch`` at commit 1e442b5), so the base of
+       release 1.2 kept release 1.1's RTL.
+   * - 44d92a8
+     - The plan of release 1.3, a full-mask revision. The bypass was specified, tested and
+       signed off in metal in release 1.2, and a new revision of the base layers carries a
+       metal change in its RTL.
+     - The bypass of 643cd5d goes into ``rtl/`` as Depth-of-field bypass gives it: ``BYPASS``
+       at 0x007 in the parser, ``READ_BYPASS`` at offset 7 and ``result_bypass`` in the
+       evaluator, the top bit of the sequencer's FIFO entry, bit 42 of the delay word and of
+       the delay unit's ``word``, ``read_word`` and ``sharp_word``, and bit 42 of
+       ``sharp_early`` with ``use_sharp`` in the compositor. Only units of the top change, and
+       the partition's RTL files are unchanged.

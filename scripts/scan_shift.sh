@@ -3,7 +3,7 @@
 
 set -u
 level=${1:-}
-# SCAN_TOP_DIR=bkr_top_eco takes the top from the layout of the metal-only change
+# SCAN_TOP_DIR names another layout folder of the top under build/pnr, such as a metal-only change
 top_dir=${SCAN_TOP_DIR:-bkr_top}
 work=build/scanshift${SCAN_TOP_DIR:+_$SCAN_TOP_DIR}
 verdict=FAIL
