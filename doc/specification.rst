@@ -768,6 +768,14 @@ derate on their delays, and their setup and hold checks are taken 10% larger
 at every corner. The flow's repair, its hold ECO and sign-off all read these
 derates from the constraints.
 
+The hold ECO on the extracted wires keeps 8 ps at every endpoint, 20 ps on the
+partition's paths from its input ports and 15 ps on the top's. Sign-off times
+each corner alone and takes the register nearest that corner's mean arrival as
+the ports' reference, while the flow, with both corners loaded, takes the one
+nearest both means, and at the partition the two stood 11.6 ps apart at FF.
+Flat timing of both levels takes the reference from the registers of both, and
+put a top input's hold 8.4 ps below the top's own timing of it.
+
 TAP control crosses into ``clk`` through two-stage ``bkr_sync``
 synchronisers, and multi-bit BIST settings are held stable while the
 synchronised start is high. BIST status crosses back the same way, qualified
@@ -1241,7 +1249,16 @@ Where the new leaf puts it further from the mean, it goes back to its old leaf.
 The partition's tree is built with a skew limit of 25 ps. The builder keeps
 35 to 39 ps of its limit back for routing, so at 20 ps it had no room, and its
 levels followed sub-micron moves of the registers. From 25 ps up the same
-placement gives the same tree with or without the spare flops.
+placement gives the same tree with or without the spare flops. The top's
+limit is 50 ps for the same reason: the builder keeps about 56 ps back there,
+and from 50 ps up the same placement gives the same tree.
+
+The parser's shadow configuration set is copied into the evaluator's active
+set through one inverter per bit, from registers behind the shadow clock gates
+to registers behind the active ones. A BUFx4 stands in front of the clock pin
+of each of the parser's 83 shadow gates, so that the copy launches later and
+needs no hold repair where the active branch comes out a few ps late. The
+copy has the whole cycle for setup.
 
 Inside a partition each macro's clock pin is taken from an earlier branch
 than its bank's flops, 40 to 80 ps ahead at the slow corner. That time adds

@@ -114,7 +114,9 @@ export CASE_PORTS = scan_en test_mode
 # Hold ECO on the extracted routes
 # Sign-off reads the macros' hold up to 3 ps below these wires, so the top keeps 8 too.
 export ECO_HOLD_MARGIN = 8
-export ECO_PORT_HOLD_MARGIN = 8
+# Flat timing across both levels takes the ports' reference register from the registers of both,
+# and put in_data[2]'s hold 8.4 ps below the top's own timing of it
+export ECO_PORT_HOLD_MARGIN = 15
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_ROUNDS = 3
 # Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF
