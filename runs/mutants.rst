@@ -30,6 +30,16 @@ so every such mutant stays a survivor and is answered here instead.
      - 28 of 30
      - 16 of 20
      - pass
+   * - release 1.3, top (bypass in the RTL)
+     - fdc7313
+     - 28 of 30
+     - 18 of 20
+     - pass
+   * - release 1.3, partition
+     - fdc7313
+     - 28 of 30
+     - 16 of 20
+     - pass
 
 The first draw left seven control survivors. Three were the TAP and BIST: no run passed through
 Pause-DR, no run checked which bank is reported when several fail at once, and no run timed a BIST
@@ -38,6 +48,14 @@ Pause-DR, flushes a marker through every data register to check its length, time
 the clk cycle from the start bit's update to in_ready rising (5,390 cycles with a partition
 selected, 5,387 for the delay controller alone), and injects faults in the last bank of every
 partition and in two banks of one partition at once.
+
+The release 1.3 draws left no new kind of survivor. At the top, survivors 3, 9 and 104 are the
+macro enabled while reset is applied, the delay line's reset stuck inactive and the column-0
+discard stuck off, and survivor 108 sticks the ``stage[7]`` term of the evaluator's ``prepare`` at
+1, which makes ``prepare`` itself stuck at 1. In the partition, survivors 2, 25, 93, 95, 99 and 109
+are the reset terms of the bank's two clock gates, the A term of the macro enable, the macro
+enable outside BIST, the load condition of B's column and the macro write enable. Each is
+answered below.
 
 Survivors
 =========
