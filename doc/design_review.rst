@@ -676,7 +676,11 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        for the earlier side. Each try is timed at SS and FF and checked to be
        taken back. The builder's turn buffer is taken out first, the spare
        flops hang on leaves after the step, and a port register goes back to
-       its old leaf when the new one is worse.
+       its old leaf when the new one is worse. The builder's skew limit is
+       50 ps: at 30 ps it kept about 56 ps back for routing and had no room,
+       so small placement changes gave different trees. And a BUFx4 in front
+       of each of the parser's 83 shadow gates launches the one-inverter copy
+       into the active set later, which had taken up to 370 ECO buffers.
      - The balance step's log (R45); ``make clock-report-top`` and the clocks
        check of the whole top sign-off run; flat timing; the top's skew and
        functional hold repair in ``make census``

@@ -16,21 +16,18 @@ Both levels carry spare cells, so that a later fix needs new metal and via
 masks only. Release 1.2 made one such change, the ``BYPASS`` register, on the
 top in metal and via layers alone. From release 1.3 on the register is part of
 the RTL, so the block you receive is the top built from its own RTL, and every
-spare is free again (Spare cells and metal-only changes). Figures that carry
-the commit of the release 1.2 layouts come from that release's changed top,
-which has the same function at the ports.
+spare is free again (Spare cells and metal-only changes).
 
 These notes give what you need to place the block on the chip and to bring it
 up. The arithmetic and the internals are in the Jyvaskyla-BKR specification,
 and the full register and port reference in the Jyvaskyla-BKR interface.
 Figures that depend on the layout carry the commit of the run that made them,
-marked for refresh. Where the base top and the changed top differ, the changed
-top's figure is given with the base's in parentheses.
+marked for refresh.
 
 Outline and pins
 ================
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -53,25 +50,25 @@ writes from the top's final layout.
      - in
      - west
      - M4
-     - x = 0.042, y = 64.620 to 139.596
+     - x = 0.042, y = 114.060 to 160.236
      - pin placer
    * - ``in_valid``, ``in_ready``
      - in, out
      - west
      - M4
-     - x = 0.042, y = 67.308 and 64.908
+     - x = 0.042, y = 160.428 and 159.468
      - pin placer
    * - ``out_data[47:0]``
      - out
      - east
      - M4
-     - x = 523.002, y = 136.428 to 167.916
+     - x = 523.002, y = 130.380 to 161.196
      - pin placer
    * - ``out_valid``, ``out_ready``
      - out, in
      - east
      - M4
-     - x = 523.002, y = 159.948 and 159.660
+     - x = 523.002, y = 154.476 and 154.284
      - pin placer
    * - ``clk``, ``rst_n``
      - in
@@ -83,13 +80,13 @@ writes from the top's final layout.
      - in, out
      - south
      - M5
-     - y = 0.042, x = 253.932 to 255.564
+     - y = 0.042, x = 254.508 to 256.812
      - pin placer
    * - ``scan_en``, ``test_mode``
      - in
      - south
      - M5
-     - y = 0.042, x = 252.684 and 255.180
+     - y = 0.042, x = 252.684 and 255.660
      - pin placer
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
@@ -103,10 +100,11 @@ between the partition columns. The floorplan confines the other pins to
 ranges, the stream pins to the middle half of the west and east edges
 (y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
 channel. The pin placer chooses the order of the bits inside those ranges, so a
-new layout of the top can move a bit. Take the positions from the pin list of
-the layout you receive, not from these notes. A metal-only change keeps the
-outline, the pins and their order, and its frozen check confirms that they
-match the base's.
+new layout of the top can move a bit. In release 1.3 the stream pins, the TAP
+pins, ``test_mode`` and two scan pins stand elsewhere than in release 1.2.
+Take the positions from the pin list of the layout you receive, not from these
+notes. A metal-only change keeps the outline, the pins and their order, and
+its frozen check confirms that they match the base's.
 
 Port budgets
 ------------
@@ -188,15 +186,15 @@ pin (below).
 on an input in the same cycle. ``scan_en`` and ``test_mode`` are static in each
 mode and are not timed as data.
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
-The whole sign-off run of release 1.2's changed top (``make signoff-eco`` at
-commit 1e442b5, figures in runs/signoff.csv) measured the clock and the slacks
-below, and the base top's run (``make signoff-top``) is given where it
-differs. The worst setup path at
-SS is ``in_valid`` into the parser's input register, and at TT and FF it is the
-scan hop from chain 16's lockup latch into the compositor. The worst hold path
-at FF runs from a channel's second sum register into the compositor.
+The top's whole sign-off run of release 1.3 (``make signoff-top``,
+build/signoff/top_full at commit fe75922, figures in runs/signoff.csv)
+measured the clock and the slacks below. The worst setup path at SS runs
+inside the top's BIST controller, from its expected word into its mismatch
+register, and at TT and FF it is ``out_ready`` into the compositor's output
+register. The worst hold path at FF runs from a channel's second sum register
+into the compositor.
 
 .. list-table::
    :header-rows: 1
@@ -207,41 +205,45 @@ at FF runs from a channel's second sum register into the compositor.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 465 ps
-     - 353 ps (352 ps)
-     - 288 ps
+     - 431 ps
+     - 327 ps
+     - 269 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
-     - 75 ps
-     - 55 ps
-     - 44 ps
+     - 61 ps
+     - 45 ps
+     - 36 ps
    * - Worst setup slack, func and mbist
-     - +18.7 ps (+20.0 ps)
-     - +129.4 ps (+129.2 ps)
-     - +185.5 ps (+185.3 ps)
+     - +31.7 ps
+     - +133.4 ps
+     - +189.5 ps
    * - Worst hold slack, every mode
-     - +18.3 ps (+18.2 ps)
-     - +10.7 ps (+10.6 ps)
-     - +5.5 ps
+     - +21.5 ps
+     - +12.8 ps
+     - +5.9 ps
 
-The clock arrives about 40 ps later than in release 1.1 (425 ps at SS), so
-allow for the new insertion delay when you balance your clock to the stripe
-reader and the upsampler.
+At SS the clock arrives 6 ps later than in release 1.1 (425 ps) and 34 ps
+earlier than in release 1.2 (465 ps), so balance your clock to the stripe
+reader and the upsampler on the insertion delay of the release you receive.
 
 The sign-off run times each partition through its own timing view. A flat run
-of both final netlists on their extracted wires (``make flat-timing``, run at
-commit 1e442b5 on the changed top and on the base top) agrees with it. Its
-worst setup slack is +21.0 ps (+20.9 ps) at SS and its worst hold slack
-+5.5 ps at FF.
+of both final netlists on their extracted wires (``make flat-timing``,
+build/flat at commit fe75922) gives the same worst setup slack, +31.7 ps at SS,
+and a worst hold slack of +4.7 ps at FF, from ``in_data[5]`` into the parser's
+input register. Flat timing puts the hold of the paths from the input ports
+about 8 ps below the sign-off run's, because it takes the ports' reference
+clock arrival from the registers of both levels. The top's hold repair on the
+extracted wires therefore keeps 15 ps on the paths from the input ports and
+8 ps on every other path.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
-checks taken 10% larger (``make macro-timing``, run at commit 1e442b5 on both
-tops). The least hold on a macro pin is +13.8 ps (+13.7 ps) at FF in the top,
-on a delay macro's write data, and +13.4 ps in a partition, on
-bank 4's write data. Setup on a macro pin has at least +156.9 ps (+181.7 ps),
+checks taken 10% larger (``make macro-timing``, build/macro_timing at commit
+fe75922). The least hold on a macro pin is +15.3 ps at FF in the top,
+on a delay macro's write data, and +11.6 ps in a partition, on
+bank 9's write data. Setup on a macro pin has at least +87.5 ps,
 at SS on a delay macro's write data. Inside a partition the clock reaches each
-ring macro 51.2 to 72.3 ps before its bank's flops at SS, inside the window of
+ring macro 52.3 to 68.1 ps before its bank's flops at SS, inside the window of
 40 to 80 ps that the partition's clock check sets (``make clock-layer``). At FF
-the lead is 34.3 to 49.9 ps and is only reported, because hold at FF is judged
+the lead is 34.5 to 44.5 ps and is only reported, because hold at FF is judged
 on the macro pins themselves.
 
 Clocks and modes
@@ -388,7 +390,7 @@ output word of a stripe that started with it set carries its pixel's own
 colour in place of the composited one, while the depth, the flags, the word
 count, the latency and the stall behaviour stay as they are. Filler words
 after a framing error stay composited. The interface document describes the
-register in its section Depth-of-field bypass. The base top has no such
+register in its section Depth-of-field bypass. Release 1.1 has no such
 register and treats 0x07 as an unknown address.
 
 Framing checks
@@ -436,8 +438,8 @@ and drops every pixel before that ``sos`` (setting bit 1). A stripe cut by an
 error therefore gives 256 output words for every row it reached, and the output
 count equals the input pixel count only for stripes without errors. To recover
 you need do nothing but send the next stripe from its ``sos``. Bits 4 and 5
-end nothing. Note that a write to 0x07 no longer sets bit 4 in the changed
-top, while the base top still sets it.
+end nothing. Note that a write to 0x07 sets no error bit, while release 1.1
+sets bit 4 for it.
 
 Latency and throughput
 ======================
@@ -447,19 +449,18 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 With pixels offered at full rate and ``out_ready`` high, the word of a pixel
 is taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
 2,048 cycles and 62 cycles of pipeline. A simulation of the RTL on the
 testbench's workload stream measured that figure on every pixel of its first
-two stripes, at commit 988e223, and the logic of the base RTL has not changed
-since. The bypass adds no pipeline stage (Jyvaskyla-BKR specification,
-Depth-of-field bypass), so the changed top has the same count. Inside it, the
-18 cycles from the ring read to ``out_valid`` are held by assertions in the
-RTL, against the specification's limit of 20. The cycle count follows the
-input. A reader that runs slower delays its output by the same 8 rows of its
-own pace.
+two stripes, at commit 988e223. The bypass, which release 1.3 adds to the RTL,
+adds no pipeline stage (Jyvaskyla-BKR specification, Depth-of-field bypass),
+so the count stays the same. Inside the pipeline, the 18 cycles from the ring
+read to ``out_valid`` are held by assertions in the RTL, against the
+specification's limit of 20. The cycle count follows the input. A reader that
+runs slower delays its output by the same 8 rows of its own pace.
 
 The last 8 rows of a stripe leave while the next stripe's first 8 rows are
 scattered. When no ``sos`` follows within 256 cycles of the last pixel, the
@@ -470,9 +471,10 @@ in the same simulation).
 The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s, and gives
 one output word for each. Configuration words can come in consecutive cycles.
 You may offer words at any time, and ``in_ready`` paces them. The testbench's
-workload run in the sign-off of both tops measured 7.9994 cycles a pixel in
-and 8.0000 out over three back-to-back stripes, from the first to the last
-input pixel taken with ``out_ready`` high, and failed above 8.0. A reader
+workload run in the top's whole sign-off run (build/signoff/top_full, at commit
+fe75922) measured 7.9994 cycles a pixel in and 8.0000 out over three
+back-to-back stripes, from the first to the last input pixel taken with
+``out_ready`` high, and failed above 8.0. A reader
 pause before an ``sos`` costs at most its own length. A pause of 256 cycles or
 more, while rows still wait to retire, starts a flush row, and a pixel that
 arrives during it waits up to 2,048 cycles.
@@ -554,7 +556,7 @@ pass that writes zero everywhere, so the ring is clear when it reports done.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
 operations on each of 256 words) and the clear pass of 256. At the ports, from
@@ -562,9 +564,10 @@ the last rising ``clk`` edge before the falling ``tck`` edge in Update-DR to
 the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
-4.54 us. The testbench's ``bist`` run checks the count, and it read 5,390 and
-5,387 in the whole sign-off runs of both release 1.2 tops. Loading start = 0
-before done cancels the run, the controllers clear their macros and
+4.54 us. The testbench's ``bist`` run checks the count. In the top's whole
+sign-off run of release 1.3 (build/signoff/top_full, at commit fe75922) it read
+5,390 and 5,387 on the RTL and on the synthesized and final netlists. Loading
+start = 0 before done cancels the run, the controllers clear their macros and
 ``in_ready`` returns 320 cycles after the synchronised start falls.
 
 Scan
@@ -579,13 +582,14 @@ the flow put on a scan path, and a chain with an odd number of flops and
 inverters together gives its pattern back inverted. Take each chain's polarity
 from the table below, not from its length.
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 The chains below were traced from ``scan_out`` back to ``scan_in`` in the
-final netlists of the partition and of both release 1.2 tops, which have the
-same chains. ``make scan-layer scan-top`` shifted through every one of them in
-simulation. The lengths include the spare flops, 30 in each partition
-and 56 at the top, each of them on a chain.
+final netlists of the partition and the top of release 1.3. ``make scan-layer
+scan-top`` shifted through every one of them in simulation (build/scanshift),
+on the top's layout before its last hold repair, which left the chains as they
+were. The lengths include the spare flops, 30 in each partition and 52 at the
+top, each of them on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -607,21 +611,25 @@ and 56 at the top, each of them on a chain.
      - partition k = n / 4, its chain 3
      - 965
      - inverted
-   * - 16 to 19
+   * - 16, 17, 18
      - the top's own flops
-     - 1,858
+     - 1,860
      - as shifted in
+   * - 19
+     - the top's own flops
+     - 1,861
+     - inverted
 
-Each chain holds one lockup latch (``scan_lockup_N`` in its level,
-``DLLx1_ASAP7_75t_L``), which is transparent while ``clk`` is low. It stands
+Each chain holds one lockup latch (``scan_lockup_N`` in its level, a ``DLLx1``
+or ``DLLx2`` cell), which is transparent while ``clk`` is low. It stands
 after the chain's first flop and adds no shift cycle and no inversion, so the
 lengths above are the shift cycles. Your pattern generator must model it as a
 latch between two flops, not as a chain element. No chain ends on a latch.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
-load of 1,858 shift cycles, 7.4 us at 4 ns. Of the 22,975 flops of the block,
-22,860 are on chains, 99.5%: all 3,857 of each partition and 7,432 of the
-top's 7,547. No chain ends on the first stage of a synchroniser. The 115 flops
+load of 1,861 shift cycles, 7.4 us at 4 ns. Of the 22,984 flops of the block,
+22,869 are on chains, 99.5%: all 3,857 of each partition and 7,441 of the
+top's 7,556. No chain ends on the first stage of a synchroniser. The 115 flops
 left off are the TAP's own, because the TAP controls the test while the chains
 shift, runs on ``tck`` and is reset asynchronously by ``trst_n``, which the
 scan flop cannot take.
@@ -662,11 +670,12 @@ spare flops lengthen them, so patterns of an earlier release do not fit.
 Power
 =====
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 The figures below come from the whole sign-off runs of the partition and the
-changed top of release 1.2 (power at TT in func mode, ``make signoff-layer``
-and ``make signoff-eco`` at commit 1e442b5, runs/signoff.csv). The workload is
+top of release 1.3 (power at TT in func mode, ``make signoff-layer`` and
+``make signoff-top``, build/signoff/layer_full and build/signoff/top_full at
+commit fe75922, runs/signoff.csv). The workload is
 the testbench's ``workload`` run: three back-to-back stripes of 16 rows at
 full rate with ``out_ready`` high, every pixel within 40 depth codes of a
 layer bound so that it splits between two layers, every pixel at the largest
@@ -687,33 +696,31 @@ configuration adds for each macro (1.2 mW a ring bank, 0.5 mW a delay macro).
      - Of which leakage
      - Of which clock tree
    * - one partition
-     - 80.49 mW
+     - 80.20 mW
      - 72.52 mW (16 ring banks)
      - 2.11 mW
-     - 2.77 mW
+     - 2.45 mW
    * - the top's own cells and delay macros
-     - 40.1 mW
+     - 39.6 mW
      - 30.6 mW (8 delay macros)
-     - 1.13 mW
-     - 3.88 mW (3.89 mW)
+     - 1.10 mW
+     - 3.52 mW
    * - the whole block
-     - 362.1 mW
+     - 360.3 mW
      - 320.7 mW
      - 9.6 mW
-     - 15.0 mW
+     - 13.3 mW
 
-The top's own figures are the top's run less four times the partition's. The
-base top's run gave 362.08 mW and the changed top's 362.06 mW, both with
-``BYPASS`` at 0. The spare flops draw 46 uW of clock power in each partition
-and 69 uW at the top (84 uW in the base top), and the spares' leakage is below
-1 uW at either level.
+The top's own figures are the top's run less four times the partition's, with
+``BYPASS`` at 0. The spare cells draw 22 uW in each partition and 53 uW at the
+top, nearly all of it clock power in the spare flops, and their leakage is
+below 1 uW at either level.
 
 The block's supply is 0.7 V. The drop limit is 3% per rail at 1.25 times the
 peak workload's power, with the drops of both levels added, which leaves 0.7%
 to a partition and 1.7% to the top at the workload's own power. Drop is linear
 in current, so the 1.25 column is the measured drop scaled. ``make ir-sum``
-adds the levels. At commit 1e442b5 it was run for the base top and for the
-changed top, and both gave the figures below.
+adds the levels, and gave the figures below from the two runs above.
 
 .. list-table::
    :header-rows: 1
@@ -726,40 +733,40 @@ changed top, and both gave the figures below.
      - Worst point
    * - partition
      - VDD
-     - 0.52% (3.62 mV)
-     - 0.65%
-     - the clock buffer of bank 9's macro, at the north edge
+     - 0.47% (3.32 mV)
+     - 0.59%
+     - a leaf buffer of the clock tree, in the south half
    * - partition
      - VSS
-     - 0.45% (3.13 mV)
-     - 0.56%
+     - 0.43% (3.02 mV)
+     - 0.54%
      - the clock buffer of bank 13's macro, at the north edge
    * - top
      - VDD
-     - 0.48% (3.34 mV)
-     - 0.60%
-     - the clock root buffer beside the clock pin
+     - 0.41% (2.86 mV)
+     - 0.51%
+     - a buffer of the top's own clock tree near the east edge
    * - top
      - VSS
-     - 1.29% (9.01 mV)
-     - 1.61%
-     - the clock buffer of a delay macro on the east edge near the south-east
+     - 1.28% (8.99 mV)
+     - 1.60%
+     - the clock buffer of a delay macro on the east edge near the north-east
        corner, where M8 is fed from one side
    * - both levels
      - VDD
      -
-     - 1.24%
+     - 1.11%
      - limit 3%
    * - both levels
      - VSS
      -
-     - 2.17%
+     - 2.14%
      - limit 3%
 
 Power grid and bumps
 --------------------
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -874,7 +881,7 @@ reason, and mbist holds the partition controller's select at 1 in the same way.
 Spare cells and metal-only changes
 ==================================
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
 Both levels carry spare cells, so that a later fix needs new metal and via
 masks only. The spares stand in clusters of 14 cells (two scan flops, NAND2,
@@ -887,21 +894,18 @@ scan chains (Scan).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 18 28
+   :widths: 16 60 24
 
    * - Level
      - Clusters
      - Spares (flops)
-     - Used by release 1.2's bypass
    * - ``bkr_layer``
      - 15, on a 45 um pitch
      - 210 (30)
-     - none
    * - ``bkr_top``
-     - 28, 24 of them on a 60 um pitch, two beside the parser's
+     - 26, 22 of them on a 60 um pitch, two beside the parser's
        configuration decode and two beside the compositor's output register
-     - 392 (56)
-     - 69 (13)
+     - 364 (52)
 
 In release 1.3 the bypass is built from the RTL, and no spare is used.
 
@@ -969,16 +973,15 @@ step.
 Open items
 ==========
 
-.. figure-from: 699bfa7 (release 1.2 layouts)
+.. figure-from: fe75922 (release 1.3 layouts)
 
-The partition's whole sign-off run gives SIGNOFF PASS. The runs of the base
-top and the changed top give SIGNOFF OPEN on one row alone, their DRC tool
-row, which stands in ``signoff/pending``. No other check of either top fails.
-The base top's record check first failed on the cell area that the spares add,
-and its figures were recorded again.
+The partition's whole sign-off run gives SIGNOFF PASS. The top's run gives
+SIGNOFF OPEN on one row alone, its DRC tool row, which stands in
+``signoff/pending``. No other check of the top fails (build/signoff/layer_full
+and build/signoff/top_full at commit fe75922).
 
-In each top the DRC deck ran on 276 of the 1,378 windows and found 6,356
-markers of two rules, 6,328 of M4.W.3 and 28 of M4.S.2. Every one lies inside
+In the top the DRC deck ran on 276 of the 1,378 windows and found 6,370
+markers of two rules, 6,342 of M4.W.3 and 28 of M4.S.2. Every one lies inside
 a ring macro's outline in a partition, and none is on the top's own delay
 macros or anywhere else. The sign-off command draws a black-box macro's LEF
 pins only where the checked level places it, so at the top each M4 via and
@@ -986,23 +989,24 @@ route end on a ring macro's pin stands alone, while the partition's own run,
 which draws the pins, finds none. This is taken as a fault of the tool. The
 project's own check, ``make drc-macro-pins``, draws the ring macros' pins into
 a copy of the top's GDS and runs the flow's deck on all 64 ring macro windows.
-It finds no marker beyond the rules that stock blocks break, in the base top
-and in the changed top of release 1.2.
+It finds no marker beyond the rules that stock blocks break in the top of
+release 1.3 (build/macro_pin_drc at commit fe75922).
 
 The limits below remain, and you should weigh them when you use the block.
 
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +5.5 ps at FF, runs between registers
+  corners. The top's worst hold path, +5.9 ps at FF, runs between registers
   and touches no macro.
-* The top's clock tree is about 40 ps later than in release 1.1. The
-  partition's insertion delay rose by 13.6 ps, and the flow's balance step
-  between the top's own registers and the partitions' then added a buffer on
-  each side. The top's functional hold repair grew from 695 to
-  1,031 cells, which misses release 1.1's aim of under 749.
-* The partition's hold cells on scan paths rose from 78 to 116, so the
-  partition still misses release 1.1's aim for them.
+* The top's functional hold repair is 551 cells, within release 1.1's aim of
+  under 749 (695 in release 1.1 and 1,031 in release 1.2). The partition's
+  grew from 154 cells in release 1.2 to 440. These counts and the next come
+  from ``make census`` on the layouts of commit fe75922.
+* The partition's hold cells on scan paths are 92 (78 in release 1.1 and 116
+  in release 1.2). 16 of them stand on the spare flops' hops, so the design's
+  own flops carry 80 hold cells and lockup latches, within the limit of 82
+  that replaced release 1.1's aim of under 75.
 * A fault that ORed the bypass bit onto the BIST data would pass every test,
   because bit 42 of the delay word is always 0 when a BIST run can start.
 * The power and drop figures rest on estimated macro power, and on activity
@@ -1013,8 +1017,8 @@ The limits below remain, and you should weigh them when you use the block.
 * The top's equivalence proof lets the reference's unknown values take any
   value (tools/README.rst).
 * The sign-off's comparison of each netlist with the RTL is not a full proof.
-  37 of the changed top's 23,519 compare points (38 of the base top's 23,488),
-  in the evaluator's multiplier, and 87 of the partition's 12,781, in the
-  scatter unit, rest on 20,000 random cycles.
+  38 of the top's 23,532 compare points, in the evaluator's multiplier, and
+  85 of the partition's 12,788, in the scatter unit, rest on 20,000 random
+  cycles.
 * The pins other than ``clk`` and ``rst_n`` are placed, not fixed, and can move
   when the top is laid out again.

@@ -395,3 +395,36 @@ fix that followed.
      - --
      - --
      - `Metal-change tools at release 1.3 <metal-change-tools-1.3.rst>`_
+   * - SLVT cells of the release 1.2 top, by stage
+     - bkr_top
+     - 699bfa7 (release 1.2 layouts)
+     - the extra SLVT cells come from the global route setup repair, set off by one scan hop
+     - -24.6 (the hop, clock tree stage)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `SLVT cells of the top, 1.2 <slvt-1.2.rst>`_
+   * - clock trees of release 1.3
+     - both
+     - 355a422
+     - partition latency back at release 1.1's, balance gap under 5 ps at SS and FF, top hold repair 551
+     - +72.7 / +31.7
+     - 0
+     - +6.9 / +5.9
+     - 0
+     - 0 / 6,370 (tool)
+     - --
+     - `Clock trees of release 1.3 <clock-trees-1.3.rst>`_
+   * - release 1.3 whole sign-off runs
+     - both
+     - 355a422
+     - partition SIGNOFF PASS, top SIGNOFF OPEN on DRC (tool)
+     - +72.7 / +31.7
+     - 0
+     - +6.9 / +5.9
+     - 0
+     - 0 / 6,370 (tool)
+     - 3,481 / 5,062
+     - `Release 1.3 <release-1.3.rst>`_

@@ -217,3 +217,20 @@ What was not checked
 - The share of each SLVT cell in the setup slack or the leakage after the step was not measured.
   The top's leakage rose from 1.10 to 1.13 mW at release 1.2 (run record "Release 1.2").
 - No layout was rebuilt for this record.
+
+Release 1.3
+===========
+
+Release 1.3 keeps none of the extra cells. They served no path that needed them, and the hop that
+set off the sizing is gone: the flop that leads a chain, with its lockup latch beside it, now lies
+within 25 um of the next flop. On the release 1.3 layouts the global route step turned one cell to
+SLVT and took none back, and the top has 2,048 SLVT cells (6.9% of 29,712 placed standard cells,
+``scripts/vt_mix.py --stages`` on the layouts built from commit fdc7313), against 1,787 (6.0%) at
+release 1.1. The partition has 6.8%.
+
+.. code-block:: text
+
+   stage               placed   SLVT   share  turned  left
+   7_clock_tree         29118   2047    7.0%     417   639
+   8_global_route       29672   2048    6.9%       1     0
+   11_eco               29712   2048    6.9%       0     0
