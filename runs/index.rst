@@ -428,3 +428,14 @@ fix that followed.
      - 0 / 6,370 (tool)
      - 3,481 / 5,062
      - `Release 1.3 <release-1.3.rst>`_
+   * - make signoff and make handoff from a clean checkout
+     - both
+     - 355a422
+     - both layouts rebuilt to the release 1.3 GDS, every step passed (68 min), hand-off passed
+     - +31.7 (top)
+     - 0
+     - +5.9
+     - 0 (top)
+     - 6,370 (tool)
+     - --
+     - `Release 1.3 from a clean checkout <clean-signoff-1.3.rst>`_
