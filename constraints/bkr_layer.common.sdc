@@ -30,11 +30,13 @@ set_load 10 [all_outputs]
 # Every partition input is captured by a flop at its pin and every output is driven by one, and the
 # top puts two registers in the channel on each of these paths. So each port sits on a path from one
 # register to the next with a wire and no logic on either side of the pin: the channel register and
-# its wire in the top, the pin's own flop and its wire here. The cycle less the setup uncertainty,
-# 841.75 - 25 = 816.75 ps, is shared between the two wires. The outside gets half the period,
-# 421 ps, as the top's east edge does across its channel, which covers a clock-to-output, about
-# 115 um of channel wire and its repeaters at SS with the derates. That leaves 395.75 ps inside for
-# the wire from the pin to its flop and the flop's setup, several times what a flop at the pin needs.
+# its wire in the top, the pin's own flop and its wire here. The cycle less the setup uncertainty
+# is shared between the two wires, 816.75 ps at the standard grade's 841.75 ps and 775 ps at the
+# fast grade's 800 ps. The outside gets 421 ps at both grades, as the top's east edge does across
+# its channel, which covers a clock-to-output, about 115 um of channel wire and its repeaters at SS
+# with the derates, and none of these shrinks with the clock. That leaves 395.75 ps inside at the
+# standard grade and 354 ps at the fast grade for the wire from the pin to its flop and the flop's
+# setup, still several times what a flop at the pin needs.
 # The earliest arrival is taken as 0, so hold at the pin's flop is met without help from the top.
 # The scan ports are timed only in shift. The top's scan pins have 1000 ps outside the die, and the
 # top's wires from its south edge to a partition get as much again, so the partition's scan ports

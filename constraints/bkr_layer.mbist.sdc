@@ -2,6 +2,8 @@
 
 # Mode settings
 set clk_period 841.75
+# The fast grade's mode file reads this file with its own period in grade_period
+if {[info exists grade_period]} { set clk_period $grade_period }
 
 # Hold the scan enable
 # Scan enable is static, and low while the memory test runs.

@@ -3,6 +3,8 @@
 # Mode settings
 # Only shift mode drives the scan inputs from the tester's weaker buffer.
 set clk_period 841.75
+# The fast grade's mode file reads this file with its own period in grade_period
+if {[info exists grade_period]} { set clk_period $grade_period }
 set scan_in_driver BUFx4_ASAP7_75t_L
 
 # Hold the test controls

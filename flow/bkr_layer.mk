@@ -2,7 +2,8 @@
 
 export DESIGN_NAME = bkr_layer
 export SYNTH_NETLIST ?= $(CURDIR)/build/synth/bkr_layer/synth.v
-export SDC_FILE ?= $(CURDIR)/constraints/bkr_layer.func.sdc
+# The layout is closed at the fast grade's period, 800 ps, and signed off at both grades
+export SDC_FILE ?= $(CURDIR)/constraints/bkr_layer_1250.func.sdc
 
 # Floorplan
 export FLOORPLAN_TCL = $(FLOW_DIR)/layer_floorplan.tcl
@@ -96,6 +97,7 @@ export SETUP_MARGIN = 10
 # four buffers there.
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MARGIN = 15
+export CASE_PORTS = scan_en
 
 # Hold ECO on the extracted routes
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so the partition keeps 8.

@@ -2,7 +2,8 @@
 
 export DESIGN_NAME = bkr_top
 export SYNTH_NETLIST ?= $(CURDIR)/build/synth/bkr_top/synth.v
-export SDC_FILE ?= $(CURDIR)/constraints/bkr_top.func.sdc
+# The layout is closed at the fast grade's period, 800 ps, and signed off at both grades
+export SDC_FILE ?= $(CURDIR)/constraints/bkr_top_1250.func.sdc
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/bkr_layer.lef
 export ADDITIONAL_LIBS = $(VIEWS_DIR)/bkr_layer_slow.lib
 
