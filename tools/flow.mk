@@ -18,7 +18,7 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash -
 stamp = sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 COMMON = flow/kit.tcl flow/$(LEVEL).mk tools/flow.mk
-SDC_INPUTS = $(SDC_FILE) $(wildcard $(CURDIR)/constraints/$(DESIGN_NAME).common.sdc)
+SDC_INPUTS = $(SDC_FILE) $(wildcard $(CURDIR)/constraints/$(DESIGN_NAME).*.sdc)
 script_1_floorplan = $(FLOORPLAN_TCL)
 script_2_scan = flow/scan_swap.tcl
 script_3_taps = flow/taps.tcl
@@ -148,10 +148,12 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/views.stamp | $(RESULTS_DIR)/11_
 	SDC_VIEWS=1 VIEW_FILE=$@ CORNER=$(corner_$*) $(LAYOUT) -log $(basename $@).log flow/abstract.tcl
 
 ifeq ($(LEVEL),bkr_top)
+# The clean environment drops make's flags, so a dry run is passed on by hand
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 .PHONY: partition_views
 partition_views:
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
-	  PDK_ROOT="$$PDK_ROOT" $(MAKE) -f tools/flow.mk LEVEL=bkr_layer PNR_THREADS=$(PNR_THREADS) views
+	  PDK_ROOT="$$PDK_ROOT" $(MAKE) $(DRY_RUN) -f tools/flow.mk LEVEL=bkr_layer PNR_THREADS=$(PNR_THREADS) views
 $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS): partition_views ;
 $(RESULTS_DIR)/1_floorplan.stamp: $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 endif

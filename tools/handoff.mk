@@ -37,6 +37,9 @@ HANDOFF_COPIES = \
   bkr_layer/bkr_layer.lef:build/views/bkr_layer.lef \
   $(foreach view,slow typical fast,bkr_layer/bkr_layer_$(view).lib:build/views/bkr_layer_$(view).lib)
 
+# Mode files of the top, standard grade (clk 841.75 ps) and fast grade (clk 800 ps)
+HANDOFF_CONSTRAINTS = $(foreach grade,bkr_top bkr_top_1250,$(foreach mode,func shift mbist,bkr_top/$(grade).$(mode).sdc))
+
 # Sessions of the top's views
 # The layout tool reads the flow's database of the top, and each Liberty session has one corner
 # and the partition's view of that corner loaded.
@@ -88,10 +91,11 @@ handoff-views:
 	  SDC_VIEWS=1 CORNER=$(handoff_view_$(view)) ADDITIONAL_LIBS=$(CURDIR)/build/views/bkr_layer_$(view).lib \
 	  VIEW_SPEF=$(CURDIR)/$(HANDOFF_TOP_OUT)/parasitics/$(handoff_view_$(view)).spef,bkr_top_$(view).lib);)
 
-# Constraints of each mode, standalone
-	@$(foreach mode,func shift mbist,$(call handoff_session,SDC_FILE=$(CURDIR)/constraints/bkr_top.$(mode).sdc \
+# Constraints of each mode at both grades, standalone
+# The fast grade's files keep the grade in their names, bkr_top_1250.MODE.sdc, like their sources.
+	@$(foreach sdc,$(HANDOFF_CONSTRAINTS),$(call handoff_session,SDC_FILE=$(CURDIR)/constraints/$(notdir $(sdc)) \
 	  CORNER_LIBS_SLOW=$(CURDIR)/build/views/bkr_layer_slow.lib \
-	  CORNER_LIBS_FAST=$(CURDIR)/build/views/bkr_layer_fast.lib,bkr_top.$(mode).sdc);)
+	  CORNER_LIBS_FAST=$(CURDIR)/build/views/bkr_layer_fast.lib,$(notdir $(sdc)));)
 
 handoff-check:
 	$(HANDOFF_CHECK) --report $(HANDOFF_DIR)/check.txt
@@ -101,4 +105,5 @@ handoff-selftest:
 
 handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --out $(HANDOFF_MANIFEST) \
-	  --layout-commit $(HANDOFF_LAYOUT_COMMIT) --copied $(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(copy))))
+	  --layout-commit $(HANDOFF_LAYOUT_COMMIT) --copied $(foreach copy,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(copy)))) \
+	  --constraints $(HANDOFF_CONSTRAINTS)

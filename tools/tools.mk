@@ -18,15 +18,19 @@ synth: synth-layer synth-top
 equiv: equiv-layer equiv-top
 stamps-force:
 
+# Synthesis reads the fast grade's functional mode, at which the layouts are closed
+GRADE_SDC_bkr_layer = constraints/bkr_layer_1250.func.sdc
+GRADE_SDC_bkr_top = constraints/bkr_top_1250.func.sdc
+
 # Partition
 synth-layer: build/synth/bkr_layer/synth.v
 
 build/synth/bkr_layer.stamp: stamps-force
-	@$(call stamp,$(LAYER_FILES) constraints/bkr_layer.func.sdc constraints/bkr_layer.common.sdc \
+	@$(call stamp,$(LAYER_FILES) $(GRADE_SDC_bkr_layer) constraints/bkr_layer.func.sdc constraints/bkr_layer.common.sdc \
 	  tools/synth.sh tools/synth.tcl)
 
 build/synth/bkr_layer/synth.v: build/synth/bkr_layer.stamp
-	tools/synth.sh bkr_layer constraints/bkr_layer.func.sdc "" 0 $(LAYER_FILES)
+	tools/synth.sh bkr_layer $(GRADE_SDC_bkr_layer) "" 0 $(LAYER_FILES)
 
 equiv-layer: build/eq/bkr_layer/pass
 
@@ -55,11 +59,11 @@ build/eq/bkr_layer_placed/pass: build/eq/bkr_layer_placed.stamp
 synth-top: build/synth/bkr_top/synth.v
 
 build/synth/bkr_top.stamp: stamps-force
-	@$(call stamp,$(TOP_FILES) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc \
+	@$(call stamp,$(TOP_FILES) $(GRADE_SDC_bkr_top) constraints/bkr_top.func.sdc constraints/bkr_top.common.sdc \
 	  tools/synth.sh tools/synth.tcl)
 
 build/synth/bkr_top/synth.v: build/synth/bkr_top.stamp
-	tools/synth.sh bkr_top constraints/bkr_top.func.sdc "bkr_layer" 1 $(TOP_FILES)
+	tools/synth.sh bkr_top $(GRADE_SDC_bkr_top) "bkr_layer" 1 $(TOP_FILES)
 
 equiv-top: build/eq/bkr_top/pass
 
