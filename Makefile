@@ -14,7 +14,8 @@ include tools/analysis.mk
 .PHONY: help model-test cases bench mutants function early-layer early-top equiv-placed-layer \
 	place-layer place-top global-place-layer check-layer check-top picture-layer picture-top \
 	route-layer clock-layer signoff-layer figures \
-	macro-timing xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean
+	macro-timing xprop bumps bumps-selftest bump-sources route-top clock-report-top signoff-top signoff ci clean \
+	signoff-layer-1250 signoff-top-1250 grade-limits grade-limits-selftest
 
 help:
 	@echo "make ci            the checks of continuous integration (the test command)"
@@ -28,6 +29,7 @@ help:
 	@echo "make route-layer   clock tree, routing, GDS and views of the partition"
 	@echo "make clock-layer   skew, insertion delay and macro clock lead of the routed partition"
 	@echo "make signoff-layer the partition from synthesis to GDS, its clock check and its sign-off"
+	@echo "make signoff-layer-1250  the partition's sign-off at the 1.25 GHz grade, on the same layout"
 	@echo "make equiv-placed-layer  equivalence of the placed partition with the RTL"
 	@echo "make early-layer early-top  constraints and taps of the placed levels"
 	@echo "make picture-layer picture-top  layout pictures in doc/images"
@@ -39,12 +41,18 @@ help:
 	@echo "make route-top     clock tree, routing and GDS of the top, against the routed partition"
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
+	@echo "make signoff-top-1250  the top's sign-off at the 1.25 GHz grade, on the same layout"
+	@echo "make grade-limits  the 1.25 GHz grade's limits of both levels against the locked limits"
+	@echo "make grade-limits-selftest  the limits comparison on the cases in tests/cases/limits"
 	@echo "make drc-macro-pins  the flow's DRC deck around each ring macro of the routed top, pins drawn"
+	@echo "make flat-timing flat-timing-1250  flat timing of the top with its partitions, at each grade"
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
+	@echo "make macro-timing-1250  the same at the 1.25 GHz grade"
+	@echo "make ir-sum ir-sum-1250  supply drop of both levels added, at each grade's power"
 	@echo "make bypass-gates-top  the bypass bench on the top's final netlist, then its BIST case with"
 	@echo "                   bit 42 of a delay macro's write data forced to 1 and to 0, which must fail"
-	@echo "make signoff       both levels to GDS, both sign-off runs, flat timing, drop sum, scan shift,"
-	@echo "                   floorplan checks and the bypass bench on the top's final netlist"
+	@echo "make signoff       both levels to GDS, their sign-off runs at both grades, flat timing, drop sum,"
+	@echo "                   scan shift, floorplan checks and the bypass bench on the top's final netlist"
 	@echo "make size-table    doc/size.rst, cells and area by unit from the final netlists"
 	@echo "make census        cells by class, repair buffers, clock, power and slack of a build's layouts"
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
@@ -57,6 +65,9 @@ help:
 	@echo "make hold-causes   launch, capture and need of the repair buffers of both final layouts"
 	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
 	@echo "                   and runs/handoff-manifest.txt"
+	@echo "make grade-sdc     each mode's constraints as the timer holds them, fast grade against standard"
+	@echo "                   and standard against release 1.3, and runs/constraints-1.4.rst"
+	@echo "make grade-sdc-selftest  the constraints comparison on the cases in tests/cases/sdc"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
 	@echo "                   both whole sign-off runs"
 
@@ -105,6 +116,11 @@ signoff-layer: route-layer
 	$(SIGNOFF) run signoff/bkr_layer.toml -j $(JOBS) --out build/signoff/layer_full || status=1; \
 	exit $$status
 
+# The same layout at the 1.25 GHz grade
+# The clock check of signoff-layer does not depend on the period, so it is not repeated here.
+signoff-layer-1250: route-layer
+	$(SIGNOFF) run signoff/bkr_layer_1250.toml -j $(JOBS) --out build/signoff/layer_full_1250
+
 place-top: synth-layer synth-top
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_top place
 
@@ -150,6 +166,18 @@ signoff-top: route-top
 	  { echo "signoff-top: $(TOP_SOURCES) differs from the final grid, run make bump-sources"; exit 1; }
 	$(SIGNOFF) run signoff/bkr_top.toml -j $(JOBS) --out build/signoff/top_full
 
+# The same layout at the 1.25 GHz grade
+# Its bump map goes to a folder of its own, because make signoff runs both grades' tops side by side.
+TOP_BUMPS_1250 = build/bumps_1250
+
+signoff-top-1250: route-top
+	@mkdir -p $(TOP_BUMPS_1250)
+	$(PYTHON) scripts/bump_map.py --def build/pnr/bkr_top/final.def --list $(TOP_BUMPS_1250)/bumps.csv \
+	  --sources $(TOP_BUMPS_1250)/power_sources.toml
+	@cmp -s $(TOP_BUMPS_1250)/power_sources.toml $(TOP_SOURCES) || \
+	  { echo "signoff-top-1250: $(TOP_SOURCES) differs from the final grid, run make bump-sources"; exit 1; }
+	$(SIGNOFF) run signoff/bkr_top_1250.toml -j $(JOBS) --out build/signoff/top_full_1250
+
 # Reject each bad map by its own check, exit status 1 and message
 define bump_reject
 	@echo "bumps-selftest: $(1) must be rejected"
@@ -168,8 +196,33 @@ bumps-selftest:
 	$(PYTHON) scripts/bump_map.py --die 200 100 --bumps tests/cases/bumps_columns.csv
 	@echo "bumps-selftest: PASS"
 
+# Limits of the 1.25 GHz grade against the locked limits of each level
+grade-limits:
+	$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_layer.limits.toml --fast signoff/bkr_layer_1250.limits.toml
+	$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_top.limits.toml --fast signoff/bkr_top_1250.limits.toml
+
+# Reject each bad limits file, naming the key that differs
+define grade_reject
+	@echo "grade-limits-selftest: $(1) must be rejected"
+	@$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_top.limits.toml --fast tests/cases/limits/$(1).toml \
+	  > $(GRADE_LIMITS_OUT)/$(1).log 2>&1; status=$$?; cat $(GRADE_LIMITS_OUT)/$(1).log; \
+	  if [ $$status -ne 1 ] || ! grep -qF "FAIL $(2):" $(GRADE_LIMITS_OUT)/$(1).log; then \
+	    echo "grade-limits-selftest: FAIL, $(1) was not rejected for $(2)"; exit 1; fi
+endef
+
+GRADE_LIMITS_OUT ?= build/grade_limits
+
+grade-limits-selftest:
+	@mkdir -p $(GRADE_LIMITS_OUT)
+	$(call grade_reject,top_uncertainty,timing.clock[0].uncertainty_ns)
+	$(call grade_reject,top_period,timing.clock[0].period_ns)
+	$(call grade_reject,top_power_missing,power.macro_mw)
+	@echo "grade-limits-selftest: top_good must be accepted"
+	$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_top.limits.toml --fast tests/cases/limits/top_good.toml
+	@echo "grade-limits-selftest: PASS"
+
 # Flat timing across the hierarchy, one session for each mode and corner
-.PHONY: flat-timing flat-timing-placed ir-sum
+.PHONY: flat-timing flat-timing-placed ir-sum flat-timing-1250 macro-timing-1250 ir-sum-1250
 
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 TIMER ?= sta -threads $(JOBS) -no_splash -exit
@@ -178,8 +231,10 @@ FLAT_CORNERS = SS FF
 FLAT_DIR ?= build/flat
 FLAT_LAYER_OUT ?= build/signoff/layer_full
 FLAT_TOP_OUT ?= build/signoff/top_full
+# FLAT_GRADE picks the mode files, constraints/bkr_top$(FLAT_GRADE).MODE.sdc: empty or _1250
+FLAT_GRADE ?=
 FLAT_ENV = PLATFORM_DIR=$(KIT_DIR) FLAT_DIR=$(FLAT_DIR) FLAT_LAYER_OUT=$(FLAT_LAYER_OUT) \
-  FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)"
+  FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_GRADE=$(FLAT_GRADE)
 
 flat-timing:
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -190,6 +245,12 @@ flat-timing:
 	  grep '^flat_timing:' $$session/session.log; \
 	done; done
 	@$(FLAT_ENV) FLAT_SUMMARY=1 tclsh scripts/flat_timing.tcl
+
+# Flat timing at the 1.25 GHz grade, on the fast grade's sign-off runs
+FLAT_1250 = FLAT_GRADE=_1250 FLAT_LAYER_OUT=build/signoff/layer_full_1250 FLAT_TOP_OUT=build/signoff/top_full_1250
+
+flat-timing-1250:
+	$(MAKE) flat-timing $(FLAT_1250) FLAT_DIR=build/flat_1250
 
 # Flat timing of the placed levels, with wires estimated from the placement
 # The placed levels have no clock tree yet, so their clocks stay ideal.
@@ -213,7 +274,7 @@ MACRO_DIR ?= build/macro_timing
 MACRO_LEVELS = bkr_layer bkr_top
 MACRO_CORNERS = SS TT FF
 MACRO_ENV = PLATFORM_DIR=$(KIT_DIR) MACRO_DIR=$(MACRO_DIR) MACRO_VIEWS=build/views \
-  MACRO_LEVELS="$(MACRO_LEVELS)" MACRO_MODES="$(FLAT_MODES)" MACRO_CORNERS="$(MACRO_CORNERS)"
+  MACRO_LEVELS="$(MACRO_LEVELS)" MACRO_MODES="$(FLAT_MODES)" MACRO_CORNERS="$(MACRO_CORNERS)" MACRO_GRADE=$(FLAT_GRADE)
 
 macro-timing:
 	@mkdir -p $(MACRO_DIR)
@@ -226,6 +287,9 @@ macro-timing:
 	    grep "^macro_" $(MACRO_DIR)/$$0/$$1/$$2/session.log' || true
 	@$(MACRO_ENV) MACRO_SUMMARY=1 tclsh scripts/macro_timing.tcl
 
+macro-timing-1250:
+	$(MAKE) macro-timing $(FLAT_1250) MACRO_DIR=build/macro_timing_1250
+
 # Supply drop of both levels added, against the specification's limit
 IR_LAYER_REPORT ?= build/signoff/layer_full/report.json
 IR_TOP_REPORT ?= build/signoff/top_full/report.json
@@ -233,18 +297,41 @@ IR_TOP_REPORT ?= build/signoff/top_full/report.json
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py --layer $(IR_LAYER_REPORT) --top $(IR_TOP_REPORT)
 
+IR_LAYER_REPORT_1250 ?= build/signoff/layer_full_1250/report.json
+IR_TOP_REPORT_1250 ?= build/signoff/top_full_1250/report.json
+
+ir-sum-1250:
+	$(PYTHON) scripts/ir_sum.py --layer $(IR_LAYER_REPORT_1250) --top $(IR_TOP_REPORT_1250) \
+	  --layer-limits signoff/bkr_layer_1250.limits.toml --top-limits signoff/bkr_top_1250.limits.toml
+
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
-SIGNOFF_STEPS = flat-timing macro-timing ir-sum drc-macro-pins scan-layer scan-top check-layer check-top \
-  bypass-gates-top
+SIGNOFF_STEPS = grade-limits flat-timing flat-timing-1250 macro-timing macro-timing-1250 ir-sum ir-sum-1250 \
+  drc-macro-pins scan-layer scan-top check-layer check-top bypass-gates-top
+SIGNOFF_PARALLEL_JOBS ?= 6
+SIGNOFF_LOGS = build/signoff/make
 
-# The partition first, then the top, then the checks that read their layouts and sign-off runs
+# Both layouts, then both grades' partition runs side by side, then both grades' top runs, then the
+# checks that read their layouts and sign-off runs
+# The runs side by side are told that the layout is made (make -o), so that they do not start the
+# layout's own make twice at once. Each top waits for both partition runs, since it reads the report
+# of its own grade's partition run.
 signoff:
 	@failed=""; \
-	echo "signoff: signoff-layer"; \
-	$(MAKE) signoff-layer || failed="$$failed signoff-layer"; \
-	echo "signoff: signoff-top"; \
-	$(MAKE) signoff-top || failed="$$failed signoff-top"; \
+	echo "signoff: route-layer"; \
+	$(MAKE) route-layer || failed="$$failed route-layer"; \
+	echo "signoff: route-top"; \
+	$(MAKE) route-top || failed="$$failed route-top"; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	for pair in "signoff-layer signoff-layer-1250 route-layer" "signoff-top signoff-top-1250 route-top"; do \
+	  set -- $$pair; \
+	  echo "signoff: $$1 and $$2 side by side, logs in $(SIGNOFF_LOGS)"; \
+	  $(MAKE) -o $$3 $$1 JOBS=$(SIGNOFF_PARALLEL_JOBS) > $(SIGNOFF_LOGS)/$$1.log 2>&1 & first=$$!; \
+	  $(MAKE) -o $$3 $$2 JOBS=$(SIGNOFF_PARALLEL_JOBS) > $(SIGNOFF_LOGS)/$$2.log 2>&1 & second=$$!; \
+	  wait $$first || failed="$$failed $$1"; \
+	  wait $$second || failed="$$failed $$2"; \
+	  cat $(SIGNOFF_LOGS)/$$1.log $(SIGNOFF_LOGS)/$$2.log; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
@@ -427,3 +514,74 @@ frozen:
 	$(PYTHON) scripts/frozen_config.py --config signoff/bkr_top.toml --start $(BASE_DEF) --changed $(CHANGED) \
 	  --keep $(FROZEN_KEEP) --out $(FROZEN_OUT)_config/bkr_top_frozen.toml
 	$(SIGNOFF) run $(FROZEN_OUT)_config/bkr_top_frozen.toml -j $(JOBS) --only frozen --out $(FROZEN_OUT)
+
+# Constraints of both grades as the timer holds them
+# Each mode file is read on the synthesized netlists and written back by the timer. A fast mode may
+# differ from its standard mode only in the clk period and the bounds of one period, and a standard
+# mode from release 1.3's not at all. Release 1.3's files are taken from its commit.
+.PHONY: grade-sdc grade-sdc-selftest
+GRADE_SDC_DIR ?= build/grade_sdc
+GRADE_SDC_BASE = 33f30a7
+GRADE_SDC_RECORD ?= runs/constraints-1.4.rst
+GRADE_SDC_MODES = func shift mbist
+GRADE_SDC_PERIOD = --period 841.75:800
+GRADE_SDC_LAYER_NETLISTS = build/synth/bkr_layer/synth.v
+GRADE_SDC_TOP_NETLISTS = build/synth/bkr_top/synth.v build/synth/bkr_layer/synth.v
+GRADE_SDC_VIEW = PLATFORM_DIR=$(KIT_DIR) sta -threads 1 -no_splash -exit scripts/sdc_view.tcl
+
+# Write the view of one mode file: level, file, view
+# Any warning but the kit's own Liberty warnings fails, since a constraint that matches nothing is
+# only a warning and would be missing from both views alike.
+grade_sdc_view = netlists="$(GRADE_SDC_LAYER_NETLISTS)"; [ $(1) = bkr_top ] && netlists="$(GRADE_SDC_TOP_NETLISTS)"; \
+  SDC_VIEW_LEVEL=$(1) SDC_VIEW_NETLISTS="$$netlists" SDC_VIEW_SDC=$(2) SDC_VIEW_OUT=$(3).sdc \
+  $(GRADE_SDC_VIEW) > $(3).log 2>&1 || { tail -3 $(3).log; exit 1; }; \
+  grep -v 'timing group from output port' $(3).log | grep -E '^(Warning|Error)' && \
+  { echo "grade-sdc: FAIL, $(2) gives warnings, see $(3).log"; exit 1; }; \
+  grep -E '^sdc_view: (wrote|at_mean_arrival)' $(3).log
+
+grade-sdc:
+	@for netlist in $(GRADE_SDC_TOP_NETLISTS); do [ -s $$netlist ] || \
+	  { echo "grade-sdc: missing $$netlist, run make synth"; exit 1; }; done
+	@rm -rf $(GRADE_SDC_DIR)/base $(GRADE_SDC_DIR)/views $(GRADE_SDC_DIR)/results
+	@mkdir -p $(GRADE_SDC_DIR)/base $(GRADE_SDC_DIR)/views $(GRADE_SDC_DIR)/results
+	@for file in $(foreach level,bkr_layer bkr_top,$(level).common.sdc $(foreach mode,$(GRADE_SDC_MODES),$(level).$(mode).sdc)); do \
+	  git show $(GRADE_SDC_BASE):constraints/$$file > $(GRADE_SDC_DIR)/base/$$file || exit 1; done
+	@echo "grade-sdc: release 1.3's constraints from $(GRADE_SDC_BASE) in $(GRADE_SDC_DIR)/base"
+	@for level in bkr_layer bkr_top; do for mode in $(GRADE_SDC_MODES); do \
+	  echo "grade-sdc: views of $$level $$mode"; \
+	  $(call grade_sdc_view,$$level,$(GRADE_SDC_DIR)/base/$$level.$$mode.sdc,$(GRADE_SDC_DIR)/views/$$level.$$mode.base); \
+	  $(call grade_sdc_view,$$level,constraints/$$level.$$mode.sdc,$(GRADE_SDC_DIR)/views/$$level.$$mode.standard); \
+	  $(call grade_sdc_view,$$level,constraints/$${level}_1250.$$mode.sdc,$(GRADE_SDC_DIR)/views/$$level.$$mode.fast); \
+	done; done
+	@status=0; results=""; \
+	for level in bkr_layer bkr_top; do for mode in $(GRADE_SDC_MODES); do \
+	  views=$(GRADE_SDC_DIR)/views/$$level.$$mode; period="$(GRADE_SDC_PERIOD)"; [ $$mode = shift ] && period=""; \
+	  $(PYTHON) scripts/sdc_compare.py compare $$views.standard.sdc $$views.fast.sdc $$period \
+	    --label "$$level $$mode, fast against standard" --result $(GRADE_SDC_DIR)/results/$$level.$$mode.grade.json || status=1; \
+	  $(PYTHON) scripts/sdc_compare.py compare $$views.base.sdc $$views.standard.sdc \
+	    --label "$$level $$mode, standard against release 1.3" --result $(GRADE_SDC_DIR)/results/$$level.$$mode.release.json || status=1; \
+	  results="$$results $(GRADE_SDC_DIR)/results/$$level.$$mode.grade.json $(GRADE_SDC_DIR)/results/$$level.$$mode.release.json"; \
+	done; done; \
+	$(PYTHON) scripts/sdc_compare.py record --out $(GRADE_SDC_RECORD) --views $(GRADE_SDC_DIR)/views \
+	  --netlist $(GRADE_SDC_TOP_NETLISTS) --results $$results $(RECORD_BUILD) || status=1; \
+	exit $$status
+
+# Reject a fast mode file with a changed budget, and one whose reset bound stays at the standard period
+define grade_sdc_reject
+	@echo "grade-sdc-selftest: $(2) must be rejected"
+	@$(call grade_sdc_view,$(1),tests/cases/sdc/$(2).func.sdc,$(GRADE_SDC_DIR)/selftest/$(2))
+	@$(PYTHON) scripts/sdc_compare.py compare $(GRADE_SDC_DIR)/selftest/$(1).func.standard.sdc \
+	  $(GRADE_SDC_DIR)/selftest/$(2).sdc $(GRADE_SDC_PERIOD) --label $(2) > $(GRADE_SDC_DIR)/selftest/$(2).compare 2>&1; \
+	  status=$$?; grep '^  FAIL' $(GRADE_SDC_DIR)/selftest/$(2).compare | head -3; tail -1 $(GRADE_SDC_DIR)/selftest/$(2).compare; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL: $(3)" $(GRADE_SDC_DIR)/selftest/$(2).compare; then \
+	    echo "grade-sdc-selftest: FAIL, $(2) was not rejected for: $(3)"; exit 1; fi
+endef
+
+grade-sdc-selftest:
+	@rm -rf $(GRADE_SDC_DIR)/selftest
+	@mkdir -p $(GRADE_SDC_DIR)/selftest
+	@$(call grade_sdc_view,bkr_layer,constraints/bkr_layer.func.sdc,$(GRADE_SDC_DIR)/selftest/bkr_layer.func.standard)
+	@$(call grade_sdc_view,bkr_top,constraints/bkr_top.func.sdc,$(GRADE_SDC_DIR)/selftest/bkr_top.func.standard)
+	$(call grade_sdc_reject,bkr_layer,bkr_layer_1250_budget,set_input_delay 421 -clock clock:clk -max -add_delay port:slot_start: value 421 -> 400)
+	$(call grade_sdc_reject,bkr_top,bkr_top_1250_reset,set_max_delay -ignore_clock_latency -from port:rst_n 841.75: 841.75 kept)
+	@echo "grade-sdc-selftest: PASS"

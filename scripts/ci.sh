@@ -35,6 +35,8 @@ mkdir -p build/ci
 step model make model-test
 step vt-mix-test python3 scripts/test_vt_mix.py
 step bumps-selftest make bumps-selftest
+step grade-limits make grade-limits
+step grade-limits-selftest make grade-limits-selftest
 step function make mutants
 step bypass-bench make bypass-bench
 step bypass-mutants scripts/bypass_mutants.sh

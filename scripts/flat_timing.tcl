@@ -2,14 +2,16 @@
 
 # Gather the sessions into one table
 if {[info exists ::env(FLAT_SUMMARY)]} {
-  set table [list [format "%-6s %-6s %12s %12s  %s" mode corner "setup (ps)" "hold (ps)" result]]
+  set row_format "%-6s %-6s %10s %12s %12s  %s"
+  set table [list [format $row_format mode corner "clk (ps)" "setup (ps)" "hold (ps)" result]]
   set details {}
+  set periods {}
   set failed 0
   foreach mode $::env(FLAT_MODES) {
     foreach corner $::env(FLAT_CORNERS) {
       set result $::env(FLAT_DIR)/$mode/$corner/result.txt
       if {![file isfile $result]} {
-        lappend table [format "%-6s %-6s %12s %12s  %s" $mode $corner - - "FAIL, no result"]
+        lappend table [format $row_format $mode $corner - - - "FAIL, no result"]
         incr failed
         continue
       }
@@ -17,14 +19,19 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
       set lines [split [string trimright [read $channel] \n] \n]
       close $channel
       set header [lindex $lines 0]
-      if {![regexp {^session (\S+) (\S+) setup (-?[0-9.]+) hold (-?[0-9.]+)$} $header -> seen_mode seen_corner setup hold]
+      if {![regexp {^session (\S+) (\S+) period ([0-9.]+) setup (-?[0-9.]+) hold (-?[0-9.]+)$} $header \
+              -> seen_mode seen_corner period setup hold]
           || $seen_mode ne $mode || $seen_corner ne $corner} {
-        lappend table [format "%-6s %-6s %12s %12s  %s" $mode $corner - - "FAIL, unparsed result"]
+        lappend table [format $row_format $mode $corner - - - "FAIL, unparsed result"]
         incr failed
         continue
       }
       set verdict PASS
       if {$setup < 0 || $hold < 0} { set verdict FAIL }
+      if {[dict exists $periods $mode] && [dict get $periods $mode] != $period} {
+        set verdict "FAIL, clk period differs between corners"
+      }
+      dict set periods $mode $period
       set paths {}
       foreach line [lrange $lines 1 end] {
         if {![regexp {^path (setup|hold) (-?[0-9.]+) (\S+) (\S+)$} $line -> side slack from to]} {
@@ -34,23 +41,27 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
         lappend paths [format "  %-5s %10s  %s -> %s" $side $slack $from $to]
       }
       if {$verdict ne "PASS"} { incr failed }
-      lappend table [format "%-6s %-6s %12s %12s  %s" $mode $corner $setup $hold $verdict]
+      lappend table [format $row_format $mode $corner $period $setup $hold $verdict]
       lappend details "" "Worst paths, $mode at $corner" {*}$paths
     }
   }
   set summary [join [concat $table $details] \n]
   set channel [open $::env(FLAT_DIR)/summary.txt w]
   puts $channel "Flat timing of bkr_top with its partitions"
+  puts $channel "Constraints: constraints/bkr_top$::env(FLAT_GRADE).MODE.sdc"
   puts $channel "Partition: $::env(FLAT_LAYER_OUT)"
   puts $channel "Top: $::env(FLAT_TOP_OUT)\n"
   puts $channel $summary
   close $channel
   puts [join $table \n]
+  set checked {}
+  dict for {mode period} $periods { lappend checked "$mode $period" }
+  set checked "clk period in ps: [join $checked {, }]"
   if {$failed} {
-    puts "flat_timing: FAIL in $failed of the sessions, see $::env(FLAT_DIR)/summary.txt"
+    puts "flat_timing: FAIL in $failed of the sessions ($checked), see $::env(FLAT_DIR)/summary.txt"
     exit 1
   }
-  puts "flat_timing: PASS, see $::env(FLAT_DIR)/summary.txt"
+  puts "flat_timing: PASS ($checked), see $::env(FLAT_DIR)/summary.txt"
   exit 0
 }
 
@@ -70,7 +81,7 @@ puts "flat_timing: mode $mode, corner $corner"
 # Read both levels
 set scripts [file dirname [info script]]
 source $scripts/flat_design.tcl
-set sdc [need constraints/bkr_top.$mode.sdc]
+set sdc [need constraints/bkr_top$::env(FLAT_GRADE).$mode.sdc]
 
 # Read the mode's constraints
 set ::env(SIGNOFF_MODE) $mode
@@ -105,6 +116,12 @@ if {!$ideal} {
   source $scripts/flat_parasitics.tcl
   puts "flat_timing: read $sdc again on the extracted wires"
 }
+
+# Note the period of the core clock
+set clock [get_clocks -quiet clk]
+if {[llength $clock] != 1} { fail "$sdc creates no clock clk" }
+set period [format %.2f [get_property $clock period]]
+puts "flat_timing: clk period $period ps"
 
 # Report each check
 proc check {side delay} {
@@ -142,7 +159,7 @@ lassign [check setup max] setup setup_rows
 lassign [check hold min] hold hold_rows
 
 # Write the session's result
-set lines [list "session $mode $corner setup $setup hold $hold"]
+set lines [list "session $mode $corner period $period setup $setup hold $hold"]
 foreach {side rows} [list setup $setup_rows hold $hold_rows] {
   foreach row $rows { lappend lines [join [list path $side {*}$row]] }
 }

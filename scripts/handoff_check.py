@@ -5,9 +5,12 @@ import argparse
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+import sdc_compare
 
 STREAM_INPUTS = ("in_valid", "in_data", "out_ready")
 STREAM_OUTPUTS = ("in_ready", "out_valid", "out_data")
@@ -20,6 +23,14 @@ LIMIT_PS = 5.0
 
 EDGE_UM = 0.001
 MODES = ("func", "shift", "mbist")
+
+# Mode files of both grades, and the clk period of each (ps)
+# The fast grade's files differ from the standard grade's in the clk period and the bounds of one
+# period alone, and in shift not at all.
+STANDARD = "bkr_top"
+FAST = "bkr_top_1250"
+PERIODS = {"func": (841.75, 800.0), "shift": None, "mbist": (841.75, 800.0)}
+CONSTRAINT_FILES = tuple(f"{grade}.{mode}.sdc" for grade in (STANDARD, FAST) for mode in MODES)
 
 
 class CheckError(Exception):
@@ -272,21 +283,26 @@ def check_timing(args, corner, liberty, work, ports, flat_cache=True, flat_work=
     return compare_arcs(corner, read_arcs(flat_result), read_arcs(model_result), expected_arcs(ports))
 
 
-def check_constraints(args, work):
+def check_constraints(args, work, root=None, read=True):
     # Read each mode's written constraints on both netlists, without the sign-off helper
     errors = []
-    root = Path(args.dir) / "bkr_top"
-    for mode in MODES:
-        sdc = root / f"bkr_top.{mode}.sdc"
-        if not sdc.is_file():
+    root = root or Path(args.dir) / "bkr_top"
+    present = []
+    for name in CONSTRAINT_FILES:
+        sdc = root / name
+        if not sdc.is_file() or sdc.stat().st_size == 0:
             errors.append(f"constraints: {sdc} is missing")
             continue
+        present.append(name)
         if re.search(r"^\s*source\b|/opt/signoff|at_mean_arrival", sdc.read_text(), re.M):
             errors.append(f"constraints: {sdc.name} still sources a file or calls the sign-off helper")
+        if not read:
+            continue
+        label = sdc.name[:-len(".sdc")]
         environment = dict(os.environ, PLATFORM_DIR=args.platform, FLAT_LAYER_OUT=args.layer_out,
-                           FLAT_TOP_OUT=args.top_out, FLAT_DIR=str(work / f"sdc_{mode}"),
+                           FLAT_TOP_OUT=args.top_out, FLAT_DIR=str(work / f"sdc_{label}"),
                            CONSTRAINTS_FILE=str(sdc))
-        log = work / f"sdc_{mode}.log"
+        log = work / f"sdc_{label}.log"
         status = run_timer(args.timer, args.constraints_script, environment, log, check=False)
         text = log.read_text()
         # The kit's own Liberty warns of timing groups on output pins, which concern no constraint.
@@ -297,6 +313,20 @@ def check_constraints(args, work):
                           f"{' | '.join(messages[:3]) or text.splitlines()[-1:]}")
         else:
             print(f"  constraints: {sdc.name} read on both netlists, two clocks, no warning")
+
+    # Hold each fast mode to its standard mode
+    for mode in MODES:
+        standard, fast = f"{STANDARD}.{mode}.sdc", f"{FAST}.{mode}.sdc"
+        if standard not in present or fast not in present:
+            continue
+        try:
+            _, _, allowed, failed = sdc_compare.compare(root / standard, root / fast, PERIODS[mode])
+        except (sdc_compare.ViewError, OSError) as error:
+            failed = [str(error)]
+            allowed = []
+        errors += [f"constraints: {fast} against {standard}: {fault}" for fault in failed]
+        if not failed:
+            print(f"  constraints: {fast} differs from {standard} in {len(allowed)} allowed constraints")
     return errors
 
 
@@ -322,6 +352,16 @@ def drop_pin(source, target, pin):
     Path(target).write_text("".join(lines[:start] + lines[end + 1:]))
 
 
+def read_views(root):
+    # Read the ports and bumps that the checks of the views need
+    for path in [root / "bkr_top" / "bkr_top.v", root / "bkr_top" / "bkr_top.lef",
+                 root / "bkr_top" / "bkr_top.bumps.csv", root / "bkr_layer" / "bkr_layer.v",
+                 root / "bkr_layer" / "bkr_layer.lef"]:
+        if not path.is_file() or path.stat().st_size == 0:
+            raise CheckError(f"missing {path}")
+    return read_ports(root / "bkr_top" / "bkr_top.v", "bkr_top"), read_bumps(root / "bkr_top" / "bkr_top.bumps.csv")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of bkr_top and bkr_layer.")
     parser.add_argument("--dir", default="build/handoff", help="hand-off folder")
@@ -335,7 +375,7 @@ def main():
     parser.add_argument("--constraints-script", default="scripts/read_constraints.tcl")
     parser.add_argument("--report", help="file to write the result table to")
     parser.add_argument("--selftest", action="store_true",
-                        help="check a spoilt Liberty and a LEF without a pin, which must fail")
+                        help="check a missing mode file, a spoilt Liberty and a LEF without a pin, which must fail")
     args = parser.parse_args()
 
     root = Path(args.dir)
@@ -344,16 +384,9 @@ def main():
     liberty_of = {"SS": "slow", "TT": "typical", "FF": "fast"}
     top_netlist = root / "bkr_top" / "bkr_top.v"
     try:
-        for path in [top_netlist, root / "bkr_top" / "bkr_top.lef", root / "bkr_top" / "bkr_top.bumps.csv",
-                     root / "bkr_layer" / "bkr_layer.v", root / "bkr_layer" / "bkr_layer.lef"]:
-            if not path.is_file() or path.stat().st_size == 0:
-                raise CheckError(f"missing {path}")
-        ports = read_ports(top_netlist, "bkr_top")
-        bumps = read_bumps(root / "bkr_top" / "bkr_top.bumps.csv")
-
         if args.selftest:
-            return selftest(args, root, work, ports, bumps, liberty_of)
-
+            return selftest(args, root, work, liberty_of)
+        ports, bumps = read_views(root)
         errors = []
         rows = []
         print("handoff check: pins of the LEF views against the netlists")
@@ -394,9 +427,25 @@ def main():
     return 0
 
 
-def selftest(args, root, work, ports, bumps, liberty_of):
-    # Spoil one arc and drop one pin, and expect both to be found
+def selftest(args, root, work, liberty_of):
+    # Leave out one mode file, spoil one arc and drop one pin, and expect each to be found
     failures = 0
+    copies = work / "selftest" / "constraints"
+    shutil.rmtree(copies, ignore_errors=True)
+    copies.mkdir(parents=True)
+    dropped = f"{FAST}.mbist.sdc"
+    for name in CONSTRAINT_FILES:
+        if name != dropped and (root / "bkr_top" / name).is_file():
+            shutil.copy(root / "bkr_top" / name, copies / name)
+    print(f"handoff selftest: {dropped} left out of {copies}, must be rejected")
+    errors = check_constraints(args, work / "selftest", root=copies, read=False)
+    for error in errors:
+        print(f"  found: {error}")
+    if errors != [f"constraints: {copies / dropped} is missing"]:
+        print("handoff selftest: FAIL, the missing mode file was not found alone")
+        failures += 1
+
+    ports, bumps = read_views(root)
     corner = args.corners[0]
     bad_liberty = work / "selftest" / f"bkr_top_{liberty_of[corner]}.lib"
     bad_liberty.parent.mkdir(parents=True, exist_ok=True)
@@ -421,7 +470,7 @@ def selftest(args, root, work, ports, bumps, liberty_of):
 
     if failures:
         return 1
-    print("handoff selftest: PASS, both bad views rejected")
+    print("handoff selftest: PASS, every bad view rejected")
     return 0
 
 

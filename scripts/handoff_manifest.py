@@ -30,6 +30,8 @@ def main():
                         help="commit whose layouts the copied files come from")
     parser.add_argument("--copied", nargs="+", required=True,
                         help="files, relative to the folder, copied from the layouts as they are")
+    parser.add_argument("--constraints", nargs="+", required=True,
+                        help="mode files of both grades, relative to the folder, each of which must be there")
     record_paths.add_options(parser)
     args = parser.parse_args()
     try:
@@ -57,6 +59,10 @@ def main():
     if unknown:
         print(f"handoff manifest: FAIL, copied files missing: {', '.join(unknown)}", file=sys.stderr)
         return 1
+    absent = sorted(set(args.constraints) - names)
+    if absent:
+        print(f"handoff manifest: FAIL, mode files missing: {', '.join(absent)}", file=sys.stderr)
+        return 1
 
     # List every file with the commit that it comes from
     lines = [
@@ -64,6 +70,8 @@ def main():
         f"# Files of {folder}, written at commit {built}{' (tree with uncommitted changes)' if dirty else ''}.",
         f"# Files copied from the routed layouts name the layouts' commit, {layout}; the views,",
         f"# constraints, bump table and check report written by make handoff name the commit above.",
+        "# The mode files bkr_top.MODE.sdc hold the standard grade (clk 841.75 ps), and",
+        "# bkr_top_1250.MODE.sdc the fast grade (clk 800 ps).",
         "",
         f"{'file':40} {'bytes':>11}  {'sha256':64}  commit",
     ]

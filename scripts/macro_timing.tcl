@@ -2,7 +2,9 @@
 
 # Gather the sessions into one table
 if {[info exists ::env(MACRO_SUMMARY)]} {
-  set lines [list [format "%-10s %-6s %-6s %12s %12s  %s" level mode corner "setup (ps)" "hold (ps)" "worst hold endpoint"]]
+  set row_format "%-10s %-6s %-6s %10s %12s %12s  %s"
+  set lines [list [format $row_format level mode corner "clk (ps)" "setup (ps)" "hold (ps)" "worst hold endpoint"]]
+  set periods {}
   set failed 0
   foreach level $::env(MACRO_LEVELS) {
     foreach mode $::env(MACRO_MODES) {
@@ -14,27 +16,36 @@ if {[info exists ::env(MACRO_SUMMARY)]} {
           set row [string trim [read $channel]]
           close $channel
         }
-        if {![regexp {^macro_pins (\S+) (\S+) (\S+) setup (-?[0-9.]+) (\S+) hold (-?[0-9.]+) (\S+)$} $row \
-            -> seen_level seen_mode seen_corner setup setup_pin hold hold_pin]
+        if {![regexp {^macro_pins (\S+) (\S+) (\S+) period ([0-9.]+) setup (-?[0-9.]+) (\S+) hold (-?[0-9.]+) (\S+)$} $row \
+            -> seen_level seen_mode seen_corner period setup setup_pin hold hold_pin]
             || "$seen_level $seen_mode $seen_corner" ne "$level $mode $corner"} {
-          lappend lines [format "%-10s %-6s %-6s %12s %12s  %s" $level $mode $corner - - "FAIL, no result"]
+          lappend lines [format $row_format $level $mode $corner - - - "FAIL, no result"]
           incr failed
           continue
         }
         if {$setup < 0 || $hold < 0} { incr failed }
-        lappend lines [format "%-10s %-6s %-6s %12.1f %12.1f  %s" $level $mode $corner $setup $hold $hold_pin]
+        if {[dict exists $periods $mode] && [dict get $periods $mode] != $period} {
+          lappend lines "clk period of $level $mode $corner differs from the mode's first session"
+          incr failed
+        }
+        dict set periods $mode $period
+        lappend lines [format "%-10s %-6s %-6s %10.2f %12.1f %12.1f  %s" $level $mode $corner $period $setup $hold $hold_pin]
       }
     }
   }
+  set checked {}
+  dict for {mode period} $periods { lappend checked "$mode $period" }
+  set checked "clk period in ps: [join $checked {, }]"
   set channel [open $::env(MACRO_DIR)/summary.txt w]
+  puts $channel "Constraints: constraints/LEVEL$::env(MACRO_GRADE).MODE.sdc"
   puts $channel [join $lines \n]
   close $channel
   puts [join $lines \n]
   if {$failed} {
-    puts "macro_timing: FAIL in $failed of the sessions"
+    puts "macro_timing: FAIL in $failed of the sessions ($checked)"
     exit 1
   }
-  puts "macro_timing: PASS, see $::env(MACRO_DIR)/summary.txt"
+  puts "macro_timing: PASS ($checked), see $::env(MACRO_DIR)/summary.txt"
   exit 0
 }
 
@@ -99,7 +110,8 @@ if {[catch { link_design $level } message]} { fail "link_design $level: $message
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-if {[catch { uplevel #0 [list source [need constraints/$level.$mode.sdc]] } message]} { fail "SDC: $message" }
+set sdc [need constraints/$level$::env(MACRO_GRADE).$mode.sdc]
+if {[catch { uplevel #0 [list source $sdc] } message]} { fail "$sdc: $message" }
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -127,7 +139,11 @@ report_checks -to $pins -path_delay min -group_path_count 3 -fields {slew cap in
 report_checks -to $pins -path_delay max -group_path_count 3 -digits 1 > $session_dir/setup.txt
 
 # Write the session's result
-set row [format "macro_pins %s %s %s setup %.1f %s hold %.1f %s" $level $mode $corner $setup $setup_pin $hold $hold_pin]
+set clock [get_clocks -quiet clk]
+if {[llength $clock] != 1} { fail "$sdc creates no clock clk" }
+set period [get_property $clock period]
+set row [format "macro_pins %s %s %s period %.2f setup %.1f %s hold %.1f %s" $level $mode $corner $period $setup $setup_pin \
+  $hold $hold_pin]
 set channel [open $session_dir/result.txt w]
 puts $channel $row
 close $channel

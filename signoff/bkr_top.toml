@@ -36,6 +36,7 @@ model = ["models/bkr_sram_fault_pkg.sv", "models/fakeram_256x64.sv"]
 name = "bkr_layer"
 lef = "build/views/bkr_layer.lef"
 gds = "build/pnr/bkr_layer/final.gds"
+report = "build/signoff/layer_full/report.json"
 lib = { slow = "build/views/bkr_layer_slow.lib", typical = "build/views/bkr_layer_typical.lib", fast = "build/views/bkr_layer_fast.lib" }
 
 [[inserted]]
