@@ -6,7 +6,8 @@ Jyvaskyla-BKR integration notes
 a stream of 48-bit stripe pixels and in-band configuration words on its west
 edge, from the stripe reader that abuts it, and sends one composited pixel for
 each input pixel on its east edge, across a channel to the upsampler. Both
-streams run on ``clk`` at 1.188 GHz with one pixel every 8 cycles. A test
+streams run on ``clk`` at 1.188 GHz, or at 1.25 GHz in the fast grade of the
+same layout, with one pixel every 8 cycles. A test
 access port on ``tck`` runs the memory BIST and reads the error bits, and 20
 scan chains cover the core. The block is a hard macro of ASAP7 cells with four
 hardened partitions (``bkr_layer``) and 72 SRAM macros inside, and it is
@@ -186,6 +187,11 @@ pin (below).
 on an input in the same cycle. ``scan_en`` and ``test_mode`` are static in each
 mode and are not timed as data.
 
+The budgets are the same at both speed grades, because they are the stripe
+reader's and the upsampler's own delays. At the fast grade the block keeps
+41.75 ps less inside each port (Jyvaskyla-BKR specification, Top port
+budgets).
+
 .. figure-from: fe75922 (release 1.3 layouts)
 
 The top's whole sign-off run of release 1.3 (``make signoff-top``,
@@ -259,7 +265,7 @@ Clocks and modes
      - Clocks
    * - ``clk``
      - ``clk`` pin, func and mbist
-     - 841.75 ps (1.188 GHz)
+     - 841.75 ps (1.188 GHz), or 800 ps (1.25 GHz) at the fast grade
      - every register but the TAP's, and the 72 macros
    * - ``clk``
      - ``clk`` pin, shift
@@ -293,7 +299,7 @@ for the whole mode.
    * - func
      - 0
      - 0
-     - the stream at 1.188 GHz and the TAP at 50 MHz
+     - the stream at the grade's ``clk`` and the TAP at 50 MHz
    * - mbist
      - 0
      - 0
@@ -305,6 +311,65 @@ for the whole mode.
      - 1
      - the scan chains at 250 MHz. ``rst_n`` bypasses its synchroniser
        and is driven by the tester like a scan input.
+
+Speed grades
+============
+
+The block comes in two speed grades from one layout. The standard grade runs
+``clk`` at 1.188 GHz (841.75 ps), 148.5 Mpixel/s, and the fast grade at
+1.25 GHz (800 ps), 156.25 Mpixel/s. Both run shift at 250 MHz and ``tck`` at
+50 MHz. The layout is closed at 800 ps and signed off at both periods, so a
+part that passes the fast grade's test runs at either. The timing figures in
+these notes come from release 1.3, which was signed off at the standard grade
+alone.
+
+Time the block with the mode files of the grade you use. A fast grade's file
+differs from the standard grade's only in the ``clk`` period and in the
+bounds of one ``clk`` period (Timing exceptions). If you time a fast part with
+the standard grade's files, every path is checked against 841.75 ps, and a
+path that misses 800 ps by up to 41.75 ps passes unseen.
+
+``make handoff`` writes the six mode files below from the routed top, each
+with its constraints as the timer holds them and with no file sourced. It
+reads each of them on both final netlists, where it must give two clocks and
+no warning, holds each fast file to its standard file, and lists all six in
+the hand-off manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - File
+     - Grade
+     - Mode
+     - ``clk`` period
+   * - ``bkr_top.func.sdc``
+     - standard
+     - func
+     - 841.75 ps
+   * - ``bkr_top.mbist.sdc``
+     - standard
+     - mbist
+     - 841.75 ps
+   * - ``bkr_top.shift.sdc``
+     - standard
+     - shift
+     - 4 ns
+   * - ``bkr_top_1250.func.sdc``
+     - fast
+     - func
+     - 800 ps
+   * - ``bkr_top_1250.mbist.sdc``
+     - fast
+     - mbist
+     - 800 ps
+   * - ``bkr_top_1250.shift.sdc``
+     - fast
+     - shift
+     - 4 ns
+
+The two shift files hold the same constraints, because shift does not change
+with the grade.
 
 Reset
 =====
@@ -468,7 +533,8 @@ block runs flush rows to drain them, so the final rows of a stream leave at
 most 256 cycles later than they would behind a following stripe (249 cycles
 in the same simulation).
 
-The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s, and gives
+The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s at the
+standard grade and 156.25 Mpixel/s at the fast grade, and gives
 one output word for each. Configuration words can come in consecutive cycles.
 You may offer words at any time, and ``in_ready`` paces them. The testbench's
 workload run in the top's whole sign-off run (build/signoff/top_full, at commit
@@ -564,7 +630,7 @@ the last rising ``clk`` edge before the falling ``tck`` edge in Update-DR to
 the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
-4.54 us. The testbench's ``bist`` run checks the count. In the top's whole
+4.54 us, and 4.31 us at the fast grade's 1.25 GHz. The testbench's ``bist`` run checks the count. In the top's whole
 sign-off run of release 1.3 (build/signoff/top_full, at commit fe75922) it read
 5,390 and 5,387 on the RTL and on the synthesized and final netlists. Loading
 start = 0 before done cancels the run, the controllers clear their macros and
@@ -877,6 +943,29 @@ exception.
 
 Inside each partition the scan ports are false in func and mbist for the same
 reason, and mbist holds the partition controller's select at 1 in the same way.
+
+The bounds of one ``clk`` period follow the grade in func and mbist. In shift
+``clk`` runs at 4 ns at both grades, and so do the crossing bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Bound
+     - Standard grade
+     - Fast grade
+   * - crossings between ``tck`` and ``clk``, func and mbist
+     - 841.75 ps
+     - 800 ps
+   * - crossings between ``tck`` and ``clk``, shift
+     - 4 ns
+     - 4 ns
+   * - ``rst_n``, func and mbist
+     - 841.75 ps
+     - 800 ps
+   * - ``trst_n``, every mode
+     - 10 ns
+     - 10 ns
 
 Spare cells and metal-only changes
 ==================================

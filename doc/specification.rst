@@ -9,7 +9,8 @@ pixel between two of four depth layers, spreads each layer's share over a disc
 whose radius follows the pixel's defocus, and blends the four layers front to
 back into one pixel. That pixel leaves on the east edge for the upsampler. One
 pixel enters and one leaves every 8 cycles of the 1.188 GHz core clock, which
-is 148.5 Mpixel/s and covers 1080p60 with stripe overlap.
+is 148.5 Mpixel/s and covers 1080p60 with stripe overlap. A fast grade of the
+same layout runs the core clock at 1.25 GHz, 156.25 Mpixel/s (Speed grades).
 
 The block is built in ASAP7 as one top level, ``bkr_top``, that holds four
 copies of one hardened partition, ``bkr_layer``. Partition k serves layer k,
@@ -750,7 +751,7 @@ Clocks
      - Domain
    * - ``clk`` in func and mbist
      - ``clk``
-     - 841.75 ps (1.188 GHz)
+     - 841.75 ps (1.188 GHz), or 800 ps (1.25 GHz) at the fast grade
      - everything but the TAP
    * - ``clk`` in shift
      - ``clk``
@@ -761,7 +762,7 @@ Clocks
      - 20 ns (50 MHz)
      - TAP only, asynchronous to ``clk``
 
-Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+The shift clock and ``tck`` are the same at both grades. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast corners, with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV
 in all modes. The fakeram view is typical only, so the macros get a 10%
 derate on their delays, and their setup and hold checks are taken 10% larger
@@ -864,7 +865,7 @@ Modes and case analysis
      - Timed
    * - ``func``
      - ``scan_en`` = 0, ``test_mode`` = 0
-     - the datapath at 1.188 GHz and the TAP at 50 MHz
+     - the datapath at the grade's ``clk`` and the TAP at 50 MHz
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1
      - the scan chains at 250 MHz
@@ -1445,6 +1446,56 @@ its changed top was signed off under a configuration of its own. The script,
 the patch and the configuration stand at that commit. Release 1.3 carries the
 bypass in the RTL instead (Depth-of-field bypass).
 
+Top port budgets
+================
+
+The top's budgets are the neighbours' own delays, so they are given in
+absolute time and are the same at both grades. The stripe reader abuts the
+west edge and takes 337 ps. The upsampler sits across a channel from the east
+edge and takes 421 ps, for its wire and its register. What is left inside the
+top for the path between the pin and its register is the period less the setup
+uncertainty and the outside delay, and it shrinks by 41.75 ps at the fast
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 14 18 18
+
+   * - Ports
+     - Dir
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Inside at 841.75 ps
+     - Inside at 800 ps
+   * - ``in_valid``, ``in_data``
+     - in
+     - 337
+     - 0
+     - 479.75
+     - 438
+   * - ``in_ready``
+     - out
+     - 337
+     - 0
+     - 479.75
+     - 438
+   * - ``out_valid``, ``out_data``
+     - out
+     - 421
+     - 0
+     - 395.75
+     - 354
+   * - ``out_ready``
+     - in
+     - 421
+     - 0
+     - 395.75
+     - 354
+
+The test access port keeps 5,000 ps outside against ``tck`` and the scan
+ports 1,000 ps outside in shift, at both grades, because neither clock
+changes. Delays count from the mean clock arrival at the top's registers.
+
 Partition port budgets
 ======================
 
@@ -1453,59 +1504,70 @@ driven by one, and on the top's side each of these paths starts or ends at a
 register with no logic between it and the pin (Latency). A port therefore
 sits on a path from one register to the next with only wire and repeaters on
 either side of the pin, and the two sides share the period less the setup
-uncertainty, 841.75 - 25 = 816.75 ps.
+uncertainty, 841.75 - 25 = 816.75 ps at the standard grade and
+800 - 25 = 775 ps at the fast grade.
 
-The top's side gets 421 ps, half the period, as the east port does across
-its own channel. That covers the channel register's clock-to-output or setup
-and about 115 um of channel wire with its repeaters, at the slow corner with
-the derates. The partition keeps 816.75 - 421 = 395.75 ps for the wire
-between the pin and its flop and that flop's setup or clock-to-output, which
-is several times what a flop at the pin needs. The earliest outside arrival
-is taken as 0 ps, so the pin's flop meets hold without help from the top.
+The top's side gets 421 ps at both grades, as the east port does across its
+own channel. That covers the channel register's clock-to-output or setup and
+about 115 um of channel wire with its repeaters, at the slow corner with the
+derates, and none of these shrinks with the clock (R52). The partition keeps
+816.75 - 421 = 395.75 ps at the standard grade and 775 - 421 = 354 ps at the
+fast grade for the wire between the pin and its flop and that flop's setup or
+clock-to-output, which is still several times what a flop at the pin needs.
+The earliest outside arrival is taken as 0 ps, so the pin's flop meets hold
+without help from the top.
 
-The scan ports are timed only in shift, at 4 ns. The top's scan pins have
-1,000 ps outside the die, and the top's wires from its south edge to a
-partition get as much again, so a partition's scan ports have 2,000 ps
-outside, half the shift period, and 4,000 - 25 - 2,000 = 1,975 ps inside.
+The scan ports are timed only in shift, at 4 ns at both grades. The top's
+scan pins have 1,000 ps outside the die, and the top's wires from its south
+edge to a partition get as much again, so a partition's scan ports have
+2,000 ps outside, half the shift period, and 4,000 - 25 - 2,000 = 1,975 ps
+inside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 17 17 16
+   :widths: 34 8 14 14 15 15
 
    * - Ports
      - Dir
      - Outside, max (ps)
      - Outside, min (ps)
-     - Inside (ps)
+     - Inside at 841.75 ps
+     - Inside at 800 ps
    * - ``rst_n``
      - in
      - 421
      - 0
      - 395.75
+     - 354
    * - ``slot_*``, ``scat_*``
      - in
      - 421
      - 0
      - 395.75
+     - 354
    * - ``sum_valid``, ``sum_data``
      - out
      - 421
      - 0
      - 395.75
+     - 354
    * - ``bist_start``
      - in
      - 421
      - 0
      - 395.75
+     - 354
    * - ``bist_done``, ``bist_fail``, ``bist_fail_bank``, ``bist_fail_addr``
      - out
      - 421
      - 0
      - 395.75
+     - 354
    * - ``scan_in``, ``scan_out``, in shift only
      - in, out
      - 2,000
      - 0
+     - 1,975
      - 1,975
 
 The data ports keep the same delays in shift, against the 4 ns period.
@@ -1513,6 +1575,68 @@ Delays count from the mean clock arrival at the partition's registers. The
 inputs are driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 The drivers are left out when the partition's timing views are written,
 because they would be counted into every arc.
+
+Speed grades
+============
+
+Each level is laid out once, closed at 800 ps, and signed off twice on the
+same layout: at the standard grade, which the requirements set, and at a fast
+grade. A part that passes the fast grade's test can be sold at either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Standard grade
+     - Fast grade
+   * - ``clk`` in func and mbist
+     - 841.75 ps (1.188 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``clk`` in shift
+     - 4 ns (250 MHz)
+     - 4 ns (250 MHz)
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
+   * - Throughput at 8 cycles a pixel
+     - 148.5 Mpixel/s
+     - 156.25 Mpixel/s
+   * - Mode files
+     - ``constraints/LEVEL.MODE.sdc``
+     - ``constraints/LEVEL_1250.MODE.sdc``
+   * - Sign-off configurations
+     - ``bkr_layer``, ``bkr_top``
+     - ``bkr_layer_1250``, ``bkr_top_1250``
+
+The fast grade's mode files set the period and read the standard grade's, so
+the two grades differ in the period alone. Every bound written as one ``clk``
+period tightens with it: the top's bound on ``rst_n`` and its bounds on the
+crossings between ``clk`` and ``tck`` in func and mbist. Every budget in
+absolute time stays, the port budgets above included. ``make grade-sdc``
+reads every mode file of both grades with the timer and fails on any other
+difference, and on any difference between the standard grade's mode files
+and those of release 1.3 (run record "Constraints of both grades, release
+1.4").
+
+The fast grade's limits equal the locked limits key for key, with the two
+exceptions below. The fast grade's workload runs at 800 ps, so its power and
+supply drop are those of the faster clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Limit
+     - Fast grade
+     - Reason
+   * - ``clk`` period in func and mbist
+     - 0.800 ns, against 0.84175 ns
+     - the grade's clock
+   * - SRAM macro power estimate
+     - 1.27 mW a ring bank and 0.53 mW a delay macro, against 1.2 and 0.5 mW
+     - A macro's power follows its access rate, so the requirements'
+       estimates are scaled by 1250 / 1188 and rounded up.
 
 RTL freeze
 ==========
