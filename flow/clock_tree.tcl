@@ -38,34 +38,6 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Collect the nets of the tree above the clock gates, with their drivers
-proc tree_nets {root} {
-  set found {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    lappend found [list $net $driver]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|CKINV|INV)} [$master getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Find where a pin of an instance lies, in microns
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -111,70 +83,95 @@ proc build_chain {bank macro net driver length size} {
 
 # Take a chain out again
 proc remove_chain {bank macro names} {
-  disconnect_pin "macro_clock_${bank}_[llength $names]" [$macro getName]/$::env(MACRO_CLOCK_PIN)
+  [$macro findITerm $::env(MACRO_CLOCK_PIN)] disconnect
   for {set k 1} {$k <= [llength $names]} {incr k} {
     delete_instance [lindex $names [expr {$k - 1}]]
     delete_net "macro_clock_${bank}_$k"
   }
 }
 
-# Hang one macro on the best chain that it can find
-# The tree nets whose own arrival leaves room for a chain are tried, nearest first, with each
-# length and each size of the last buffer. The bank's flops are timed again in every try, since
-# a chain loads the net that it taps.
+# Hang one macro on the best chain from its leaf
+# The macro alone is tried, then each length with each size of the last buffer, and the bank's
+# flops are timed again in every try.
 proc hang_macro {macro bank bank_pins} {
-  global candidates
-  lassign [pin_location [$macro findITerm $::env(MACRO_CLOCK_PIN)]] pin_x pin_y
-  set latest [expr {[mean_arrival $bank_pins slow] - $::env(MACRO_LEAD_AIM) - $::env(MACRO_CHAIN_LEAST_DELAY)}]
-  set nearby {}
-  foreach entry $candidates {
-    lassign $entry net driver
-    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
-    lassign [pin_location $driver] x y
-    if {$arrival <= $latest} {
-      lappend nearby [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $driver]
-    }
-  }
-  set nearby [lrange [lsort -real -index 0 $nearby] 0 [expr {$::env(MACRO_TAP_TRIES) - 1}]]
+  global macro_taps
   set best {}
-  foreach entry $nearby {
-    if {[llength $best] && [lindex $best 0] < $::env(MACRO_LEAD_CLOSE)} break
-    lassign $entry distance net driver
-    for {set length 1} {$length <= $::env(MACRO_CHAIN_LONGEST)} {incr length} {
-      foreach size $::env(MACRO_CLOCK_BUFFERS) {
-        set names [build_chain $bank $macro $net $driver $length $size]
-        estimate_parasitics -placement
-        set miss [lead_miss {*}[macro_lead $macro $bank_pins]]
-        remove_chain $bank $macro $names
-        if {![llength $best] || $miss < [lindex $best 0]} {
-          set best [list $miss $net $driver $length $size]
-        }
+  lassign [dict get $macro_taps [$macro getName]] net driver
+  for {set length 0} {$length <= $::env(MACRO_CHAIN_LONGEST)} {incr length} {
+    foreach size [expr {$length ? $::env(MACRO_CLOCK_BUFFERS) : "none"}] {
+      set names [build_chain $bank $macro $net $driver $length $size]
+      estimate_parasitics -placement
+      set miss [lead_miss {*}[macro_lead $macro $bank_pins]]
+      remove_chain $bank $macro $names
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $length $size]
       }
     }
   }
-  if {![llength $best]} {
-    error "no tree net arrives early enough for [$macro getName]"
-  }
-  lassign $best miss net driver length size
+  lassign $best miss length size
   set names [build_chain $bank $macro $net $driver $length $size]
   estimate_parasitics -placement
-  return [list [$net getName] $size $names]
+  return [list [$net getName] $size $names $driver]
 }
 
-# Hang each macro on an earlier branch than its bank's flops
-# A macro is fed by a chain of buffers from a tree net above the clock gates, never from the port's
-# own net, which drives the root buffer alone. The length and the last buffer's size set the lead
-# more finely than the levels of the tree do. Wire delay is the same at both corners while the
-# flops' lead shrinks with the gates at FF, so a far macro needs a longer chain of shorter wires to
-# keep its lead at FF. Chains added later load the nets that earlier ones tap, so every lead is
-# measured again once all are hung, and a macro that has left the window is hung anew.
-set candidates {}
-foreach entry [tree_nets [[$block findBTerm $::env(CLOCK_PORT)] getNet]] {
-  if {[lindex $entry 1] ne ""} {
-    lappend candidates $entry
+# Give the macros a clock tree of their own
+# Chains that tapped the register tree loaded it after the builder had balanced it: the registers
+# came 40 ps later at SS and their spread grew from about 23 to 30 ps, with the two gates of some
+# banks on branches that the chains slowed differently. A second root beside the register tree's,
+# on the port's net, gets a tree to the macros alone, and the register tree stays as built.
+set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set tree_root ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set tree_root [$iterm getInst]
   }
 }
-puts "tree has [llength $candidates] nets above its gates"
+if {$tree_root eq ""} {
+  error "the clock port drives no tree"
+}
+make_instance macro_clock_root $::env(MACRO_ROOT_BUFFER)
+set root_box [$tree_root getBBox]
+place_inst -name macro_clock_root -location [list [to_microns [$root_box xMax]] [to_microns [$root_box yMin]]]
+make_net macro_clock_root_net
+[$block findNet macro_clock_root_net] setSigType CLOCK
+connect_pin [$port_net getName] macro_clock_root/A
+connect_pin macro_clock_root_net macro_clock_root/Y
+set_dont_touch [get_cells macro_clock_root]
+foreach macro $macros {
+  [$macro findITerm $::env(MACRO_CLOCK_PIN)] connect [$block findNet macro_clock_root_net]
+}
+clock_tree_synthesis -clk_nets macro_clock_root_net -buf_list $::env(MACRO_TREE_BUFFERS) \
+  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW)
+set macro_taps [dict create]
+foreach macro $macros {
+  set pin [$macro findITerm $::env(MACRO_CLOCK_PIN)]
+  set leaf [$pin getNet]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set macro_taps [$macro getName] [list $leaf $iterm]
+    }
+  }
+  $pin disconnect
+}
+
+# Take the macro tree's root out
+# Its level below then hangs on the port's net beside the register tree's root, which saves about
+# 50 ps at SS and leaves the macros ahead of the aim on their leaves.
+set root_net [$block findNet macro_clock_root_net]
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+}
+unset_dont_touch [get_cells macro_clock_root]
+delete_instance macro_clock_root
+delete_net macro_clock_root_net
+estimate_parasitics -placement
+
+# Hang each macro on a chain from its leaf
+# A chain sets the lead more finely than the tree's levels do: its length and its last buffer's
+# size are chosen for each macro.
 set site_width [to_microns [[find_site asap7sc7p5t] getWidth]]
 set banks_boxes [lmap macro $macros {
   set box [$macro getBBox]
@@ -202,8 +199,8 @@ for {set pass 1} {$pass <= $::env(MACRO_HANG_PASSES)} {incr pass} {
   puts "pass $pass hung $moved macros anew"
 }
 dict for {bank entry} $hung {
-  lassign $entry macro bank_pins net size names
-  foreach name $names {
+  lassign $entry macro bank_pins net size names driver
+  foreach name [list [[$driver getInst] getName] {*}$names] {
     set_dont_touch [get_cells $name]
   }
   lassign [macro_lead $macro $bank_pins] lead_slow lead_fast

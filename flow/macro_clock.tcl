@@ -45,9 +45,10 @@ proc lead_miss {lead_slow lead_fast {stage MACRO_LEAD}} {
   return [expr {$outside > 0 ? 1000 + $outside : abs($lead_slow - $::env(${stage}_AIM))}]
 }
 
-# Size the last buffer of each macro's chain again on the given wires
-# Routed clock wires delay the long chains more than the estimates that chose them, so each last
-# buffer is tried again at every size and the size nearest the aim is kept. With extracted wires
+# Size the buffer that drives each macro's clock again on the given wires
+# Routed clock wires delay the macros' clocks more than the estimates that chose them, so each
+# macro's own buffer, the last of its chain or its leaf, is tried again at every size and the size
+# nearest the aim is kept. With extracted wires
 # (none), the wires are kept as they stand while the sizes are tried. Stage names the window that
 # applies. Returns how many changed.
 proc retune_macro_buffers {wires stage} {
@@ -58,12 +59,15 @@ proc retune_macro_buffers {wires stage} {
     if {[[$macro getMaster] getName] ne $::env(MACRO_MASTER)} continue
     regexp {g_bank\\?\[(\d+)\\?\]} [$macro getName] -> bank
     set bank_pins [bank_clock_pins $bank $register_pins]
+    set clock_net [[$macro findITerm $::env(MACRO_CLOCK_PIN)] getNet]
     set last ""
-    for {set k 1} {[$block findInst "macro_clock_buffer_${bank}_$k"] ne "NULL"} {incr k} {
-      set last "macro_clock_buffer_${bank}_$k"
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set last [[$iterm getInst] getName]
+      }
     }
     if {$last eq ""} {
-      error "[$macro getName] has no clock chain"
+      error "[$macro getName] has no clock driver"
     }
     set before [[[$block findInst $last] getMaster] getName]
     unset_dont_touch [get_cells $last]
