@@ -69,7 +69,7 @@ help:
 	@echo "                   and standard against release 1.3, and runs/constraints-1.4.rst"
 	@echo "make grade-sdc-selftest  the constraints comparison on the cases in tests/cases/sdc"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
-	@echo "                   both whole sign-off runs"
+	@echo "                   the four whole sign-off runs, both levels at both grades"
 
 # Reference model
 model-test:
@@ -348,12 +348,21 @@ RECORD_BUILD_ROOT ?=
 RECORD_BUILD_NOTE ?=
 RECORD_BUILD = $(if $(RECORD_BUILD_ROOT),--build-root $(RECORD_BUILD_ROOT) --build-note "$(RECORD_BUILD_NOTE)")
 
-# Figures of the targets table from the final layouts and their whole sign-off runs
+# Figures of the targets table from the final layouts and their whole sign-off runs at both grades
 # The floorplan check's own verdict is not the target's, so its exit status is ignored here, and
-# the figures script fails instead when the log lacks a verdict or a figure.
+# the figures script fails instead when the log lacks a verdict or a figure. The top's check reads
+# the partition's abstract, so give FIGURES_VIEWS with another build's layouts. Each run must come
+# from its grade's configuration and period.
 FIGURES_PNR ?= build/pnr
+FIGURES_VIEWS ?= build/views
 FIGURES_LAYER_REPORT ?= build/signoff/layer_full/report.json
 FIGURES_TOP_REPORT ?= build/signoff/top_full/report.json
+FIGURES_LAYER_REPORT_1250 ?= build/signoff/layer_full_1250/report.json
+FIGURES_TOP_REPORT_1250 ?= build/signoff/top_full_1250/report.json
+FIGURES_LAYER_CONFIG ?= signoff/bkr_layer.toml
+FIGURES_TOP_CONFIG ?= signoff/bkr_top.toml
+FIGURES_LAYER_CONFIG_1250 ?= signoff/bkr_layer_1250.toml
+FIGURES_TOP_CONFIG_1250 ?= signoff/bkr_top_1250.toml
 FIGURES_WORK ?= build/figures
 FIGURES_OUT ?= runs/figures.rst
 
@@ -362,11 +371,14 @@ figures:
 	@for level in bkr_layer bkr_top; do \
 	  echo "figures: floorplan check of $(FIGURES_PNR)/$$level/final.def, log in $(FIGURES_WORK)/check_$$level.log"; \
 	  $(MAKE) -s -f tools/flow.mk LEVEL=$$level check_only CHECK_DEF=$(FIGURES_PNR)/$$level/final.def \
-	    > $(FIGURES_WORK)/check_$$level.log 2>&1; \
+	    VIEWS_DIR=$(abspath $(FIGURES_VIEWS)) > $(FIGURES_WORK)/check_$$level.log 2>&1; \
 	  grep '^check_floorplan:' $(FIGURES_WORK)/check_$$level.log; \
 	done; true
 	$(PYTHON) scripts/figures.py --command "make figures" --pnr $(FIGURES_PNR) \
 	  --partition-report $(FIGURES_LAYER_REPORT) --top-report $(FIGURES_TOP_REPORT) \
+	  --partition-report-1250 $(FIGURES_LAYER_REPORT_1250) --top-report-1250 $(FIGURES_TOP_REPORT_1250) \
+	  --partition-config $(FIGURES_LAYER_CONFIG) --top-config $(FIGURES_TOP_CONFIG) \
+	  --partition-config-1250 $(FIGURES_LAYER_CONFIG_1250) --top-config-1250 $(FIGURES_TOP_CONFIG_1250) \
 	  --partition-check $(FIGURES_WORK)/check_bkr_layer.log --top-check $(FIGURES_WORK)/check_bkr_top.log \
 	  --out $(FIGURES_OUT) $(RECORD_BUILD)
 
@@ -428,19 +440,25 @@ size-table-selftest:
 	$(call size_reject,build/size/empty.v,expected one module, found 0)
 	@echo "size-table-selftest: PASS"
 
-# Census of a build's layouts against its whole sign-off runs
+# Census of a build's layouts against its whole sign-off runs at both grades
 # Give CENSUS_BEFORE an earlier census, such as runs/baseline-1.0.csv, for a table of the changes.
+# Leave both CENSUS_*_REPORT_1250 empty for a build from before the 1.25 GHz grade, and give
+# CENSUS_VIEWS with another build's layouts, since the partition's insertion delay is read there.
 CENSUS_PNR ?= build/pnr
+CENSUS_VIEWS ?= build/views
 CENSUS_LAYER_REPORT ?= build/signoff/layer_full/report.json
 CENSUS_TOP_REPORT ?= build/signoff/top_full/report.json
+CENSUS_LAYER_REPORT_1250 ?= build/signoff/layer_full_1250/report.json
+CENSUS_TOP_REPORT_1250 ?= build/signoff/top_full_1250/report.json
 CENSUS_LABEL ?= $(shell git rev-parse --short HEAD)
 CENSUS_OUT ?= build/census
 CENSUS_BEFORE ?=
 
 census:
 	@mkdir -p $(CENSUS_OUT)
-	$(PYTHON) scripts/census.py --pnr $(CENSUS_PNR) --layer-report $(CENSUS_LAYER_REPORT) \
-	  --top-report $(CENSUS_TOP_REPORT) --label "$(CENSUS_LABEL)" --kit $(KIT_DIR) \
+	$(PYTHON) scripts/census.py --pnr $(CENSUS_PNR) --views $(CENSUS_VIEWS) --layer-report $(CENSUS_LAYER_REPORT) \
+	  --top-report $(CENSUS_TOP_REPORT) $(if $(CENSUS_LAYER_REPORT_1250),--layer-report-1250 $(CENSUS_LAYER_REPORT_1250)) \
+	  $(if $(CENSUS_TOP_REPORT_1250),--top-report-1250 $(CENSUS_TOP_REPORT_1250)) --label "$(CENSUS_LABEL)" --kit $(KIT_DIR) \
 	  --csv $(CENSUS_OUT)/census.csv --rst $(CENSUS_OUT)/census.rst $(if $(CENSUS_BEFORE),--before $(CENSUS_BEFORE)) \
 	  $(RECORD_BUILD)
 

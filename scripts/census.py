@@ -40,6 +40,8 @@ CLOCK_FIGURES = ["latest insertion delay of the timing view at SS (ps)",
                  "balance gap after the step at SS (ps)", "balance gap after the step at FF (ps)"]
 HOP_FIGURES = ["scan hops of the design's flops", "scan hold repair and latches on the design's flops",
                "scan hops of the spare flops", "scan hold repair and latches on the spare flops' hops"]
+# The 1.25 GHz grade's figures carry this tag before their unit, and builds of one grade have none
+FAST_GRADE = ", 1.25 GHz grade"
 NEW_FIGURES = (SPARE_FIGURES + [name for names in SPARE_POWER_FIGURES.values() for name in names] + BYPASS_FIGURES
                + CLOCK_FIGURES + HOP_FIGURES)
 UNIT_GROUPS = {level: {unit for _, unit, _ in rules} for level, rules in size_table.UNITS.items()}
@@ -136,6 +138,8 @@ def read_report(path, level, layout):
         raise CensusError(f"{path} is not JSON: {error}")
     if report.get("top") != level:
         raise CensusError(f"{path} is a run of {report.get('top')}, not {level}")
+    if report.get("verdict") not in ("PASS", "OPEN", "FAIL"):
+        raise CensusError(f"{path} has the verdict {report.get('verdict')!r}, not that of a whole run")
     with open(layout, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
 
@@ -145,8 +149,12 @@ def read_report(path, level, layout):
     if not signed or report["inputs"][signed[0]] != digest:
         raise CensusError(f"{layout} is not the final DEF that {path} signed off")
     report["path"] = path
-    log(f"{level}: {path}, SIGNOFF {report.get('verdict')}, sign-off version {report.get('version')}, "
-        f"final.def sha256 {digest[:12]}")
+    try:
+        period = f"clk at {1000 * figure(report, 'period_clk_ns'):g} ps"
+    except CensusError:
+        period = "no clk period"
+    log(f"{level}: {path}, configuration {report.get('name')}, {period}, SIGNOFF {report.get('verdict')}, "
+        f"sign-off version {report.get('version')}, final.def sha256 {digest[:12]}")
     return report
 
 
@@ -399,6 +407,13 @@ def partition_blocks(instances, power, report, layer_report, path):
     if inside:
         raise CensusError(f"{path}: holds cells inside the partitions, such as {inside[0]}, and the census "
                           f"takes each partition from its own run")
+    counted = counted_partition_power(report, layer_report)
+    log(f"{report['path']}: each of {len(blocks)} partitions counts as a block with {counted} mW of its own run")
+    return len(blocks)
+
+
+# Check that the top's run counts each partition with the power of the given partition run
+def counted_partition_power(report, layer_report):
     pattern = re.compile(rf"each {PARTITION} counts with the ([\d.]+) mW of its own run")
     notes = report.get("checks", {}).get("power", {}).get("notes", [])
     counted = [float(match.group(1)) for match in map(pattern.search, notes) if match]
@@ -406,8 +421,7 @@ def partition_blocks(instances, power, report, layer_report, path):
     if len(counted) != 1 or abs(counted[0] - partition_mw) > 0.005:
         raise CensusError(f"{report['path']} does not count each {PARTITION} with the {partition_mw:.2f} mW "
                           f"of {layer_report['path']}")
-    log(f"{report['path']}: each of {len(blocks)} partitions counts as a block with {counted[0]} mW of its own run")
-    return len(blocks)
+    return counted[0]
 
 
 # Read the registers of the bypass from a table of register and instance
@@ -521,7 +535,32 @@ def bypass_logic(netlist, instances, cells, power, path, mapping):
     return len(registers), len(cone), register_power, gate_power
 
 
-def count_level(level, pnr, cells, report, layer_report, bypass_map, views):
+# Power and slack of one run, the figures that depend on the grade
+def grade_figures(level, report):
+    total_power = figure(report, "power_mw")
+    macro_power = figure(report, "macro_power_mw")
+    clock_power = figure(report, "clock_power_mw")
+    figures = [
+        ("power at the peak workload (mW)", total_power),
+        (f"macro power, {MACRO_POWER[level]} (mW)", macro_power),
+        ("standard cell power, total less macros (mW)", total_power - macro_power),
+        ("clock network power (mW)", clock_power),
+        ("clock network share of the total (%)", 100 * clock_power / total_power),
+        ("clock network share of standard cell power (%)", 100 * clock_power / (total_power - macro_power)),
+        ("leakage power (mW)", figure(report, "leakage_power_mw")),
+    ]
+    for check, title in (("setup", "worst setup slack"), ("hold", "worst hold slack")):
+        for corner in CORNERS:
+            worst = min(figure(report, f"{check}_slack_{mode}_{corner}_ns") for mode in MODES)
+            figures.append((f"{title} at {corner} (ps)", 1000 * worst))
+    return figures
+
+
+def fast_name(name):
+    return re.sub(r" \((ps|mW|uW|%)\)$", FAST_GRADE + r" (\1)", name)
+
+
+def count_level(level, pnr, cells, report, layer_report, bypass_map, views, fast=None):
     netlist = os.path.join(pnr, level, "final.v")
     layout = os.path.join(pnr, level, "final.def")
     check_netlist(netlist)
@@ -587,22 +626,21 @@ def count_level(level, pnr, cells, report, layer_report, bypass_map, views):
     else:
         gaps = balance_gaps(os.path.join(pnr, level, "7_clock_tree.log"))
         figures += [(f"balance gap after the step at {corner} (ps)", gap) for corner, gap in zip(CORNERS, gaps)]
-    total_power = figure(report, "power_mw")
-    macro_power = figure(report, "macro_power_mw")
-    clock_power = figure(report, "clock_power_mw")
-    figures += [
-        ("power at the peak workload (mW)", total_power),
-        (f"macro power, {MACRO_POWER[level]} (mW)", macro_power),
-        ("standard cell power, total less macros (mW)", total_power - macro_power),
-        ("clock network power (mW)", clock_power),
-        ("clock network share of the total (%)", 100 * clock_power / total_power),
-        ("clock network share of standard cell power (%)", 100 * clock_power / (total_power - macro_power)),
-        ("leakage power (mW)", figure(report, "leakage_power_mw")),
-    ]
-    for check, title in (("setup", "worst setup slack"), ("hold", "worst hold slack")):
-        for corner in CORNERS:
-            worst = min(figure(report, f"{check}_slack_{mode}_{corner}_ns") for mode in MODES)
-            figures.append((f"{title} at {corner} (ps)", 1000 * worst))
+    standard = grade_figures(level, report)
+    if fast is None:
+        figures += standard
+    else:
+        # Put each figure of the 1.25 GHz grade under the standard grade's
+        # The clock figures come from the standard grade's run, and where the other run differs it is logged.
+        for key in ("clock_latency_ns", "clock_skew_ns"):
+            if abs(figure(report, key) - figure(fast["report"], key)) > 5e-5:
+                log(f"{level}: {key} is {1000 * figure(report, key):.1f} ps in {report['path']} and "
+                    f"{1000 * figure(fast['report'], key):.1f} ps in {fast['report']['path']}; the census gives the first")
+        for (name, value), (_, fast_value) in zip(standard, grade_figures(level, fast["report"])):
+            figures += [(name, value), (fast_name(name), fast_value)]
+        if level != PARTITION:
+            counted = counted_partition_power(fast["report"], fast["layer_report"])
+            log(f"{fast['report']['path']}: each partition counts with {counted} mW of its own run")
 
     # Take the power of the spare cells and of the bypass logic from the run's instance table
     power = read_power(report)
@@ -733,7 +771,7 @@ def compare(results, before):
     for level, figures in results.items():
         table[level] = []
         for name, value in figures:
-            if (level, name) not in values and name not in NEW_FIGURES:
+            if (level, name) not in values and name not in NEW_FIGURES and FAST_GRADE not in name:
                 raise CensusError(f"{level}: figure '{name}' is missing from build {label}")
             if (level, name) not in values:
                 log(f"{level}: build {label} has no figure '{name}', left blank")
@@ -769,6 +807,9 @@ def main():
     parser.add_argument("--pnr", required=True, help="folder with bkr_layer/ and bkr_top/, each with final.v and final.def")
     parser.add_argument("--layer-report", required=True, help="report.json of the partition's whole sign-off run")
     parser.add_argument("--top-report", required=True, help="report.json of the top's whole sign-off run")
+    parser.add_argument("--layer-report-1250", help="report.json of the partition's whole run at the 1.25 GHz grade, "
+                        "on the same layout")
+    parser.add_argument("--top-report-1250", help="report.json of the top's whole run at the 1.25 GHz grade")
     parser.add_argument("--label", required=True, help="name of the build in the tables, such as a release")
     kit = os.environ.get("PLATFORM_DIR")
     if not kit and os.environ.get("FLOW_HOME"):
@@ -787,10 +828,14 @@ def main():
 
     # Name the inputs as the records will, so that a path they cannot name fails before the long part
     recorder = record_paths.from_arguments(arguments)
-    path_options = ["--pnr", "--layer-report", "--top-report", "--kit", "--rst", "--csv", "--before", "--bypass-map",
-                    "--build-root"]
+    path_options = ["--pnr", "--views", "--layer-report", "--top-report", "--layer-report-1250", "--top-report-1250",
+                    "--kit", "--rst", "--csv", "--before", "--bypass-map", "--build-root"]
     command = recorder.command("scripts/census.py", sys.argv[1:], path_options)
-    for path in (arguments.pnr, arguments.layer_report, arguments.top_report, arguments.kit):
+    fast_reports = [arguments.layer_report_1250, arguments.top_report_1250]
+    if any(fast_reports) and not all(fast_reports):
+        raise CensusError("give both --layer-report-1250 and --top-report-1250, or neither")
+    for path in [arguments.pnr, arguments.views, arguments.layer_report, arguments.top_report, arguments.kit] + \
+            [path for path in fast_reports if path]:
         recorder.path(path)
     note = recorder.note()
 
@@ -807,9 +852,16 @@ def main():
     results = {}
     paths = {"bkr_layer": arguments.layer_report, "bkr_top": arguments.top_report}
     reports = {level: read_report(paths[level], level, os.path.join(arguments.pnr, level, "final.def")) for level in LEVELS}
+    fast = None
+    if all(fast_reports):
+        fast = {level: read_report(path, level, os.path.join(arguments.pnr, level, "final.def"))
+                for level, path in zip(LEVELS, fast_reports)}
+    else:
+        log("no runs of the 1.25 GHz grade given, so the census gives the standard grade alone")
     for level in LEVELS:
+        grade = {"report": fast[level], "layer_report": fast[PARTITION]} if fast else None
         results[level] = count_level(level, arguments.pnr, cells, reports[level], reports[PARTITION], bypass_map,
-                                      arguments.views)
+                                      arguments.views, grade)
 
     compared = compare(results, before) if before else None
     for level in LEVELS:
