@@ -9,6 +9,10 @@ export SDC_FILE ?= $(CURDIR)/constraints/bkr_layer_1250.func.sdc
 export FLOORPLAN_TCL = $(FLOW_DIR)/layer_floorplan.tcl
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.561
+# The outline is kept as the utilization sized it in release 1.3. The netlist synthesized for
+# 800 ps is 1% larger, and the sizing would have made the core 5 sites wider and a row taller.
+export CORE_SITES = 4032
+export CORE_ROWS = 452
 export CORE_MARGIN = 1.08
 export BANK_CHANNEL_WIDTH = 7.02
 export MACRO_ROWS_HALO = 0.54 0.54

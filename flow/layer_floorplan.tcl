@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "macros %.0f um2, cells %.0f um2 with scan flops" $macro_area $cell_area]
 
-# Size the core from the utilization at the plan's aspect ratio
+# Size the core from the utilization at the plan's aspect ratio, unless the outline is given
 set site [find_site asap7sc7p5t]
 set site_width [to_microns [$site getWidth]]
 set row_height [to_microns [$site getHeight]]
@@ -34,6 +34,10 @@ set aspect $::env(CORE_ASPECT_RATIO)
 set core_area [expr {($macro_area + $cell_area) / $utilization}]
 set sites [expr {round(sqrt($core_area / $aspect) / $site_width)}]
 set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
+if {[info exists ::env(CORE_SITES)]} {
+  set sites $::env(CORE_SITES)
+  set rows $::env(CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
