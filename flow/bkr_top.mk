@@ -88,10 +88,11 @@ export SPARE_LEAF_MARGIN = 10
 export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_BUFFER_GAP = 1.0
 export CLOCK_MACRO_REACH = 200
-# Port registers stay within 20 ps of the mean arrival, half the 42 ps that the ports allow,
-# moved if need be onto leaves of at most 30 sinks, or onto a copy of the leaf's buffer beside them
-# when the leaf is over 20 um away
-export PORT_SKEW_AIM = 20
+# Port registers stay within 10 ps of the mean arrival at SS and FF, a quarter of the 42 ps that
+# the ports allow, moved if need be onto leaves of at most 30 sinks, or onto a copy of the leaf's
+# buffer beside them when the leaf is over 20 um away. Each ps late at FF costs a port's path hold
+# cells, which its setup pays for at 800 ps.
+export PORT_SKEW_AIM = 10
 export PORT_SKEW_PORTS = in_valid in_data* in_ready out_valid out_data* out_ready
 export PORT_LEAF_FANOUT = 30
 export PORT_LEAF_REACH = 20

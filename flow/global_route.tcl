@@ -45,6 +45,16 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
+# Repair setup once more on the routes
+# The hold cells and the port buffers' repair come after the first setup repair, and at 800 ps
+# they left a few long-wire paths of the top 4 ps short.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+global_route -end_incremental
+check_placement
+
 # Time the routes at both corners
 estimate_parasitics -global_routing
 report_clock_skew

@@ -438,16 +438,28 @@ proc clock_source {net} {
   }
 }
 
+# Measure a register's distance from the mean at the worse of SS and FF
+# A register within the aim at SS alone stood up to 11 ps late at FF, and the hold cells for it on
+# out_ready's shared logic cost the port's path 89 ps at SS.
+proc mean_distance {pin} {
+  global mean mean_fast
+  return [expr {max(abs([get_property $pin arrival_max_rise] - $mean),
+                    abs([get_property $pin arrival_min_rise] - $mean_fast))}]
+}
+
 set pins_of_net [dict create]
 set arrival [dict create]
 set total 0.0
+set total_fast 0.0
 foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock_port]] {
   set at [get_property $pin arrival_max_rise]
   dict set arrival [get_full_name $pin] $at
   dict lappend pins_of_net [get_full_name [get_nets -of_objects $pin]] $at
   set total [expr {$total + $at}]
+  set total_fast [expr {$total_fast + [get_property $pin arrival_min_rise]}]
 }
 set mean [expr {$total / [dict size $arrival]}]
+set mean_fast [expr {$total_fast / [dict size $arrival]}]
 set aim $::env(PORT_SKEW_AIM)
 set leaves {}
 # A delay macro's own clock buffer is no leaf: it stands beside the macro, sized for one pin.
@@ -457,7 +469,7 @@ dict for {net times} $pins_of_net {
   foreach pin [get_pins -of_objects [get_nets $net]] {
     if {[get_property [$pin instance] ref_name] eq $::env(MACRO_MASTER)} { set macro_net 1 }
   }
-  if {!$macro_net && abs($net_mean - $mean) < $aim / 2 && [llength $times] < $::env(PORT_LEAF_FANOUT)} {
+  if {!$macro_net && abs($net_mean - $mean) < $aim && [llength $times] < $::env(PORT_LEAF_FANOUT)} {
     set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
     set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
     lappend leaves [list $net [$box xCenter] [$box yCenter] [llength $times] [clock_source [get_nets $net]]]
@@ -474,7 +486,8 @@ set copy_names [dict create]
 foreach register [lsort -unique $port_registers] {
   set pin [get_pins -quiet [get_full_name $register]/CLK]
   if {![llength $pin] || ![dict exists $arrival [get_full_name $pin]]} continue
-  if {abs([dict get $arrival [get_full_name $pin]] - $mean) <= $aim} continue
+  set distance_before [mean_distance $pin]
+  if {$distance_before <= $aim} continue
   set iterm [sta::sta_to_db_pin $pin]
   set box [[$iterm getInst] getBBox]
   set source [clock_source [get_nets -of_objects $pin]]
@@ -524,7 +537,7 @@ foreach register [lsort -unique $port_registers] {
     set net $copy
   }
   puts "port registers: [get_full_name $register] from [get_full_name [get_nets -of_objects $pin]] to $net, below $source"
-  lappend move_back [list $iterm [get_full_name $pin] [$iterm getNet] [dict get $arrival [get_full_name $pin]]]
+  lappend move_back [list $iterm [get_full_name $pin] [$iterm getNet] $distance_before]
   $iterm disconnect
   $iterm connect [$block findNet $net]
   incr moved
@@ -537,11 +550,11 @@ global_connect
 estimate_parasitics -placement
 set returned 0
 foreach entry $move_back {
-  lassign $entry iterm pin_name old_net old_arrival
-  set new_arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  if {abs($new_arrival - $mean) > abs($old_arrival - $mean)} {
+  lassign $entry iterm pin_name old_net old_distance
+  set new_distance [mean_distance [get_pins $pin_name]]
+  if {$new_distance > $old_distance} {
     puts [format "port registers: %s back to %s, %.1f ps from the mean on the new leaf against %.1f" \
-      [[$iterm getInst] getName] [$old_net getName] [expr {$new_arrival - $mean}] [expr {$old_arrival - $mean}]]
+      [[$iterm getInst] getName] [$old_net getName] $new_distance $old_distance]
     $iterm disconnect
     $iterm connect $old_net
     incr returned
@@ -561,7 +574,7 @@ dict for {name unused} $copy_names {
 }
 puts "port registers: $returned moved back"
 puts [format "port registers: %d moved to leaves within %.1f ps of the mean arrival %.1f ps" \
-  $moved [expr {$aim / 2}] $mean]
+  $moved $aim $mean]
 estimate_parasitics -placement
 
 # Report the tree at both corners
