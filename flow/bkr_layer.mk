@@ -76,7 +76,7 @@ export MACRO_CLOCK_PIN = clk
 export MACRO_LEAD_AIM = 72
 export MACRO_LEAD_SLOW_MIN = 56
 export MACRO_LEAD_SLOW_MAX = 82
-export MACRO_LEAD_FAST_MIN = 40
+export MACRO_LEAD_FAST_MIN = 50
 export MACRO_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export MACRO_TREE_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MACRO_CHAIN_BUFFER = BUFx12_ASAP7_75t_L
@@ -86,11 +86,13 @@ export MACRO_HANG_PASSES = 3
 export MACRO_RETUNE_ROUNDS = 3
 
 # Window on extracted wires, a few ps inside the specification's 40 to 80 ps at SS
-# The floor at FF is only an aim. It keeps the macros' inputs out of the hold repair.
+# The floor at FF is only an aim. It keeps the macros' inputs out of the hold repair: on the
+# routed wires each bank whose macro led by less than 45 ps at FF took 3 to 28 hold cells on its
+# write data and address, and those at 45 ps or more took none.
 export MACRO_ROUTED_LEAD_AIM = 62
 export MACRO_ROUTED_LEAD_SLOW_MIN = 45
 export MACRO_ROUTED_LEAD_SLOW_MAX = 76
-export MACRO_ROUTED_LEAD_FAST_MIN = 34
+export MACRO_ROUTED_LEAD_FAST_MIN = 45
 
 # Repair after the tree
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
