@@ -45,11 +45,20 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
-# Repair setup once more on the routes
-# The hold cells and the port buffers' repair come after the first setup repair, and at 800 ps
-# they left a few long-wire paths of the top 4 ps short.
+# Repair slew with the test ports free
+# Case analysis holds scan_en still, so no repair had timed its buffer tree: in one partition a
+# BUFx2 drove seven BUFx12f there, at 0.33 ns of slew against the 0.32 ns limit.
 global_route -start_incremental
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports $::env(CASE_PORTS)]
+repair_design
+read_sdc $::env(SDC_FILE)
+time_scan_port_hold
+time_test_reset_hold
+
+# Repair setup once more on the routes
+# The hold cells and the slew repairs come after the first setup repair, and at 800 ps they left a
+# few long-wire paths of the top up to 8 ps short.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental

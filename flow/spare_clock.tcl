@@ -98,6 +98,7 @@ proc hang_spare_flops {flops corners tries margin} {
   # Connect, time and move the late ones on
   set pending $flops
   set choice [dict create]
+  set overs [dict create]
   foreach flop $flops {
     dict set choice [$flop getName] 0
   }
@@ -115,21 +116,32 @@ proc hang_spare_flops {flops corners tries margin} {
     set late {}
     foreach flop $pending {
       set name [$flop getName]
-      foreach corner $corners {
-        if {[spare_clock_arrival [get_pins $name/CLK] $corner] > [dict get $latest $corner] - 1.0} {
-          lappend late $flop
-          break
-        }
+      set over [tcl::mathfunc::max {*}[lmap corner $corners {
+        expr {[spare_clock_arrival [get_pins $name/CLK] $corner] - [dict get $latest $corner] + 1.0}}]]
+      if {$over > 0} {
+        lappend late $flop
+        dict lappend overs $name [list [dict get $choice $name] $over]
       }
     }
+
+    # Leave a flop that no leaf keeps ahead on the leaf where it is least late
+    # Against release 1.4's partition, one spare cluster in the top's latest corner had no such leaf
+    # among its 8 nearest, nor among its 16.
+    set pending {}
     foreach flop $late {
       set name [$flop getName]
       dict incr choice $name
-      if {[dict get $choice $name] >= [llength [dict get $choices $name]]} {
-        error "spare flops: no leaf among the $tries nearest to $name stays clear of the latest arrival"
+      if {[dict get $choice $name] < [llength [dict get $choices $name]]} {
+        lappend pending $flop
+        continue
       }
+      lassign [lindex [lsort -real -index 1 [dict get $overs $name]] 0] best over
+      dict set choice $name $best
+      set clock [$flop findITerm CLK]
+      $clock disconnect
+      $clock connect [$block findNet [lindex [dict get $choices $name] $best 1]]
+      puts [format "spare flops: %s stays %.1f ps after the latest register on its best leaf" $name $over]
     }
-    set pending $late
   }
 
   # Report each flop's leaf
