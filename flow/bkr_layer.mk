@@ -82,7 +82,7 @@ export MACRO_TREE_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_
 # A chain now adds delay on a short way from the macro's leaf, so its buffers are small: with BUFx12
 # two or three of them stood together in the core's top row, where the supply drop was worst.
 export MACRO_CHAIN_BUFFER = BUFx4_ASAP7_75t_L
-export MACRO_CLOCK_TOP_GAP = 1.08
+export MACRO_CLOCK_TOP_GAP = 8
 export MACRO_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export MACRO_CHAIN_LONGEST = 3
 export MACRO_HANG_PASSES = 3

@@ -155,9 +155,10 @@ foreach macro $macros {
 }
 
 # Keep the macros' clock buffers out of the core's top rows
-# The top row's supply rail is fed poorly, and the macros of the north banks have their clock
-# pins at their top edge: with a leaf and a chain buffer beside such a pin the partition's drop
-# reached 0.704% of VDD at 1.25 GHz, against 0.699% one row down.
+# The rows along the core's top edge are fed poorly, and the macros of the north banks have their
+# clock pins at their top edge. The buffer that drives such a pin draws its current from one rail,
+# and beside the pin the partition's drop reached 0.79% of VDD, against about 0.1% eight microns
+# lower.
 set core [$block getCoreArea]
 set highest_clock_row [expr {[to_microns [$core yMax]] - $::env(MACRO_CLOCK_TOP_GAP)}]
 dict for {name tap} $macro_taps {
