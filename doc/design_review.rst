@@ -18,8 +18,11 @@ scan structure, the hold repair and the RTL. R34 to R37 come from a review of th
 release 1.2, which adds spare cells and a metal-only functional change, and R38 to R40 record
 its changes to the scan structure, the clock tree and the RTL. R41 to R45 come from a review of the
 plan for release 1.3, a full-mask revision that takes the bypass into the RTL and fixes the clock
-trees, and R46 to R49 record its changes to the RTL, both clock trees and the scan structure. Later
-work that changes the architecture is reviewed the same way and added here.
+trees, and R46 to R49 record its changes to the RTL, both clock trees and the scan structure. R50
+to R53 come from a review of the plan for release 1.4, which adds a 1.25 GHz speed grade of the
+same layouts, and R54 to R56 record its changes to the constraints and both clock trees; its RTL
+and scan structure are release 1.3's. Later work that changes the architecture is reviewed the
+same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -700,3 +703,119 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
      - ``make scan-layer`` and ``make scan-top`` on the final netlists; the
        census's split of scan repair between the design's flops and the
        spare flops (R44); the shift mode of both whole sign-off runs
+   * - R50
+     - release 1.4 plan
+     - Each grade's top run read whichever partition run was newest. The
+       top's ``bkr_layer`` macro named no report, so the sign-off command took
+       the newest run on the partition's GDS for the ``levels`` verdict and for
+       each copy's power. With the fast partition run last, the standard top
+       would count about 84.4 mW a partition instead of 80.2 mW and read about
+       377 mW, and with the standard run last the fast top's power and drop
+       would come out about 4.4% low while its ``levels`` item passed without
+       the fast partition having passed.
+     - high
+     - Fixed. Each top configuration names its own grade's partition report
+       (``report`` of the ``bkr_layer`` macro), and ``make signoff`` runs both
+       partition runs before both top runs. ``make figures`` and ``make
+       census`` fail when a top counts a partition's power from the other
+       grade's run.
+     - Both top runs' partition power and ``levels`` item against the two
+       partition runs in the clean ``make signoff``; ``make figures``
+   * - R51
+     - release 1.4 plan
+     - The fast grade's power and drop checks could not pass as planned, and
+       the fast top's DRC was outside the pending list. Both design files gave
+       ``clk`` 0.84175 ns, which the sign-off command passes to every bench
+       run, and the power check wants the main clock at the SDC's 0.800 ns
+       within 1%. The pending row ``bkr_top:drc`` covers the configuration
+       ``bkr_top`` only.
+     - medium
+     - Fixed. The fast grade has design files of its own
+       (``designs/bkr_layer_1250.json``, ``designs/bkr_top_1250.json``) with
+       ``clk`` at 0.8 ns, so its workload runs at 800 ps, and
+       ``bkr_top_1250:drc`` has the tool row with its own counts.
+     - The fast grade's whole runs: ``power`` and ``ir`` at 800 ps, the bench
+       logs (``clk period 0.80000 ns``), and DRC open on its own row
+   * - R52
+     - release 1.4 plan
+     - The partition's port budget at 800 ps was stated three ways. The SDC
+       writes 421 ps as a literal, the plan first asked for 400 ps in the fast
+       configuration, and the sign-off check takes any SDC budget at least as
+       large as the limit, so a 400 ps entry would never bind while the
+       documents said 400. The top's side of a partition pin is a channel
+       register's clock-to-output and wire, which does not shrink with the
+       clock.
+     - low
+     - Fixed. The outside budget stays 421 ps at both grades, which leaves
+       354 ps inside at 800 ps. The fast configuration says 0.421, and the
+       specification's table (Partition port budgets) gives both grades.
+     - The fast partition run's port budgets; flat timing of both levels at
+       800 ps (``make flat-timing-1250``)
+   * - R53
+     - release 1.4 plan
+     - The hand-off carried only the standard grade's constraints. An
+       integrator timing the fast part with them checks every path against
+       841.75 ps, so a path that misses 800 ps by up to 41.75 ps passes.
+     - medium
+     - Fixed. ``make handoff`` writes the fast grade's three mode files
+       beside the standard grade's, checks all six (each fast file against
+       its standard file) and lists them in the manifest. The integration
+       notes give both grades' clocks, budgets and bounds.
+     - ``make handoff`` in the clean release run and its manifest; the
+       hand-off check's self-test, which fails with one mode file missing
+   * - R54
+     - release 1.4 changes
+     - Constraints: the fast grade needs its own mode files, and the
+       standard grade's must stay as release 1.3's. Two copies of each mode
+       would drift apart.
+     - medium
+     - Each fast mode file sets ``grade_period`` to 800 and reads the
+       standard grade's mode file, which takes its period from it. The reset
+       bound and the ``clk``/``tck`` crossing bounds are written in the
+       period and tighten with it, and every budget in absolute time stays.
+       Synthesis and every layout stage read the fast grade's functional
+       mode.
+     - ``make grade-sdc`` (runs/constraints-1.4.rst): the standard grade as
+       the timer holds it equals release 1.3's in all six mode files, and
+       the fast grade differs from it in the period, its waveform and the
+       three bounds; ``make grade-sdc-selftest`` fails on a changed budget
+       and on a bound left at 841.75 ps
+   * - R55
+     - release 1.4 changes
+     - Clock tree of the partition: release 1.3 raised its skew from 30.5 to
+       37.5 ps and its functional hold repair from 154 to 440 cells. Each
+       ring macro hung on a chain of buffers that tapped the register tree,
+       mostly its root net, after the builder had balanced it. At the 800 ps
+       placement the chains made the registers 40 ps later at SS and widened
+       their spread from 23.3 to 30.2 ps, and the two gates of some banks sat
+       on branches that the chains slowed differently. At 800 ps skew costs
+       setup directly.
+     - medium
+     - The macros get a clock tree of their own from the clock port, built by
+       the tree builder on their 16 pins with its root buffer taken out, and
+       each macro hangs on its leaf or on a chain of one to three BUFx4 from
+       it. The register tree stays as built: 13.7 ps of spread at SS after
+       the tree. The lead's floor at FF is 45 ps on the routed wires, which
+       keeps the macros' inputs out of the hold repair, and the buffers that
+       drive the north banks' clock pins stand 8 um below the core's top
+       edge, where the rails are fed poorly.
+     - ``make clock-layer`` on the routed partition (lead 40 to 80 ps at
+       SS); the clocks check of both partition runs; the partition's skew and
+       functional hold repair in ``make census``; the drop items of both
+       partition runs
+   * - R56
+     - release 1.4 changes
+     - Clock tree of the top: at 800 ps the path from ``out_ready`` into the
+       compositor's output register missed by 12.1 ps at global route. A
+       90 ps hold delay cell sat on out_ready's shared logic for store
+       registers that a copied leaf clocked 20.5 ps after the mean at SS and
+       10.8 ps at FF, which the port register step allowed, since it kept
+       port registers within 20 ps of the mean at SS alone.
+     - medium
+     - Port registers are kept within 10 ps of the mean arrival at SS and at
+       FF, and a register goes back to its old leaf when the new one is
+       further from the mean at the worse corner. The balance step and its
+       bounds are release 1.3's. A spare flop that no leaf keeps ahead of the
+       latest register takes the leaf where it is least late.
+     - Flat timing at 800 and 841.75 ps; both top runs; the top's skew,
+       balance gap and functional hold repair in ``make census``
