@@ -439,3 +439,36 @@ fix that followed.
      - 6,370 (tool)
      - --
      - `Release 1.3 from a clean checkout <clean-signoff-1.3.rst>`_
+   * - constraints of both grades as the timer holds them
+     - both
+     - 2c49ac2
+     - standard grade equal to release 1.3's in every mode; fast grade differs in the period and the bounds of one period alone
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Constraints of both grades, release 1.4 <constraints-1.4.rst>`_
+   * - closing the 1.25 GHz grade, trials
+     - both
+     - c13fead to 69234fb
+     - partition macro clock tree of its own; top port registers within 10 ps at SS and FF; second setup repair at global route
+     - -12.1 to +32.6 (top, global route, 800 ps)
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `Closing the 1.25 GHz grade, 1.4 <speed-grade-1.4.rst>`_
+   * - release 1.4 whole sign-off runs, both grades
+     - both
+     - 2c49ac2
+     - partition SIGNOFF PASS at both grades, top SIGNOFF OPEN on DRC (tool) at both
+     - +114.1 / +59.5 (841.75 ps); +72.3 / +17.8 (800 ps)
+     - 0
+     - +10.9 / +6.2
+     - 0
+     - 0 / 6,246 (tool)
+     - 3,546 / 5,502
+     - `Release 1.4 <release-1.4.rst>`_

@@ -137,6 +137,61 @@ the repair of the new port buffers' nets, which both come after it, put long-wir
 paths. A second setup repair on the routes, after both, gave +32.6 ps at global route with the
 hold met at both corners.
 
-The BIST controller's compare, from its expected word into its mismatch register, and the other
-classes that stood near the top of release 1.3's report were over 38 ps at every stage, so they
-needed neither sizing nor a register stage.
+The BIST controller's compare, from its expected word into its mismatch register, did not appear
+among the classes under 45 ps at global route in these trials, nor among the worst paths of the
+release runs at 800 ps, whose worst paths all start at ``out_ready`` or in the compositor's
+divider. With synthesis and every repair aimed at 800 ps it needed neither sizing nor a register
+stage, and the RTL stayed release 1.3's.
+
+Against the final partition, one spare cluster in the top's latest corner had no leaf among its 8
+or 16 nearest that kept its flops ahead of the latest register, and the clock tree stage stopped.
+Such a flop now takes the leaf where it is least late; the release top needed none.
+
+The slew repair with the test ports free, added for the partition (above), also runs at the top.
+There it read the nets on their global routes and buffered 4,078 of them (4,993 buffers, 903 long
+wires), where placement estimates see no net over its limits:
+
+.. code-block:: text
+
+   final |     +0.3% |    2211 |    4993 |          4078 |         0
+   [INFO RSZ-9914] 274 nets meet their limits too narrowly for what routing may add.
+   [INFO RSZ-0037] Found 903 long wires.
+
+This was found in the census of the release layouts, after their whole runs. A trial of the top's
+global route with placement estimates for that one repair inserted one buffer and kept 29,889
+cells (build/exp/topfix), but it was not carried into the release layouts. The top's design cells
+rose 17.8% against an aim of 3%, and most of its SLVT cells (13.7%) were turned at that global
+route.
+
+Results
+=======
+
+The whole runs of the release layouts (runs/release-1.4.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup at SS, 841.75 ps
+     - Worst setup at SS, 800 ps
+     - Worst hold at FF
+     - Skew
+   * - ``bkr_layer``
+     - +114.1 ps
+     - +72.3 ps
+     - +10.9 ps
+     - 19.3 ps
+   * - ``bkr_top``
+     - +59.5 ps
+     - +17.8 ps
+     - +6.2 ps
+     - 50.4 ps
+
+.. code-block:: text
+
+   out_ready (input port clocked by clk) -> u_compositor.store_write[0]$_DFFE_PP_     0.0178   slack (MET)
+
+The partition's functional hold repair is 196 cells (440 in release 1.3), and its macros lead
+their flops by 62.4 to 78.7 ps at SS and 41.0 to 49.3 ps at FF (``make clock-layer``). The top's
+balance gap is +0.1 ps at SS and -0.0 ps at FF, its mean latency 411.2 ps and its functional hold
+repair 523 cells.
