@@ -28,7 +28,7 @@ marked for refresh.
 Outline and pins
 ================
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -51,25 +51,25 @@ writes from the top's final layout.
      - in
      - west
      - M4
-     - x = 0.042, y = 114.060 to 160.236
+     - x = 0.042, y = 118.572 to 139.020
      - pin placer
    * - ``in_valid``, ``in_ready``
      - in, out
      - west
      - M4
-     - x = 0.042, y = 160.428 and 159.468
+     - x = 0.042, y = 146.316 and 139.884
      - pin placer
    * - ``out_data[47:0]``
      - out
      - east
      - M4
-     - x = 523.002, y = 130.380 to 161.196
+     - x = 523.002, y = 102.444 to 135.852
      - pin placer
    * - ``out_valid``, ``out_ready``
      - out, in
      - east
      - M4
-     - x = 523.002, y = 154.476 and 154.284
+     - x = 523.002, y = 138.252 and 136.524
      - pin placer
    * - ``clk``, ``rst_n``
      - in
@@ -81,13 +81,13 @@ writes from the top's final layout.
      - in, out
      - south
      - M5
-     - y = 0.042, x = 254.508 to 256.812
+     - y = 0.042, x = 254.220 to 256.716
      - pin placer
    * - ``scan_en``, ``test_mode``
      - in
      - south
      - M5
-     - y = 0.042, x = 252.684 and 255.660
+     - y = 0.042, x = 252.684 and 255.276
      - pin placer
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
@@ -101,8 +101,8 @@ between the partition columns. The floorplan confines the other pins to
 ranges, the stream pins to the middle half of the west and east edges
 (y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
 channel. The pin placer chooses the order of the bits inside those ranges, so a
-new layout of the top can move a bit. In release 1.3 the stream pins, the TAP
-pins, ``test_mode`` and two scan pins stand elsewhere than in release 1.2.
+new layout of the top can move a bit. In release 1.4 the stream pins, the TAP
+pins, ``test_mode`` and four scan pins stand elsewhere than in release 1.3.
 Take the positions from the pin list of the layout you receive, not from these
 notes. A metal-only change keeps the outline, the pins and their order, and
 its frozen check confirms that they match the base's.
@@ -192,15 +192,17 @@ reader's and the upsampler's own delays. At the fast grade the block keeps
 41.75 ps less inside each port (Jyvaskyla-BKR specification, Top port
 budgets).
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
-The top's whole sign-off run of release 1.3 (``make signoff-top``,
-build/signoff/top_full at commit fe75922, figures in runs/signoff.csv)
-measured the clock and the slacks below. The worst setup path at SS runs
-inside the top's BIST controller, from its expected word into its mismatch
-register, and at TT and FF it is ``out_ready`` into the compositor's output
-register. The worst hold path at FF runs from a channel's second sum register
-into the compositor.
+The top's whole sign-off runs of release 1.4 (``make signoff-top`` and
+``make signoff-top-1250``, build/signoff/top_full and
+build/signoff/top_full_1250 at commit 2c49ac2, figures in runs/signoff.csv)
+measured the clock and the slacks below. Both runs time the same layout, so
+the clock arrival and every hold slack are the same at both grades, and only
+setup changes with the period. At both grades the worst setup path runs from
+``out_ready`` into the compositor's store write register at SS, and into its
+output register at TT and FF. The worst hold path at FF runs from a channel's
+second sum register into the compositor.
 
 .. list-table::
    :header-rows: 1
@@ -211,46 +213,56 @@ into the compositor.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 431 ps
-     - 327 ps
-     - 269 ps
+     - 411 ps
+     - 310 ps
+     - 254 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
-     - 61 ps
+     - 75 ps
+     - 56 ps
      - 45 ps
-     - 36 ps
-   * - Worst setup slack, func and mbist
-     - +31.7 ps
-     - +133.4 ps
-     - +189.5 ps
+   * - Worst setup slack, func and mbist, standard grade (841.75 ps)
+     - +59.5 ps
+     - +152.7 ps
+     - +203.0 ps
+   * - Worst setup slack, func and mbist, fast grade (800 ps)
+     - +17.8 ps
+     - +111.0 ps
+     - +161.2 ps
    * - Worst hold slack, every mode
-     - +21.5 ps
-     - +12.8 ps
-     - +5.9 ps
+     - +23.0 ps
+     - +12.6 ps
+     - +6.2 ps
 
-At SS the clock arrives 6 ps later than in release 1.1 (425 ps) and 34 ps
-earlier than in release 1.2 (465 ps), so balance your clock to the stripe
+At SS the clock reaches the registers 411.2 ps after the ``clk`` pin, 19.7 ps
+earlier than in release 1.3 (430.9 ps), so balance your clock to the stripe
 reader and the upsampler on the insertion delay of the release you receive.
 
-The sign-off run times each partition through its own timing view. A flat run
-of both final netlists on their extracted wires (``make flat-timing``,
-build/flat at commit fe75922) gives the same worst setup slack, +31.7 ps at SS,
-and a worst hold slack of +4.7 ps at FF, from ``in_data[5]`` into the parser's
-input register. Flat timing puts the hold of the paths from the input ports
-about 8 ps below the sign-off run's, because it takes the ports' reference
-clock arrival from the registers of both levels. The top's hold repair on the
-extracted wires therefore keeps 15 ps on the paths from the input ports and
-8 ps on every other path.
+The sign-off runs time each partition through its own timing view. A flat run
+of both final netlists on their extracted wires (``make flat-timing`` and
+``make flat-timing-1250``, build/flat and build/flat_1250 at commit 2c49ac2)
+finds the same worst paths. Its worst setup slack at SS is +73.5 ps at
+841.75 ps and +31.7 ps at 800 ps, and its worst hold slack is +6.2 ps at
+FF. The setup slack is 14 ps larger than the sign-off runs' because the flat
+run counts the port budgets from the register nearest the mean clock arrival
+of both levels (430.4 ps at SS), while the sign-off runs count them from a
+register of the top that the clock reaches at 444.3 ps. At FF the flat run's
+reference is 3.7 ps earlier, and no path from an input port is among its ten
+worst hold paths, which end at +7.4 ps. The top's hold repair on the
+extracted wires keeps 15 ps on the paths from the input ports, because flat
+timing can put their hold below the sign-off run's, and 8 ps on every other
+path.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
-checks taken 10% larger (``make macro-timing``, build/macro_timing at commit
-fe75922). The least hold on a macro pin is +15.3 ps at FF in the top,
-on a delay macro's write data, and +11.6 ps in a partition, on
-bank 9's write data. Setup on a macro pin has at least +87.5 ps,
-at SS on a delay macro's write data. Inside a partition the clock reaches each
-ring macro 52.3 to 68.1 ps before its bank's flops at SS, inside the window of
-40 to 80 ps that the partition's clock check sets (``make clock-layer``). At FF
-the lead is 34.5 to 44.5 ps and is only reported, because hold at FF is judged
-on the macro pins themselves.
+checks taken 10% larger (``make macro-timing`` and ``make macro-timing-1250``,
+build/macro_timing and build/macro_timing_1250 at commit 2c49ac2). The least
+hold on a macro pin is +11.4 ps at FF in the top, on a delay macro's write
+data, and +16.6 ps in a partition, on bank 0's write data. Setup on a macro
+pin has at least +144.2 ps at the standard grade and +102.4 ps at the fast
+grade, at SS on a delay macro's write data. Inside a partition the clock
+reaches each ring macro 62.4 to 78.7 ps before its bank's flops at SS, inside
+the window of 40 to 80 ps that the partition's clock check sets (``make
+clock-layer``). At FF the lead is 41.0 to 49.3 ps and is only reported,
+because hold at FF is judged on the macro pins themselves.
 
 Clocks and modes
 ================
@@ -319,9 +331,9 @@ The block comes in two speed grades from one layout. The standard grade runs
 ``clk`` at 1.188 GHz (841.75 ps), 148.5 Mpixel/s, and the fast grade at
 1.25 GHz (800 ps), 156.25 Mpixel/s. Both run shift at 250 MHz and ``tck`` at
 50 MHz. The layout is closed at 800 ps and signed off at both periods, so a
-part that passes the fast grade's test runs at either. The timing figures in
-these notes come from release 1.3, which was signed off at the standard grade
-alone.
+part that passes the fast grade's test runs at either. The figures in these
+notes come from the release 1.4 layouts and their sign-off runs at both grades,
+and each figure that depends on the period is given for both.
 
 Time the block with the mode files of the grade you use. A fast grade's file
 differs from the standard grade's only in the ``clk`` period and in the
@@ -514,18 +526,19 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
-With pixels offered at full rate and ``out_ready`` high, the word of a pixel
-is taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
+With pixels offered at full rate and ``out_ready`` high, the word of a pixel is
+taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
 2,048 cycles and 62 cycles of pipeline. A simulation of the RTL on the
 testbench's workload stream measured that figure on every pixel of its first
 two stripes, at commit 988e223. The bypass, which release 1.3 adds to the RTL,
 adds no pipeline stage (Jyvaskyla-BKR specification, Depth-of-field bypass),
-so the count stays the same. Inside the pipeline, the 18 cycles from the ring
-read to ``out_valid`` are held by assertions in the RTL, against the
-specification's limit of 20. The cycle count follows the input. A reader that
-runs slower delays its output by the same 8 rows of its own pace.
+and release 1.4 keeps release 1.3's RTL, so the count stays the same. Inside
+the pipeline, the 18 cycles from the ring read to ``out_valid`` are held by
+assertions in the RTL, against the specification's limit of 20. The cycle count
+follows the input. A reader that runs slower delays its output by the same 8
+rows of its own pace.
 
 The last 8 rows of a stripe leave while the next stripe's first 8 rows are
 scattered. When no ``sos`` follows within 256 cycles of the last pixel, the
@@ -534,16 +547,16 @@ most 256 cycles later than they would behind a following stripe (249 cycles
 in the same simulation).
 
 The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s at the
-standard grade and 156.25 Mpixel/s at the fast grade, and gives
-one output word for each. Configuration words can come in consecutive cycles.
-You may offer words at any time, and ``in_ready`` paces them. The testbench's
-workload run in the top's whole sign-off run (build/signoff/top_full, at commit
-fe75922) measured 7.9994 cycles a pixel in and 8.0000 out over three
-back-to-back stripes, from the first to the last input pixel taken with
-``out_ready`` high, and failed above 8.0. A reader
-pause before an ``sos`` costs at most its own length. A pause of 256 cycles or
-more, while rows still wait to retire, starts a flush row, and a pixel that
-arrives during it waits up to 2,048 cycles.
+standard grade and 156.25 Mpixel/s at the fast grade, and gives one output word
+for each. Configuration words can come in consecutive cycles. You may offer
+words at any time, and ``in_ready`` paces them. The testbench's workload run in
+the top's whole sign-off runs (build/signoff/top_full and
+build/signoff/top_full_1250, at commit 2c49ac2) measured 7.9994 cycles a pixel
+in and 8.0000 out at both grades over three back-to-back stripes, from the
+first to the last input pixel taken with ``out_ready`` high, and failed above
+8.0. A reader pause before an ``sos`` costs at most its own length. A pause of
+256 cycles or more, while rows still wait to retire, starts a flush row, and a
+pixel that arrives during it waits up to 2,048 cycles.
 
 When ``out_ready`` is low the output FIFO of 6 words holds the words, slots
 stop when no entry is free, and ``in_ready`` falls once the input buffer is
@@ -622,7 +635,7 @@ pass that writes zero everywhere, so the ring is clear when it reports done.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
 operations on each of 256 words) and the clear pass of 256. At the ports, from
@@ -630,11 +643,13 @@ the last rising ``clk`` edge before the falling ``tck`` edge in Update-DR to
 the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
-4.54 us, and 4.31 us at the fast grade's 1.25 GHz. The testbench's ``bist`` run checks the count. In the top's whole
-sign-off run of release 1.3 (build/signoff/top_full, at commit fe75922) it read
-5,390 and 5,387 on the RTL and on the synthesized and final netlists. Loading
-start = 0 before done cancels the run, the controllers clear their macros and
-``in_ready`` returns 320 cycles after the synchronised start falls.
+4.54 us, and 4.31 us at the fast grade's 1.25 GHz. The testbench's ``bist`` run
+checks the count. In the top's whole sign-off runs of release 1.4 at both
+grades (build/signoff/top_full and build/signoff/top_full_1250, at commit
+2c49ac2) it read 5,390 and 5,387 on the RTL and on the synthesized and final
+netlists. Loading start = 0 before done cancels the run, the controllers clear
+their macros and ``in_ready`` returns 320 cycles after the synchronised start
+falls.
 
 Scan
 ----
@@ -648,14 +663,13 @@ the flow put on a scan path, and a chain with an odd number of flops and
 inverters together gives its pattern back inverted. Take each chain's polarity
 from the table below, not from its length.
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
 The chains below were traced from ``scan_out`` back to ``scan_in`` in the
-final netlists of the partition and the top of release 1.3. ``make scan-layer
-scan-top`` shifted through every one of them in simulation (build/scanshift),
-on the top's layout before its last hold repair, which left the chains as they
-were. The lengths include the spare flops, 30 in each partition and 52 at the
-top, each of them on a chain.
+final netlists of the partition and the top of release 1.4. ``make scan-layer
+scan-top`` shifted through every one of them in simulation on the final
+layouts (build/scanshift at commit 2c49ac2). The lengths include the spare
+flops, 30 in each partition and 54 at the top, each of them on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -665,23 +679,19 @@ top, each of them on a chain.
      - Run through
      - Flops
      - At ``scan_out``
-   * - 0, 1, 4, 5, 8, 9, 12, 13
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
      - partition k = n / 4, its chain n mod 4
      - 964
      - as shifted in
-   * - 2, 6, 10, 14
-     - partition k = n / 4, its chain 2
-     - 964
-     - inverted
    * - 3, 7, 11, 15
      - partition k = n / 4, its chain 3
      - 965
      - inverted
-   * - 16, 17, 18
+   * - 16
      - the top's own flops
      - 1,860
      - as shifted in
-   * - 19
+   * - 17, 18, 19
      - the top's own flops
      - 1,861
      - inverted
@@ -693,9 +703,9 @@ lengths above are the shift cycles. Your pattern generator must model it as a
 latch between two flops, not as a chain element. No chain ends on a latch.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
-load of 1,861 shift cycles, 7.4 us at 4 ns. Of the 22,984 flops of the block,
-22,869 are on chains, 99.5%: all 3,857 of each partition and 7,441 of the
-top's 7,556. No chain ends on the first stage of a synchroniser. The 115 flops
+load of 1,861 shift cycles, 7.4 us at 4 ns. Of the 22,986 flops of the block,
+22,871 are on chains, 99.5%: all 3,857 of each partition and 7,443 of the
+top's 7,558. No chain ends on the first stage of a synchroniser. The 115 flops
 left off are the TAP's own, because the TAP controls the test while the chains
 shift, runs on ``tck`` and is reset asynchronously by ``trst_n``, which the
 scan flop cannot take.
@@ -736,103 +746,133 @@ spare flops lengthen them, so patterns of an earlier release do not fit.
 Power
 =====
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
 The figures below come from the whole sign-off runs of the partition and the
-top of release 1.3 (power at TT in func mode, ``make signoff-layer`` and
-``make signoff-top``, build/signoff/layer_full and build/signoff/top_full at
-commit fe75922, runs/signoff.csv). The workload is
+top of release 1.4 at both grades (power at TT in func mode, ``make
+signoff-layer``, ``make signoff-layer-1250``, ``make signoff-top`` and ``make
+signoff-top-1250``, build/signoff/layer_full, layer_full_1250, top_full and
+top_full_1250 at commit 2c49ac2, runs/signoff.csv). The workload is
 the testbench's ``workload`` run: three back-to-back stripes of 16 rows at
 full rate with ``out_ready`` high, every pixel within 40 depth codes of a
 layer bound so that it splits between two layers, every pixel at the largest
 disc radius of 7, which keeps the most ring banks busy, and random colours.
-The activity is that run's own at 1.188 GHz, about 202 us with a second pass
-that has reader pauses. It comes from a simulation without cell delays, so
-glitch power is left out. The SRAM macros' power is an estimate, from their
-Liberty view at that activity and a fixed share that the sign-off
-configuration adds for each macro (1.2 mW a ring bank, 0.5 mW a delay macro).
+The activity is that run's own at each grade's clock, about 202 us at
+1.188 GHz and 192 us at 1.25 GHz, with a second pass that has reader pauses.
+It comes from a simulation without cell delays, so glitch power is left out.
+The SRAM macros' power is an estimate, from their Liberty view at that
+activity and a fixed share that each grade's sign-off configuration adds for
+each macro (1.2 mW a ring bank and 0.5 mW a delay macro at 1.188 GHz, 1.27 mW
+and 0.53 mW at 1.25 GHz).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 12 15 15 15 15
 
    * - Level
+     - ``clk``
      - Power at the workload
      - Of which macros
      - Of which leakage
      - Of which clock tree
    * - one partition
-     - 80.20 mW
+     - 1.188 GHz
+     - 80.33 mW
      - 72.52 mW (16 ring banks)
      - 2.11 mW
-     - 2.45 mW
+     - 2.52 mW
+   * - one partition
+     - 1.25 GHz
+     - 84.55 mW
+     - 76.34 mW
+     - 2.11 mW
+     - 2.66 mW
    * - the top's own cells and delay macros
-     - 39.6 mW
+     - 1.188 GHz
+     - 39.9 mW
      - 30.6 mW (8 delay macros)
-     - 1.10 mW
-     - 3.52 mW
+     - 1.15 mW
+     - 3.51 mW
+   * - the top's own cells and delay macros
+     - 1.25 GHz
+     - 42.0 mW
+     - 32.2 mW
+     - 1.15 mW
+     - 3.70 mW
    * - the whole block
-     - 360.3 mW
+     - 1.188 GHz
+     - 361.3 mW
      - 320.7 mW
      - 9.6 mW
-     - 13.3 mW
+     - 13.6 mW
+   * - the whole block
+     - 1.25 GHz
+     - 380.2 mW
+     - 337.6 mW
+     - 9.6 mW
+     - 14.3 mW
 
-The top's own figures are the top's run less four times the partition's, with
-``BYPASS`` at 0. The spare cells draw 22 uW in each partition and 53 uW at the
-top, nearly all of it clock power in the spare flops, and their leakage is
-below 1 uW at either level.
+The top's own figures are the top's run less four times the partition's run of
+the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.9 mW more
+than in release 1.3 (360.3 mW). The spare cells draw 26 uW in each partition
+and 60 uW at the top at 1.188 GHz, and 27 uW and 63 uW at 1.25 GHz, nearly all
+of it clock power in the spare flops, and their leakage is below 1 uW at
+either level.
 
 The block's supply is 0.7 V. The drop limit is 3% per rail at 1.25 times the
 peak workload's power, with the drops of both levels added, which leaves 0.7%
 to a partition and 1.7% to the top at the workload's own power. Drop is linear
-in current, so the 1.25 column is the measured drop scaled. ``make ir-sum``
-adds the levels, and gave the figures below from the two runs above.
+in current, so the column at 1.25 x peak is the measured drop scaled. ``make
+ir-sum`` and ``make ir-sum-1250`` add the levels, each from its own grade's
+runs above, and gave the figures below. Each grade is analysed at its own power, so the
+fast grade's drops are about 5% larger.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 20 20 28
+   :widths: 14 8 20 20 38
 
    * - Level
      - Rail
-     - At the workload
-     - At 1.25 x peak
-     - Worst point
+     - At the workload, 1.188 / 1.25 GHz
+     - At 1.25 x peak, 1.188 / 1.25 GHz
+     - Worst point, at both grades
    * - partition
      - VDD
-     - 0.47% (3.32 mV)
-     - 0.59%
-     - a leaf buffer of the clock tree, in the south half
+     - 0.57% / 0.60%
+     - 0.72% / 0.76%
+     - the clock buffer of bank 9's macro, near the north edge
    * - partition
      - VSS
-     - 0.43% (3.02 mV)
-     - 0.54%
-     - the clock buffer of bank 13's macro, at the north edge
+     - 0.63% / 0.66%
+     - 0.78% / 0.83%
+     - a leaf buffer of the ring macros' clock tree, beside bank 14's macro
+       clock buffer near the north edge
    * - top
      - VDD
-     - 0.41% (2.86 mV)
-     - 0.51%
-     - a buffer of the top's own clock tree near the east edge
+     - 0.44% / 0.46%
+     - 0.55% / 0.58%
+     - a buffer of the top's own clock tree in the vertical channel
    * - top
      - VSS
-     - 1.28% (8.99 mV)
-     - 1.60%
+     - 1.29% / 1.35%
+     - 1.61% / 1.69%
      - the clock buffer of a delay macro on the east edge near the north-east
        corner, where M8 is fed from one side
    * - both levels
      - VDD
      -
-     - 1.11%
+     - 1.27% / 1.33%
      - limit 3%
    * - both levels
      - VSS
      -
-     - 2.14%
+     - 2.39% / 2.52%
      - limit 3%
 
 Power grid and bumps
 --------------------
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -970,7 +1010,7 @@ The bounds of one ``clk`` period follow the grade in func and mbist. In shift
 Spare cells and metal-only changes
 ==================================
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
 Both levels carry spare cells, so that a later fix needs new metal and via
 masks only. The spares stand in clusters of 14 cells (two scan flops, NAND2,
@@ -992,11 +1032,13 @@ scan chains (Scan).
      - 15, on a 45 um pitch
      - 210 (30)
    * - ``bkr_top``
-     - 26, 22 of them on a 60 um pitch, two beside the parser's
+     - 27, 23 of them on a 60 um pitch, two beside the parser's
        configuration decode and two beside the compositor's output register
-     - 364 (52)
+     - 378 (54)
 
-In release 1.3 the bypass is built from the RTL, and no spare is used.
+Every spare of both levels is free in release 1.4, whose bypass is built from
+the RTL as in release 1.3. The top has one cluster more than in release 1.3,
+because one more tile of the pitch now holds logic.
 
 Making a change
 ---------------
@@ -1062,15 +1104,17 @@ step.
 Open items
 ==========
 
-.. figure-from: fe75922 (release 1.3 layouts)
+.. figure-from: 2c49ac2 (release 1.4 layouts)
 
-The partition's whole sign-off run gives SIGNOFF PASS. The top's run gives
-SIGNOFF OPEN on one row alone, its DRC tool row, which stands in
-``signoff/pending``. No other check of the top fails (build/signoff/layer_full
-and build/signoff/top_full at commit fe75922).
+The partition's whole sign-off runs give SIGNOFF PASS at both grades. The
+top's runs give SIGNOFF OPEN on one row alone at both grades, the DRC tool row
+of each grade's configuration, which stands in ``signoff/pending``. No other
+check of the top fails (build/signoff/layer_full, layer_full_1250, top_full
+and top_full_1250 at commit 2c49ac2).
 
-In the top the DRC deck ran on 276 of the 1,378 windows and found 6,370
-markers of two rules, 6,342 of M4.W.3 and 28 of M4.S.2. Every one lies inside
+The top's two runs check the same layout with the same deck, and give the
+same markers. The deck ran on 276 of the 1,378 windows and found 6,246
+markers of two rules, 6,218 of M4.W.3 and 28 of M4.S.2. Every one lies inside
 a ring macro's outline in a partition, and none is on the top's own delay
 macros or anywhere else. The sign-off command draws a black-box macro's LEF
 pins only where the checked level places it, so at the top each M4 via and
@@ -1079,23 +1123,24 @@ which draws the pins, finds none. This is taken as a fault of the tool. The
 project's own check, ``make drc-macro-pins``, draws the ring macros' pins into
 a copy of the top's GDS and runs the flow's deck on all 64 ring macro windows.
 It finds no marker beyond the rules that stock blocks break in the top of
-release 1.3 (build/macro_pin_drc at commit fe75922).
+release 1.4 (build/macro_pin_drc at commit 2c49ac2).
 
 The limits below remain, and you should weigh them when you use the block.
 
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +5.9 ps at FF, runs between registers
+  corners. The top's worst hold path, +6.2 ps at FF, runs between registers
   and touches no macro.
-* The top's functional hold repair is 551 cells, within release 1.1's aim of
-  under 749 (695 in release 1.1 and 1,031 in release 1.2). The partition's
-  grew from 154 cells in release 1.2 to 440. These counts and the next come
-  from ``make census`` on the layouts of commit fe75922.
-* The partition's hold cells on scan paths are 92 (78 in release 1.1 and 116
-  in release 1.2). 16 of them stand on the spare flops' hops, so the design's
-  own flops carry 80 hold cells and lockup latches, within the limit of 82
-  that replaced release 1.1's aim of under 75.
+* The top's functional hold repair is 523 cells, within release 1.1's aim of
+  under 749 (551 in release 1.3). The partition's fell from 440 cells in
+  release 1.3 to 196. These counts and the next come from ``make census`` on
+  the layouts of commit 2c49ac2.
+* The partition's scan paths carry 110 hold cells and 4 lockup latches (92 and
+  4 in release 1.3). 20 of them stand on the spare flops' hops, so the
+  design's own flops carry 94 hold cells and lockup latches, 12 over the limit
+  of 82 that replaced release 1.1's aim of under 75. Hold in shift mode is
+  still met at every corner.
 * A fault that ORed the bypass bit onto the BIST data would pass every test,
   because bit 42 of the delay word is always 0 when a BIST run can start.
 * The power and drop figures rest on estimated macro power, and on activity
@@ -1106,8 +1151,8 @@ The limits below remain, and you should weigh them when you use the block.
 * The top's equivalence proof lets the reference's unknown values take any
   value (tools/README.rst).
 * The sign-off's comparison of each netlist with the RTL is not a full proof.
-  38 of the top's 23,532 compare points, in the evaluator's multiplier, and
-  85 of the partition's 12,788, in the scatter unit, rest on 20,000 random
+  37 of the top's 23,531 compare points, in the evaluator's multiplier, and
+  87 of the partition's 12,784, in the scatter unit, rest on 20,000 random
   cycles.
 * The pins other than ``clk`` and ``rst_n`` are placed, not fixed, and can move
   when the top is laid out again.
