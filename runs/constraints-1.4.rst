@@ -17,7 +17,7 @@ budgets' reference, which the written file does not show, are added to it. The c
 (scripts/sdc_compare.py) expands every constraint to one port, pin or clock and pairs them by
 command, options and object, so a changed value or an added or lost constraint is named.
 
-The record was written at commit 33f30a7 with uncommitted changes, with the views in build/hb/views.
+The record was written at commit 2c49ac2, with the views in build/grade_sdc/views.
 
 Netlists
 ========
