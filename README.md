@@ -112,6 +112,12 @@ census`, runs/census-1.4.csv):
   top's global route inserted one buffer and kept 29,889 cells, but it came after the release runs
   had started and was not carried into the release layouts (runs/speed-grade-1.4.rst). The skew's
   cause was not analysed.
+- The partition's scan hold repair and lockup latches on the design's flops are 94 (90 hold cells
+  and 4 latches), over the bar of 82 that review R44 set at release 1.3 (80 then); no aim of
+  release 1.4 covers it, and it was not worked on.
+- The sign-off runs count the top's port budgets from a register that the clock reaches 33 ps after
+  the top's mean arrival at SS (the sign-off command's choice), so the top run's setup is 14 ps
+  below flat timing's on the port paths.
 - The fast grade's limits are the project's own and not locked; `make grade-limits` holds them to
   the locked limits, and `make grade-sdc` holds the fast mode files to the standard ones.
 - A fault that ORed the bypass bit onto the BIST data would pass every test, since that bit is
