@@ -472,3 +472,14 @@ fix that followed.
      - 0 / 6,246 (tool)
      - 3,546 / 5,502
      - `Release 1.4 <release-1.4.rst>`_
+   * - make signoff and make handoff from a clean checkout
+     - both
+     - 2c49ac2
+     - both layouts rebuilt to the release 1.4 GDS, the four whole runs as recorded, every step passed (97 min), hand-off passed
+     - +59.5 / +17.8 (top, 841.75 / 800 ps)
+     - 0
+     - +6.2
+     - 0 (top)
+     - 6,246 (tool)
+     - --
+     - `Release 1.4 from a clean checkout <clean-signoff-1.4.rst>`_

@@ -34,7 +34,7 @@ the top's final netlist pass. Under the project's rules the top is therefore not
 
 Figures are those of release 1.4. They come from the release 1.4 layouts, built from the files of
 commit 2c49ac2, and from the four whole sign-off runs of those layouts (runs/signoff.csv,
-runs/figures.rst). `make signoff` from a clean checkout of commit 2c49ac2 with an empty build rebuilt both layouts byte for byte; the record of its steps, of `make handoff` after it, and of the flat, macro pin and macro window figures below is to be runs/clean-signoff-1.4.rst, and until it is written those figures are not given here. Release 1.3 came from commit 33f30a7, with layouts built from
+runs/figures.rst). `make signoff` and then `make handoff`, from a clean checkout of commit 2c49ac2 with an empty build, rebuilt both layouts byte for byte and passed every step (runs/clean-signoff-1.4.rst). Release 1.3 came from commit 33f30a7, with layouts built from
 fe75922 and rebuilt at 355a422, and stays buildable from that commit with `make signoff`; release
 1.2 came from commit 1e442b5 with layouts from 699bfa7, release 1.1 from commit 7551366 with
 layouts from 898775f, and release 1.0 from commit e96a997 with layouts from 57aa19c. Their figures
@@ -55,8 +55,8 @@ picture-top`).
 |---|---|---|---|---|
 | Core clock, partition | 841.75 ps; 800 ps at the fast grade | setup +114.1 ps, hold +10.9 ps, every mode and corner, extracted (SIGNOFF PASS) | setup +72.3 ps, hold +10.9 ps (SIGNOFF PASS) | met |
 | Core clock, top | as the partition | setup +59.5 ps, hold +6.2 ps, every mode and corner, on the partition's views | setup +17.8 ps, hold +6.2 ps | met |
-| Flat timing, both levels | every mode, SS and FF | setup +73.5 ps (func at SS), hold +6.2 ps (FF) | see runs/clean-signoff-1.4.rst | met |
-| Macro pins, with checks derated 10% | every mode and corner | see runs/clean-signoff-1.4.rst | see runs/clean-signoff-1.4.rst | met |
+| Flat timing, both levels | every mode, SS and FF | setup +73.5 ps (func at SS), hold +6.2 ps (FF) | setup +31.7 ps (func at SS), hold +6.2 ps (FF) | met |
+| Macro pins, with checks derated 10% | every mode and corner | worst hold +16.6 ps (partition), +11.4 ps (top) at FF; setup at least +144.2 ps (top, func at SS) | the same hold; setup at least +102.4 ps (top, func at SS) | met |
 | Clock, top | latency and skew | mean latency 411.2 ps, skew 50.4 ps, port skew 28.1 ps (at most 42) | the same layout | met |
 | Clock, partition | latency and skew | mean latency 226.3 ps, skew 19.3 ps, port skew 8.8 ps | the same layout | met |
 | Macro clock lead | 40 to 80 ps at SS; reported at FF | 62.4 to 78.7 ps at SS; 41.0 to 49.3 ps at FF (`make clock-layer`) | the same layout | met |
@@ -74,7 +74,7 @@ picture-top`).
 | Static IR drop, partition | 0.7% at the workload | VDD 0.57%, VSS 0.63% at 80.3 mW | VDD 0.60%, VSS 0.66% at 84.5 mW | met |
 | Static IR drop, top | 1.7% at the workload | VDD 0.44%, VSS 1.29% at 361.3 mW, partitions included | VDD 0.46%, VSS 1.35% at 380.2 mW | met |
 | Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.27%, VSS 2.39% | VDD 1.33%, VSS 2.52% | met |
-| DRC | no marker beyond a stock block's | partition 0; top 6,218 M4.W.3 and 28 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins`: see runs/clean-signoff-1.4.rst | the same layout and counts | open (tool), stand-in passes |
+| DRC | no marker beyond a stock block's | partition 0; top 6,218 M4.W.3 and 28 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins`: no marker beyond the stock rules in any of the 64 ring macro windows | the same layout and counts | open (tool), stand-in passes |
 | Bypass | word for word with the model | 8 runs of the bypass bench pass on the RTL and on the top's final netlist | the same | met |
 | Memory BIST on the final netlist | pass | gate simulation of both levels: pass, fault runs fail; bit 42 of a delay macro forced to 1 and to 0 found on the top's netlist | gate simulation at 800 ps: pass | met |
 | Scan shift | every chain | 4 partition chains and 20 top chains of the final netlists, spare flops included | the same | met |
