@@ -5,6 +5,10 @@ export FLOW_DIR := $(CURDIR)/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR := $(CURDIR)/build/pnr/$(LEVEL)
 export VIEWS_DIR := $(CURDIR)/build/views
+export PORT_MARGIN_TCL := $(CURDIR)/tools/port_margin.tcl
+# Setup repair on the top's global routes changes the cells of failing paths alone
+# Sized all together there, 1,632 of the top's cells turned SLVT (flow/bkr_top.mk).
+export ROUTE_SETUP_OPTIONS ?= $(if $(filter bkr_top,$(LEVEL)),-few_cells)
 include flow/$(LEVEL).mk
 
 PNR_THREADS ?= 4
@@ -40,12 +44,14 @@ inputs_3_taps = $(RESULTS_DIR)/2_scan.stamp flow/taps.tcl flow/tap_rows.tcl $(CO
 inputs_4_grid = $(RESULTS_DIR)/3_taps.stamp $(GRID_TCL) $(COMMON)
 inputs_5_global_place = $(RESULTS_DIR)/4_grid.stamp flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl \
   $(COMMON)
-inputs_6_detail_place = $(RESULTS_DIR)/5_global_place.stamp flow/detail_place.tcl flow/report.tcl $(COMMON)
+inputs_6_detail_place = $(RESULTS_DIR)/5_global_place.stamp flow/detail_place.tcl flow/report.tcl flow/repair.tcl \
+  $(COMMON)
 inputs_7_clock_tree = $(RESULTS_DIR)/6_detail_place.stamp $(CLOCK_TREE_TCL) $(CLOCK_TREE_INPUTS) flow/report.tcl \
-  flow/spare_clock.tcl \
+  flow/spare_clock.tcl flow/repair.tcl tools/port_margin.tcl \
   flow/scan_stitch.tcl flow/scan_order.tcl \
   $(SDC_INPUTS) $(COMMON)
-inputs_8_global_route = $(RESULTS_DIR)/7_clock_tree.stamp flow/global_route.tcl flow/macro_clock.tcl flow/report.tcl $(COMMON)
+inputs_8_global_route = $(RESULTS_DIR)/7_clock_tree.stamp flow/global_route.tcl flow/macro_clock.tcl flow/report.tcl \
+  flow/repair.tcl tools/port_margin.tcl $(COMMON)
 inputs_9_detail_route = $(RESULTS_DIR)/8_global_route.stamp flow/detail_route.tcl flow/macro_clock.tcl $(COMMON)
 inputs_10_final = $(RESULTS_DIR)/9_detail_route.stamp flow/final.tcl flow/report.tcl $(COMMON)
 inputs_11_eco = $(RESULTS_DIR)/10_final.stamp flow/eco.tcl flow/report.tcl $(SDC_INPUTS) $(COMMON)
