@@ -41,6 +41,7 @@ export SCAN_LOCKUP_REACH = 25
 # Leaves run strictly by arrival here, because a same-leaf hop keeps about 15 ps of hold slack,
 # which is the partition's whole repair margin.
 export SCAN_ORDER_BAND = 0
+export SCAN_ORDER_COMMON_PATH = 0
 
 # Taps and grid
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -97,6 +98,14 @@ export MACRO_ROUTED_LEAD_SLOW_MIN = 45
 export MACRO_ROUTED_LEAD_SLOW_MAX = 76
 export MACRO_ROUTED_LEAD_FAST_MIN = 45
 
+# Test ports' trees
+# They are built behind the port buffers with every other net held. Case analysis hides them from
+# every later repair, and in release 1.4 the partition's scan enable tree read 0.332 ns on its
+# extracted wires against the 0.32 ns limit, so the margin is 15% of each limit (48 ps). The
+# router keeps its own allowance for what routing may add below that margin and none from 15% up.
+export TEST_PORT_TREES = scan_en rst_n
+export TEST_PORT_SLEW_MARGIN = 15
+
 # Repair after the tree
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
@@ -106,6 +115,10 @@ export SETUP_MARGIN = 10
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_MARGIN = 15
 export CASE_PORTS = scan_en
+# Repairs from the clock tree on leave the strongest scan flop out. Its fast clock-to-output left
+# same-leaf scan hops inside the 15 ps hold margin, and setup repair at 800 ps had raised it from
+# 174 to 252 flops, which took the scan hold cells from 80 to 94.
+export REPAIR_DONT_USE = SDFHx4_ASAP7_75t_L SDFHx4_ASAP7_75t_SL
 
 # Hold ECO on the extracted routes
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than alone, so the partition keeps 8.

@@ -38,9 +38,11 @@ export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_SKEW = 7
 # The flop that goes first, with the latch beside it, lies within this many um of the next flop
 export SCAN_LOCKUP_REACH = 25
-# Leaves within 2 ps of arrival are taken nearest first. The top repairs hold to 5 ps, so a hop
-# may rise by a few ps, and ordering by arrival alone left the top 142% congested.
-export SCAN_ORDER_BAND = 2
+# Leaves within 6 ps of arrival are taken by the least clock pessimism from the leaf just left,
+# and the nearest of those. The top repairs hold to 5 ps, so a hop may rise by a few ps, and
+# ordering by arrival alone left the top 142% congested.
+export SCAN_ORDER_BAND = 6
+export SCAN_ORDER_COMMON_PATH = 1
 
 # Taps and grid
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
@@ -101,10 +103,25 @@ export PARTITION_CLOCK_PIN = clk
 export MACRO_MASTER = fakeram_256x64
 export MACRO_CLOCK_PIN = clk
 
+# Test ports' trees
+# They are built behind the port buffers with every other net held. Case analysis hides them from
+# every later repair, and in release 1.4 the partition's scan enable tree read 0.332 ns on its
+# extracted wires against the 0.32 ns limit, so the margin is 15% of each limit (48 ps). The
+# router keeps its own allowance for what routing may add below that margin and none from 15% up.
+export TEST_PORT_TREES = scan_en test_mode rst_n
+export TEST_PORT_SLEW_MARGIN = 15
+
 # Repair after the tree
 # The reset port is timed for hold as shift mode times it.
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
+# Sign-off launches the input ports' paths from its reference register's late arrival, which stood
+# 10.1 ps later at SS than the flow's own reference on release 1.4's extracted wires, so those paths
+# are repaired to 11 ps over the margin.
+export PORT_SETUP_MARGIN = 11
+# Setup repair on the global routes changes the cells of failing paths alone, with the router's
+# option in tools/flow.mk. Sizing every cell together for slack and area there turned 1,632 cells
+# SLVT (13.0% of the top), and the limited repair turned 9 at the same setup.
 # Hold repair may use the kit's delay cells, which the kit's own settings bar. Most hold misses
 # left after ordering are skew between gated branches, and one delay cell does the work of up to
 # four buffers there.

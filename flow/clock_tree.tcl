@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/macro_clock.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
@@ -10,11 +11,15 @@ read_kit_corners
 read_db $::env(RESULTS_DIR)/6_detail_place.odb
 read_sdc $::env(SDC_FILE)
 set_kit_wires
+bar_repair_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # Buffer the ports, so that none meets logic directly
 buffer_ports -inputs -outputs
+
+# Build the test ports' trees behind their port buffers
+build_test_port_trees $::env(TEST_PORT_TREES) $::env(TEST_PORT_SLEW_MARGIN)
 
 # Take the ring macros off the clock
 # The tree builder would balance the macros with the registers. They are hung on an earlier

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/repair.tcl
 open_stage 5_global_place
 
 # Take off the placement fences
@@ -16,7 +17,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Repair slew, load and fanout, scan_en included
 estimate_parasitics -placement
-repair_design
+repair_design_traced "placement"
 
 # Legalize, then repair setup on the placed wires and legalize again
 detailed_placement

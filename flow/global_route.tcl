@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(PORT_MARGIN_TCL)
 source $::env(FLOW_DIR)/macro_clock.tcl
 open_clocked_stage 7_clock_tree
 
@@ -19,7 +21,8 @@ if {[info exists ::env(MACRO_ROUTED_LEAD_AIM)]} {
 }
 
 # Repair setup and hold on the routed wires
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+add_port_setup_margin
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(ROUTE_SETUP_OPTIONS)
 time_scan_port_hold
 time_test_reset_hold
 if {$::env(HOLD_DELAY_CELLS) ne ""} {
@@ -36,7 +39,7 @@ if {$::env(HOLD_DELAY_CELLS) ne ""} {
 if {[buffer_bare_ports $::env(PORT_BUFFER_CELL)]} {
   unset_case_analysis [get_ports $::env(CASE_PORTS)]
   estimate_parasitics -placement
-  repair_design
+  repair_design_traced "port buffers"
   read_sdc $::env(SDC_FILE)
   time_scan_port_hold
   time_test_reset_hold
@@ -45,21 +48,13 @@ detailed_placement
 global_route -end_incremental
 check_placement
 
-# Repair slew with the test ports free
-# Case analysis holds scan_en still, so no repair had timed its buffer tree: in one partition a
-# BUFx2 drove seven BUFx12f there, at 0.33 ns of slew against the 0.32 ns limit.
+# Repair setup once more on the routes
+# The hold cells and the port buffers' repair come after the first setup repair, and at 800 ps they
+# left a few long-wire paths of the top up to 8 ps short.
 global_route -start_incremental
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports $::env(CASE_PORTS)]
-repair_design
-read_sdc $::env(SDC_FILE)
-time_scan_port_hold
-time_test_reset_hold
-
-# Repair setup once more on the routes
-# The hold cells and the slew repairs come after the first setup repair, and at 800 ps they left a
-# few long-wire paths of the top up to 8 ps short.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+add_port_setup_margin
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(ROUTE_SETUP_OPTIONS)
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -91,6 +91,14 @@ proc open_clocked_stage {name} {
   set_kit_wires
   set_clock_wires
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  bar_repair_cells
+}
+
+# Keep the repairs from the clock tree on off the cells that the settings name
+proc bar_repair_cells {} {
+  if {[info exists ::env(REPAIR_DONT_USE)]} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+  }
 }
 
 # Time hold on the scan ports too

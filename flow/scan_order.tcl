@@ -122,6 +122,51 @@ proc nearest {entries x_index y_index point} {
   return $best
 }
 
+# Read how far the late clock arrival at a pin trails the early one, in one corner
+proc clock_spread {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $corner: $text"
+  }
+  return [expr {$late - $early}]
+}
+
+# List the clock cells from the root to a pin, with the spread at each
+proc clock_branch {pin corner} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while 1 {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return $cells
+    }
+    set cells [linsert $cells 0 [list [[$driver getInst] getName] \
+      [clock_spread [get_pins [$driver getName]] $corner]]]
+    set iterm [[$driver getInst] findITerm A]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq ""} {
+      return $cells
+    }
+  }
+}
+
+# Take the derate's pessimism that the shared clock path does not give back
+proc hop_pessimism {from to} {
+  set common 0.0
+  foreach a $from b $to {
+    if {[lindex $a 0] ne [lindex $b 0]} break
+    set common [lindex $a 1]
+  }
+  return [expr {([lindex $from end 1] + [lindex $to end 1]) / 2 - $common}]
+}
+
 # Restitch each chain so that no hop is captured much later than it is launched
 # The members of a chain stay the same, so lengths stay balanced. Flops are grouped by the clock
 # leaf that drives them, and the leaves run from the latest FF arrival to the earliest. A hop then
@@ -130,6 +175,7 @@ proc nearest {entries x_index y_index point} {
 proc order_scan_chains {chain_ports corner tail_exclude lockup_cell lockup_skew band_width} {
   set block [ord::get_db_block]
   set serial 0
+  set common_path $::env(SCAN_ORDER_COMMON_PATH)
   set clock_pins [dict create]
   foreach pin [all_registers -clock_pins] {
     dict set clock_pins [[sta::sta_to_db_pin $pin] getInst] $pin
@@ -160,7 +206,11 @@ proc order_scan_chains {chain_ports corner tail_exclude lockup_cell lockup_skew 
       set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / $count}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]] / $count}]
       set latest [expr {max($latest, $mean)}]
-      lappend ranked [list $mean $x $y $entries]
+      set branch {}
+      if {$common_path} {
+        set branch [clock_branch [dict get $clock_pins [lindex $entries 0 1]] $corner]
+      }
+      lappend ranked [list $mean $x $y $entries $branch]
     }
     set bands [dict create]
     foreach entry [lsort -real -decreasing -index 0 $ranked] {
@@ -170,10 +220,29 @@ proc order_scan_chains {chain_ports corner tail_exclude lockup_cell lockup_skew 
     set order {}
     set times {}
     set here [lrange [lindex $ranked 0] 1 2]
+    set last_branch {}
     foreach band [lsort -integer [dict keys $bands]] {
       set pending [dict get $bands $band]
       while {[llength $pending]} {
         set pick [expr {$band_width > 0 ? [nearest $pending 1 2 $here] : 0}]
+
+        # Pick the leaf that parts least from the last one, and the nearest of those
+        # The derate on clock cells that two leaves do not share eats the scan hop's hold, so a
+        # leaf that parts high in the tree costs the hop up to 25 ps at the top.
+        if {$common_path && $band_width > 0 && [llength $last_branch]} {
+          set costs [lmap entry $pending {hop_pessimism $last_branch [lindex $entry 4]}]
+          set least [tcl::mathfunc::min {*}$costs]
+          set close {}
+          set indices {}
+          for {set index 0} {$index < [llength $pending]} {incr index} {
+            if {[lindex $costs $index] <= $least + 1.0} {
+              lappend close [lindex $pending $index]
+              lappend indices $index
+            }
+          }
+          set pick [lindex $indices [nearest $close 1 2 $here]]
+        }
+        set last_branch [lindex $pending $pick 4]
         set entries [lindex $pending $pick 3]
         set pending [lreplace $pending $pick $pick]
         if {$band_width > 0} {

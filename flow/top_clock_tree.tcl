@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(PORT_MARGIN_TCL)
 source $::env(CLOCK_REPORT_TCL)
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
@@ -17,6 +19,9 @@ set clock_port $::env(CLOCK_PORT)
 
 # Buffer the ports, so that none meets logic directly
 buffer_ports -inputs -outputs
+
+# Build the test ports' trees behind their port buffers
+build_test_port_trees $::env(TEST_PORT_TREES) $::env(TEST_PORT_SLEW_MARGIN)
 
 # Find a pin's place in microns
 proc pin_location {iterm} {
@@ -414,10 +419,6 @@ puts "shadow gates: $delayed delayed by a $::env(CLOCK_SHADOW_DELAY_CELL) each"
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the spare flops on their nearest leaves
-hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES) $::env(SPARE_LEAF_MARGIN)
-estimate_parasitics -placement
-
 # Move port registers that the tree clocks far from the mean onto a leaf near the mean
 # A register only moves to a leaf below the same clock gate or root.
 # The port budgets count from the registers' mean arrival, and a port register may stand 5% of
@@ -546,19 +547,29 @@ global_connect
 
 # Move back each register that its new leaf put further from the mean
 # A copy hangs on the leaf's input net, whose wire then reaches across to the register. Far from
-# the tree's branches that wire made some registers 50 ps late.
+# the tree's branches that wire made some registers 50 ps late. The old leaf is timed again with
+# the register back on it, since the moves may have emptied it, and a register judged on the old
+# leaf's earlier timing went back 22 ps early.
 estimate_parasitics -placement
 set returned 0
 foreach entry $move_back {
   lassign $entry iterm pin_name old_net old_distance
   set new_distance [mean_distance [get_pins $pin_name]]
+  if {$new_distance <= $aim} continue
+  set new_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $old_net
+  estimate_parasitics -placement
+  set old_distance [mean_distance [get_pins $pin_name]]
   if {$new_distance > $old_distance} {
     puts [format "port registers: %s back to %s, %.1f ps from the mean on the new leaf against %.1f" \
       [[$iterm getInst] getName] [$old_net getName] $new_distance $old_distance]
-    $iterm disconnect
-    $iterm connect $old_net
     incr returned
     incr moved -1
+  } else {
+    $iterm disconnect
+    $iterm connect $new_net
+    estimate_parasitics -placement
   }
 }
 
@@ -575,6 +586,28 @@ dict for {name unused} $copy_names {
 puts "port registers: $returned moved back"
 puts [format "port registers: %d moved to leaves within %.1f ps of the mean arrival %.1f ps" \
   $moved $aim $mean]
+estimate_parasitics -placement
+
+# Remove the leaf buffers that the moves left with no register
+# Spare flops hung on such a leaf stood 8 ps ahead of every register and set the skew.
+set emptied 0
+set old_nets [lsort -unique [lmap entry $move_back {[lindex $entry 2] getName}]]
+foreach name $old_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![string match $::env(CLOCK_BUFFER_MASTERS) [[$driver getMaster] getName]]} continue
+  puts "port registers: leaf [$net getName] left empty, [$driver getName] removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr emptied
+}
+puts "port registers: $emptied empty leaves removed"
+estimate_parasitics -placement
+
+# Hang the spare flops on their nearest leaves
+# They hang after the port registers' moves, which can empty a leaf.
+hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES) $::env(SPARE_LEAF_MARGIN)
 estimate_parasitics -placement
 
 # Report the tree at both corners
@@ -594,6 +627,7 @@ estimate_parasitics -placement
 # Repair setup at both corners
 # Hold waits for global route, since placement estimates put buffers on paths that the routed
 # wires time with ample hold.
+add_port_setup_margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
