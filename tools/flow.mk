@@ -9,6 +9,9 @@ export PORT_MARGIN_TCL := $(CURDIR)/tools/port_margin.tcl
 # Setup repair on the top's global routes changes the cells of failing paths alone
 # Sized all together there, 1,632 of the top's cells turned SLVT (flow/bkr_top.mk).
 export ROUTE_SETUP_OPTIONS ?= $(if $(filter bkr_top,$(LEVEL)),-few_cells)
+# The top's register tree is built for skew alone, without spending skew on the data paths
+# (flow/bkr_top.mk).
+export CLOCK_TREE_OPTIONS ?= $(if $(filter bkr_top,$(LEVEL)),-no_timing)
 include flow/$(LEVEL).mk
 
 PNR_THREADS ?= 4
@@ -54,7 +57,8 @@ inputs_8_global_route = $(RESULTS_DIR)/7_clock_tree.stamp flow/global_route.tcl 
   flow/repair.tcl tools/port_margin.tcl $(COMMON)
 inputs_9_detail_route = $(RESULTS_DIR)/8_global_route.stamp flow/detail_route.tcl flow/macro_clock.tcl $(COMMON)
 inputs_10_final = $(RESULTS_DIR)/9_detail_route.stamp flow/final.tcl flow/report.tcl $(COMMON)
-inputs_11_eco = $(RESULTS_DIR)/10_final.stamp flow/eco.tcl flow/report.tcl $(SDC_INPUTS) $(COMMON)
+inputs_11_eco = $(RESULTS_DIR)/10_final.stamp flow/eco.tcl flow/report.tcl tools/port_margin.tcl $(SDC_INPUTS) \
+  $(COMMON)
 
 .PHONY: floorplan scan taps grid global_place place clock_tree global_route detail_route final eco gds \
   check picture views clean FORCE
