@@ -99,10 +99,11 @@ export MACRO_ROUTED_LEAD_SLOW_MAX = 76
 export MACRO_ROUTED_LEAD_FAST_MIN = 45
 
 # Test ports' trees
-# They are built behind the port buffers with every other net held. Case analysis hides them from
-# every later repair, and in release 1.4 the partition's scan enable tree read 0.332 ns on its
-# extracted wires against the 0.32 ns limit, so the margin is 15% of each limit (48 ps). The
-# router keeps its own allowance for what routing may add below that margin and none from 15% up.
+# They are built behind the port buffers with every other net held. The later repairs leave the
+# nets of ports under case analysis alone, and in a release 1.4 build the partition's scan enable
+# tree read 0.332 ns on its extracted wires against the 0.32 ns limit, so the margin is 15% of each
+# limit (48 ps). The router keeps its own allowance for what routing may add below that margin and
+# none from 15% up.
 export TEST_PORT_TREES = scan_en rst_n
 export TEST_PORT_SLEW_MARGIN = 15
 

@@ -77,6 +77,9 @@ export CLOCK_BALANCE_OFFSETS = 0 20 40 60 80
 # The builder keeps about 56 ps of its limit back for routing. At 30 ps it had no room, and its
 # tree followed small changes of the placement; from 50 ps up it gives the same tree.
 export CLOCK_MAX_SKEW = 50
+# The builder balances the tree for skew alone (the router's option in tools/flow.mk). Left to
+# spend skew on the data paths, it put a gated leaf 34 ps after the mean and two leaves 31 ps
+# before it in one build, 62.4 ps of skew against 51.4 ps.
 export CLOCK_MAX_SLEW = 50
 
 # Later launch for the shadow-to-active copy, one buffer in front of each shadow gate
@@ -104,10 +107,11 @@ export MACRO_MASTER = fakeram_256x64
 export MACRO_CLOCK_PIN = clk
 
 # Test ports' trees
-# They are built behind the port buffers with every other net held. Case analysis hides them from
-# every later repair, and in release 1.4 the partition's scan enable tree read 0.332 ns on its
-# extracted wires against the 0.32 ns limit, so the margin is 15% of each limit (48 ps). The
-# router keeps its own allowance for what routing may add below that margin and none from 15% up.
+# They are built behind the port buffers with every other net held. The later repairs leave the
+# nets of ports under case analysis alone, and in a release 1.4 build the partition's scan enable
+# tree read 0.332 ns on its extracted wires against the 0.32 ns limit, so the margin is 15% of each
+# limit (48 ps). The router keeps its own allowance for what routing may add below that margin and
+# none from 15% up.
 export TEST_PORT_TREES = scan_en test_mode rst_n
 export TEST_PORT_SLEW_MARGIN = 15
 
@@ -116,9 +120,10 @@ export TEST_PORT_SLEW_MARGIN = 15
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 export SETUP_MARGIN = 10
 # Sign-off launches the input ports' paths from its reference register's late arrival, which stood
-# 10.1 ps later at SS than the flow's own reference on release 1.4's extracted wires, so those paths
-# are repaired to 11 ps over the margin.
-export PORT_SETUP_MARGIN = 11
+# 10.1 ps later at SS than the flow's own reference on release 1.4's extracted wires. The worst of
+# those paths also lost 8.1 ps from the global routes to extraction in a first build of this flow,
+# so they are repaired to 20 ps over the margin, at global route and in the hold ECO.
+export PORT_SETUP_MARGIN = 20
 # Setup repair on the global routes changes the cells of failing paths alone, with the router's
 # option in tools/flow.mk. Sizing every cell together for slack and area there turned 1,632 cells
 # SLVT (13.0% of the top), and the limited repair turned 9 at the same setup.

@@ -2,7 +2,11 @@
 
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(PORT_MARGIN_TCL)
 open_clocked_stage 10_final
+
+# Keep the input ports' setup margin in the setup guard below
+add_port_setup_margin
 
 # Find the hold endpoints under the margin on the extracted wires
 # Sign-off derates the macros' hold checks by 10%, and so do the constraints read here.

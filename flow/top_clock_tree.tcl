@@ -120,7 +120,8 @@ foreach buffer $trunk {
 # included, against the partitions' insertion delay from their views. Clock gates keep their
 # place in the tree and are not copied.
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -no_gate_clones
+  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -no_gate_clones \
+  {*}$::env(CLOCK_TREE_OPTIONS)
 set_propagated_clock [all_clocks]
 
 # Take out any buffer that the builder put on the turn
