@@ -69,6 +69,8 @@ help:
 	@echo "                   and standard against release 1.3, and runs/constraints-1.4.rst"
 	@echo "make grade-sdc-selftest  the constraints comparison on the cases in tests/cases/sdc"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
+	@echo "make test-port-slew  worst slew on the test ports' trees of both final layouts"
+	@echo "make test-port-slew-selftest  the test port slew check on its failing cases"
 	@echo "                   the four whole sign-off runs, both levels at both grades"
 
 # Reference model
@@ -603,3 +605,48 @@ grade-sdc-selftest:
 	$(call grade_sdc_reject,bkr_layer,bkr_layer_1250_budget,set_input_delay 421 -clock clock:clk -max -add_delay port:slot_start: value 421 -> 400)
 	$(call grade_sdc_reject,bkr_top,bkr_top_1250_reset,set_max_delay -ignore_clock_latency -from port:rst_n 841.75: 841.75 kept)
 	@echo "grade-sdc-selftest: PASS"
+
+# Slew on the test ports' trees of both final layouts at SS and FF
+# The kit's cells limit every input to 320 ps, and the limits files set no slew bar of their own.
+# The sign-off run's extracted wires are read where that run has them, else the flow's own.
+.PHONY: test-port-slew test-port-slew-selftest
+PORT_SLEW_LIMIT = 0.32
+port_slew_run = build/signoff/$(if $(filter bkr_top,$(1)),top_full,layer_full)/parasitics
+port_slew_spef = $(firstword $(wildcard $(call port_slew_run,$(1))/$(2).spef) build/pnr/$(1)/final.spef)
+port_slew_env = PLATFORM_DIR=$(KIT_DIR) PORT_SLEW_DEF=build/pnr/$(1)/final.def \
+  PORT_SLEW_SDC=constraints/$(1).func.sdc \
+  PORT_SLEW_SPEF_FF=$(call port_slew_spef,$(1),FF) \
+  $(if $(filter bkr_top,$(1)),PORT_SLEW_LEFS=build/views/bkr_layer.lef \
+  PORT_SLEW_LIBS_SS=build/views/bkr_layer_slow.lib PORT_SLEW_LIBS_FF=build/views/bkr_layer_fast.lib)
+port_slew_ports = $(shell sed -n 's/^export TEST_PORT_TREES = //p' flow/$(1).mk)
+PORT_SLEW_FILTER = grep -v '^\[INFO \|STA-1212\|ORD-2056\|^  '
+
+test-port-slew:
+	@status=0; for level in bkr_layer bkr_top; do \
+	  if [ $$level = bkr_layer ]; then env="$(call port_slew_env,bkr_layer)"; \
+	    ports="$(call port_slew_ports,bkr_layer)"; ss=$(call port_slew_spef,bkr_layer,SS); \
+	  else env="$(call port_slew_env,bkr_top)"; \
+	    ports="$(call port_slew_ports,bkr_top)"; ss=$(call port_slew_spef,bkr_top,SS); fi; \
+	  env $$env PORT_SLEW_PORTS="$$ports" PORT_SLEW_LIMIT=$(PORT_SLEW_LIMIT) PORT_SLEW_SPEF_SS=$$ss \
+	    openroad -no_splash -exit scripts/test_port_slew.tcl 2>&1 | $(PORT_SLEW_FILTER) \
+	    | tee build/pnr/$$level/port_slew.txt; \
+	  grep -q '^test port slew: PASS' build/pnr/$$level/port_slew.txt || status=1; \
+	done; exit $$status
+
+# The check must fail on each of the partition's cases
+PORT_SLEW_CASES = tests/cases/port_slew/bkr_layer.txt
+
+test-port-slew-selftest:
+	@test -f $(PORT_SLEW_CASES) || { echo "test port slew selftest: FAIL, no cases in $(PORT_SLEW_CASES)"; exit 1; }
+	@grep -v '^#' $(PORT_SLEW_CASES) | sed 's/ *| */|/g' | while IFS='|' read -r name limit ports wires failure; do \
+	  [ -n "$$name" ] || continue; \
+	  [ "$$wires" = run ] && wires=$(call port_slew_spef,bkr_layer,SS); \
+	  echo "test port slew selftest: $$name must fail with '$$failure'"; \
+	  log=build/pnr/bkr_layer/port_slew_$$name.txt; \
+	  env $(call port_slew_env,bkr_layer) PORT_SLEW_PORTS="$$ports" PORT_SLEW_LIMIT=$$limit \
+	    PORT_SLEW_SPEF_SS=$$wires openroad -no_splash -exit scripts/test_port_slew.tcl > $$log 2>&1 < /dev/null; \
+	  status=$$?; grep '^FAIL\|^test port slew\|over the limit' $$log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^test port slew: FAIL' $$log || ! grep -q -- "$$failure" $$log; then \
+	    echo "test port slew selftest: FAIL, $$name was not rejected"; exit 1; fi; \
+	done
+	@echo "test port slew selftest: PASS"
