@@ -69,9 +69,9 @@ help:
 	@echo "                   and standard against release 1.3, and runs/constraints-1.4.rst"
 	@echo "make grade-sdc-selftest  the constraints comparison on the cases in tests/cases/sdc"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
+	@echo "                   the four whole sign-off runs, both levels at both grades"
 	@echo "make test-port-slew  worst slew on the test ports' trees of both final layouts"
 	@echo "make test-port-slew-selftest  the test port slew check on its failing cases"
-	@echo "                   the four whole sign-off runs, both levels at both grades"
 
 # Reference model
 model-test:
