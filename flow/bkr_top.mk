@@ -101,6 +101,9 @@ export PORT_SKEW_AIM = 10
 export PORT_SKEW_PORTS = in_valid in_data* in_ready out_valid out_data* out_ready
 export PORT_LEAF_FANOUT = 30
 export PORT_LEAF_REACH = 20
+# A leaf whose registers stand more than this many ps ahead of the mean at SS, and ahead at FF,
+# gets a delay buffer in front of it
+export EARLY_LEAF_LIMIT = 15
 export PARTITION_MASTER = bkr_layer
 export PARTITION_CLOCK_PIN = clk
 export MACRO_MASTER = fakeram_256x64

@@ -417,6 +417,81 @@ foreach gate [get_cells -quiet $::env(CLOCK_SHADOW_GATES)] {
   incr delayed
 }
 puts "shadow gates: $delayed delayed by a $::env(CLOCK_SHADOW_DELAY_CELL) each"
+
+# Size each shadow gate's delay to bring its registers to the shadow registers' mean
+# With one size for all, a gate that drives its registers directly stood 53 ps ahead of one that
+# drives leaf buffers, and the two set both ends of the top's skew.
+proc gate_register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
+    }
+    if {[string match $::env(CLOCK_BUFFER_MASTERS) [[$inst getMaster] getName]] && $output ne ""} {
+      lappend pins {*}[gate_register_pins $output]
+    } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [$iterm getName]
+    }
+  }
+  return $pins
+}
+
+proc shadow_gate_means {} {
+  set means [dict create]
+  foreach gate [get_cells -quiet $::env(CLOCK_SHADOW_GATES)] {
+    set inst [sta::sta_to_db_inst $gate]
+    set pins [gate_register_pins [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins]} continue
+    set slow 0.0
+    set fast 0.0
+    foreach name $pins {
+      set pin [get_pins $name]
+      set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+      set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+    }
+    dict set means [get_full_name $gate] [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}] \
+      [llength $pins]]
+  }
+  return $means
+}
+
+detailed_placement
+estimate_parasitics -placement
+set means [shadow_gate_means]
+set slow_total 0.0
+set fast_total 0.0
+set count 0
+dict for {gate values} $means {
+  lassign $values slow fast pins
+  set slow_total [expr {$slow_total + $slow * $pins}]
+  set fast_total [expr {$fast_total + $fast * $pins}]
+  incr count $pins
+}
+set shadow_slow [expr {$slow_total / $count}]
+set shadow_fast [expr {$fast_total / $count}]
+dict for {gate values} $means {
+  set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $gate/CLK]] \
+    -filter "direction == output"]]
+  set name [get_full_name $delay]
+  set best [get_property $delay ref_name]
+  set best_distance Inf
+  foreach cell $::env(CLOCK_BALANCE_CELLS) {
+    replace_cell $name $cell
+    estimate_parasitics -placement
+    lassign [dict get [shadow_gate_means] $gate] slow fast
+    set distance [expr {max(abs($slow - $shadow_slow), abs($fast - $shadow_fast))}]
+    if {$distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  replace_cell $name $best
+  puts [format "shadow gates: %s %.1f ps from the shadow mean at SS, %s in front, %.1f ps" $gate \
+    [expr {[lindex $values 0] - $shadow_slow}] $best $best_distance]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -605,6 +680,80 @@ foreach name $old_nets {
 }
 puts "port registers: $emptied empty leaves removed"
 estimate_parasitics -placement
+
+# Delay the leaves that the tree clocks well ahead of the mean
+# Port registers that no leaf near the mean could take went back to leaves 33 ps ahead of it, where
+# they set the early end of the skew and shortened the worst input port paths. A buffer in front of
+# such a leaf's own buffer moves its registers later, and the size that brings them nearest the
+# mean at the worse of SS and FF is kept.
+proc leaf_arrivals {} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    dict lappend found [get_full_name $net] [list [get_property $pin arrival_max_rise] \
+      [get_property $pin arrival_min_rise]]
+  }
+  return $found
+}
+
+proc leaf_distance {times slow_mean fast_mean} {
+  set count [llength $times]
+  set slow [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / $count}]
+  set fast [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / $count}]
+  return [list [expr {$slow - $slow_mean}] [expr {$fast - $fast_mean}]]
+}
+
+set arrivals [leaf_arrivals]
+set all_times [concat {*}[dict values $arrivals]]
+set slow_mean [expr {[tcl::mathop::+ {*}[lmap time $all_times {lindex $time 0}]] / [llength $all_times]}]
+set fast_mean [expr {[tcl::mathop::+ {*}[lmap time $all_times {lindex $time 1}]] / [llength $all_times]}]
+set delayed_leaves 0
+dict for {net times} $arrivals {
+  lassign [leaf_distance $times $slow_mean $fast_mean] slow_offset fast_offset
+  if {$slow_offset > -$::env(EARLY_LEAF_LIMIT) || $fast_offset > 0} continue
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if {![llength $driver]} continue
+  set leaf [get_cells -of_objects $driver]
+  if {![string match $::env(CLOCK_BUFFER_MASTERS) [get_property $leaf ref_name]]} continue
+  set before [expr {max(abs($slow_offset), abs($fast_offset))}]
+  set cells $::env(CLOCK_BALANCE_CELLS)
+  set delay [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins [get_full_name $leaf]/A] \
+    -buffer_name clk_leaf_delay -net_name clk_leaf_delay]
+  set delay_name [get_full_name $delay]
+  set box [[sta::sta_to_db_inst $leaf] getBBox]
+  [sta::sta_to_db_inst $delay] setLocation [$box xMin] [$box yMin]
+  set best ""
+  set best_distance $before
+  foreach cell $cells {
+    replace_cell $delay_name $cell
+    estimate_parasitics -placement
+    lassign [leaf_distance [dict get [leaf_arrivals] $net] $slow_mean $fast_mean] slow fast
+    set distance [expr {max(abs($slow), abs($fast))}]
+    if {$distance < $best_distance && $distance <= $::env(PORT_SKEW_AIM)} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set delay_inst [sta::sta_to_db_inst $delay]
+    set input_net [[$delay_inst findITerm A] getNet]
+    set output_net [[$delay_inst findITerm Y] getNet]
+    set leaf_pin [[sta::sta_to_db_inst $leaf] findITerm A]
+    $leaf_pin disconnect
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $output_net
+    $leaf_pin connect $input_net
+    puts [format "early leaves: %s %.1f ps ahead at SS, no delay brings it nearer" $net [expr {-$slow_offset}]]
+  } else {
+    replace_cell $delay_name $best
+    incr delayed_leaves
+    puts [format "early leaves: %s %.1f ps ahead at SS and %.1f at FF, %s in front, %.1f ps from the mean" \
+      $net [expr {-$slow_offset}] [expr {-$fast_offset}] $best $best_distance]
+  }
+  estimate_parasitics -placement
+}
+puts "early leaves: $delayed_leaves delayed"
 
 # Hang the spare flops on their nearest leaves
 # They hang after the port registers' moves, which can empty a leaf.
