@@ -21,7 +21,9 @@ plan for release 1.3, a full-mask revision that takes the bypass into the RTL an
 trees, and R46 to R49 record its changes to the RTL, both clock trees and the scan structure. R50
 to R53 come from a review of the plan for release 1.4, which adds a 1.25 GHz speed grade of the
 same layouts, and R54 to R56 record its changes to the constraints and both clock trees; its RTL
-and scan structure are release 1.3's. Later work that changes the architecture is reviewed the
+and scan structure are release 1.3's. R57 to R61 come from a review of the plan for release 1.5,
+which recovers the area that the speed grade cost, and R62 to R66 record its changes to the repair
+stages, both clock trees and the scan structure; its RTL and constraints are release 1.4's. Later work that changes the architecture is reviewed the
 same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
@@ -819,3 +821,140 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        latest register takes the leaf where it is least late.
      - Flat timing at 800 and 841.75 ps; both top runs; the top's skew,
        balance gap and functional hold repair in ``make census``
+   * - R57
+     - release 1.5 plan
+     - The plan's test for the top's buffers passed the buffers that it meant
+       to remove. Release 1.4's global route stage ran a slew repair on global
+       route parasitics with no stated margin, and the router took nets that
+       were within their limits by its own allowance for what routing may add
+       (274) and its long-wire rule (903). Each of the 4,078 nets was over a
+       limit or near one on that estimate, while release 1.3 passed sign-off's
+       electrical check on extracted wires without them.
+     - high
+     - Fixed. A replay of release 1.4's stage showed that no net was over a
+       limit on the estimate, which reads within 2% of extraction at the
+       median. No repair runs on global route estimates now. Placement keeps
+       release 1.3's repair, the test ports' trees get a stated 15% margin
+       (R59), and every repair of slew and load logs each buffer with its net
+       and the limit that took it.
+     - runs/area-recovery-1.5.rst (a sample of 60 nets, global route against
+       extracted slew and capacitance in releases 1.3 and 1.4); the top's
+       census (slew, load and wire length buffers, design cells); the
+       electrical item of both top runs
+   * - R58
+     - release 1.5 plan
+     - The +10 ps setup aim at 800 ps did not hold on the top's port paths.
+       Sign-off launches the input ports' paths from its reference register's
+       late arrival, which stood 10.1 ps after the flow's reference on release
+       1.4's extracted wires, so a port path that the flow left at its 10 ps
+       margin would read about 0 ps in the fast top's run.
+     - high
+     - Fixed. The flow repairs the top's input port paths to 20 ps over the
+       setup margin at the clock tree, global route and hold ECO stages: the
+       measured 10.1 ps plus the 8.1 ps that the worst of them lost from global
+       route to extraction in a first build. Margins are only tightened.
+     - The fast top's whole run at +10 ps or better; each port path class
+       with its flow, flat and whole-run slack (runs/area-recovery-1.5.rst)
+   * - R59
+     - release 1.5 plan
+     - Building the scan enable's tree with the flow's margins repeats the
+       0.332 ns fault. The net failed by 3.75% on extracted wires with a slew
+       margin of 0, and the repairs leave nets of ports under case analysis
+       alone, so no later stage finds it.
+     - medium
+     - Fixed. The test ports' trees (scan enable and test reset, and the
+       top's test mode) are built at the clock tree stage, right after the
+       ports are buffered, with case analysis lifted and every other net held
+       for that one repair, at a 15% slew margin (48 ps, four times the gap).
+       Their buffers are then kept from sizing.
+     - ``make test-port-slew`` (worst extracted slew of each tree at SS and
+       FF against 0.32 ns, with its self-test); the electrical item of all
+       four runs
+   * - R60
+     - release 1.5 plan
+     - Reordering alone cannot bring the partition's scan hold from 94 to 82,
+       and clustering sinks spends the functional hold bar (196 of 200).
+     - medium
+     - Fixed. The split of release 1.4's 94 put 70 on hops within one leaf,
+       where the skew is under 1 ps and the cells serve the 15 ps repair
+       margin. Most of their launchers were SDFHx4 flops, whose short
+       clock-to-output setup repair at 800 ps had spread (174 to 252). The
+       repairs from the clock tree on leave SDFHx4 out (R65).
+     - runs/area-recovery-1.5.rst (the split by cause, the spare flops'
+       hops apart); the partition's census before and after: scan hold,
+       functional hold repair and skew
+   * - R61
+     - release 1.5 plan
+     - The SLVT aim was set without the count by step. Release 1.4's top
+       turned 2,496 of its 4,805 SLVT cells at global route.
+     - low
+     - Counted by step on every trial with the cell and setup aims. The
+       setup repairs on the top's global routes change the cells of failing
+       paths alone (R62), which turned 9 cells at global route in the first
+       trial instead of 1,632.
+     - ``scripts/vt_mix.py --stages`` on the release top beside its whole
+       run's setup (runs/area-recovery-1.5.rst)
+   * - R62
+     - release 1.5 changes
+     - Repair stages: release 1.4's slew repair with the test ports free read
+       the top's nets on global routes and buffered 4,078 of them, and the
+       setup repairs on the global routes sized every cell together for slack
+       and area, which chose most of the top's SLVT cells.
+     - high
+     - The slew repair on global route estimates is removed, the test ports'
+       trees are built at the clock tree stage (R59), and the global route
+       stage's setup repairs at the top change the cells of failing paths
+       alone. Each slew and load repair logs every buffer with its net and
+       the limit, or the router's allowance, that took it.
+     - The stage logs (lines ``placement:``, ``test port trees:`` and
+       ``port buffers:``); the census; ``scripts/vt_mix.py --stages``
+   * - R63
+     - release 1.5 changes
+     - Clock tree of the top: release 1.4's skew of 50.4 ps was set by spare
+       flops hung on a leaf that the port register step then emptied (8.5 ps
+       ahead of every register) and by a register moved back to its old leaf
+       on that leaf's timing from before it was emptied (21.9 ps early).
+     - medium
+     - The spare flops hang after the port register step, leaves that the
+       step empties are removed, and a register's old leaf is timed again with
+       the register on it before it moves back. The register tree is built
+       for skew alone, since the builder otherwise spent skew on data paths
+       (62.4 against 51.4 ps in one build). A step that moved every early
+       register on light leaves made the spread worse and was dropped.
+     - The clocks item of both top runs (skew); the top's clock report
+       (``make clock-report-top``)
+   * - R64
+     - release 1.5 changes
+     - Scan structure of the top: its 139 scan hold cells (150 in the first
+       build of release 1.5) all stood on hops between clock leaves that part
+       high in the tree, where the derate on the unshared clock cells takes up
+       to 25 ps of the hop's hold. The chain order took the nearest leaf in a
+       2 ps arrival band and never looked at where two leaves part.
+     - medium
+     - Within a 6 ps arrival band the chain takes the leaf that shares the
+       most clock path with the leaf just left, and the nearest of those
+       (``SCAN_ORDER_COMMON_PATH``). The partition keeps its order.
+     - The top's census (scan hold repair and latches on the design's
+       flops); the shift mode of both top runs; ``make scan-top``
+   * - R65
+     - release 1.5 changes
+     - Partition repairs: the SDFHx4 scan flop's clock-to-output left
+       same-leaf scan hops inside the 15 ps hold margin (R60).
+     - low
+     - The repairs from the clock tree on leave SDFHx4 out
+       (``REPAIR_DONT_USE``). Barred in every stage, the partition's
+       functional hold repair rose to 219, over its bar of 200.
+     - The partition's census (scan hold, functional hold repair, design
+       cells) and ``make clock-layer``; both partition runs
+   * - R66
+     - release 1.5 changes
+     - Constraints seen by the flow: the top's input port paths are repaired
+       to 20 ps over the setup margin (R58). The mode files are release
+       1.4's, and sign-off reads them unchanged.
+     - medium
+     - Applied by the flow alone, at the clock tree, global route and hold
+       ECO stages. A trial that read the constraints again on the global
+       routes, so that the flow would pick its reference on the wires, put
+       3,446 hold buffers into the top's global route stage and was dropped.
+     - The fast top's whole run; ``make grade-sdc`` (the mode files are
+       unchanged)

@@ -1,55 +1,55 @@
 name,figure,value
 bkr_layer,bench_cycles_per_pixel,8
-bkr_layer,cell_area_um2,3546.29
+bkr_layer,cell_area_um2,3520.91
 bkr_layer,core_area_um2,26571.5
 bkr_layer,die_area_um2,27310.1
 bkr_layer,excepted_endpoints,16
 bkr_layer,exceptions,8
-bkr_layer,hold_slack_ns,0.010871
+bkr_layer,hold_slack_ns,0.012037
 bkr_layer,period_ns,0.84175
-bkr_layer,power_mw,80.3286
-bkr_layer,setup_slack_ns,0.114094
+bkr_layer,power_mw,80.1611
+bkr_layer,setup_slack_ns,0.082052
 bkr_layer,synth_cells,20775
 bkr_layer,timed_endpoints,26949
-bkr_layer,wire_length_um,356623
+bkr_layer,wire_length_um,357087
 bkr_layer_1250,bench_cycles_per_pixel,8
-bkr_layer_1250,cell_area_um2,3546.29
+bkr_layer_1250,cell_area_um2,3520.91
 bkr_layer_1250,core_area_um2,26571.5
 bkr_layer_1250,die_area_um2,27310.1
 bkr_layer_1250,excepted_endpoints,16
 bkr_layer_1250,exceptions,8
-bkr_layer_1250,hold_slack_ns,0.010871
+bkr_layer_1250,hold_slack_ns,0.012037
 bkr_layer_1250,period_ns,0.8
-bkr_layer_1250,power_mw,84.5459
-bkr_layer_1250,setup_slack_ns,0.072344
+bkr_layer_1250,power_mw,84.3701
+bkr_layer_1250,setup_slack_ns,0.040302
 bkr_layer_1250,synth_cells,20775
 bkr_layer_1250,timed_endpoints,26949
-bkr_layer_1250,wire_length_um,356623
+bkr_layer_1250,wire_length_um,357087
 bkr_top,bench_cycles_per_pixel,8
-bkr_top,cell_area_um2,5501.75
+bkr_top,cell_area_um2,5137.7
 bkr_top,core_area_um2,135008
 bkr_top,die_area_um2,135008
 bkr_top,excepted_endpoints,676
 bkr_top,exceptions,21
-bkr_top,hold_slack_ns,0.006186
+bkr_top,hold_slack_ns,0.006682
 bkr_top,max_delays_ns,14.8417
 bkr_top,period_ns,0.84175
-bkr_top,power_mw,361.262
-bkr_top,setup_slack_ns,0.059526
+bkr_top,power_mw,360.534
+bkr_top,setup_slack_ns,0.082099
 bkr_top,synth_cells,25938
-bkr_top,timed_endpoints,48037
-bkr_top,wire_length_um,392494
+bkr_top,timed_endpoints,48043
+bkr_top,wire_length_um,384337
 bkr_top_1250,bench_cycles_per_pixel,8
-bkr_top_1250,cell_area_um2,5501.75
+bkr_top_1250,cell_area_um2,5137.7
 bkr_top_1250,core_area_um2,135008
 bkr_top_1250,die_area_um2,135008
 bkr_top_1250,excepted_endpoints,676
 bkr_top_1250,exceptions,21
-bkr_top_1250,hold_slack_ns,0.006186
+bkr_top_1250,hold_slack_ns,0.006682
 bkr_top_1250,max_delays_ns,14.8
 bkr_top_1250,period_ns,0.8
-bkr_top_1250,power_mw,380.197
-bkr_top_1250,setup_slack_ns,0.017776
+bkr_top_1250,power_mw,379.434
+bkr_top_1250,setup_slack_ns,0.040349
 bkr_top_1250,synth_cells,25938
-bkr_top_1250,timed_endpoints,48037
-bkr_top_1250,wire_length_um,392494
+bkr_top_1250,timed_endpoints,48043
+bkr_top_1250,wire_length_um,384337
