@@ -483,3 +483,25 @@ fix that followed.
      - 6,246 (tool)
      - --
      - `Release 1.4 from a clean checkout <clean-signoff-1.4.rst>`_
+   * - area recovery of release 1.5: causes in release 1.4's clean build and trials of the fixes
+     - both
+     - 2c49ac2 to 80d1bfe
+     - no repair on global route estimates; test ports' trees at 15%; port setup margin 20 ps; common-path scan order; SDFHx4 barred from the partition's repairs after the tree; early leaves delayed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Area recovery, 1.5 <area-recovery-1.5.rst>`_
+   * - release 1.5 whole sign-off runs, both grades
+     - both
+     - 80d1bfe
+     - partition SIGNOFF PASS at both grades, top SIGNOFF OPEN on DRC (tool) at both
+     - +82.1 / +82.1 (841.75 ps); +40.3 / +40.3 (800 ps)
+     - 0
+     - +12.0 / +6.7
+     - 0
+     - 0 / 6,596 (tool)
+     - 3,521 / 5,138
+     - `Release 1.5 <release-1.5.rst>`_
