@@ -28,7 +28,7 @@ marked for refresh.
 Outline and pins
 ================
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -101,8 +101,9 @@ between the partition columns. The floorplan confines the other pins to
 ranges, the stream pins to the middle half of the west and east edges
 (y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
 channel. The pin placer chooses the order of the bits inside those ranges, so a
-new layout of the top can move a bit. In release 1.4 the stream pins, the TAP
-pins, ``test_mode`` and four scan pins stand elsewhere than in release 1.3.
+new layout of the top can move a bit. In release 1.5 every pin stands where it
+stood in release 1.4, and in release 1.4 the stream pins, the TAP pins,
+``test_mode`` and four scan pins moved from where they stood in release 1.3.
 Take the positions from the pin list of the layout you receive, not from these
 notes. A metal-only change keeps the outline, the pins and their order, and
 its frozen check confirms that they match the base's.
@@ -192,17 +193,17 @@ reader's and the upsampler's own delays. At the fast grade the block keeps
 41.75 ps less inside each port (Jyvaskyla-BKR specification, Top port
 budgets).
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
-The top's whole sign-off runs of release 1.4 (``make signoff-top`` and
+The top's whole sign-off runs of release 1.5 (``make signoff-top`` and
 ``make signoff-top-1250``, build/signoff/top_full and
-build/signoff/top_full_1250 at commit 2c49ac2, figures in runs/signoff.csv)
+build/signoff/top_full_1250 at commit 80d1bfe, figures in runs/signoff.csv)
 measured the clock and the slacks below. Both runs time the same layout, so
 the clock arrival and every hold slack are the same at both grades, and only
 setup changes with the period. At both grades the worst setup path runs from
-``out_ready`` into the compositor's store write register at SS, and into its
-output register at TT and FF. The worst hold path at FF runs from a channel's
-second sum register into the compositor.
+``out_ready`` into the compositor's store fill register at SS and TT, and into
+its output register at FF. The worst hold path at FF runs from the parser's
+shadow ramp coefficient register into the evaluator's.
 
 .. list-table::
    :header-rows: 1
@@ -213,55 +214,54 @@ second sum register into the compositor.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 411 ps
-     - 310 ps
-     - 254 ps
+     - 431 ps
+     - 326 ps
+     - 266 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
-     - 75 ps
-     - 56 ps
-     - 45 ps
+     - 60 ps
+     - 44 ps
+     - 36 ps
    * - Worst setup slack, func and mbist, standard grade (841.75 ps)
-     - +59.5 ps
-     - +152.7 ps
-     - +203.0 ps
+     - +82.1 ps
+     - +169.4 ps
+     - +215.3 ps
    * - Worst setup slack, func and mbist, fast grade (800 ps)
-     - +17.8 ps
-     - +111.0 ps
-     - +161.2 ps
+     - +40.3 ps
+     - +127.6 ps
+     - +173.5 ps
    * - Worst hold slack, every mode
-     - +23.0 ps
-     - +12.6 ps
-     - +6.2 ps
+     - +21.7 ps
+     - +13.6 ps
+     - +6.7 ps
 
-At SS the clock reaches the registers 411.2 ps after the ``clk`` pin, 19.7 ps
-earlier than in release 1.3 (430.9 ps), so balance your clock to the stripe
+At SS the clock reaches the registers 430.7 ps after the ``clk`` pin, 19.5 ps
+later than in release 1.4 (411.2 ps), so balance your clock to the stripe
 reader and the upsampler on the insertion delay of the release you receive.
 
 The sign-off runs time each partition through its own timing view. A flat run
 of both final netlists on their extracted wires (``make flat-timing`` and
-``make flat-timing-1250``, build/flat and build/flat_1250 at commit 2c49ac2)
-finds the same worst paths. Its worst setup slack at SS is +73.5 ps at
-841.75 ps and +31.7 ps at 800 ps, and its worst hold slack is +6.2 ps at
-FF. The setup slack is 14 ps larger than the sign-off runs' because the flat
-run counts the port budgets from the register nearest the mean clock arrival
-of both levels (430.4 ps at SS), while the sign-off runs count them from a
-register of the top that the clock reaches at 444.3 ps. At FF the flat run's
-reference is 3.7 ps earlier, and no path from an input port is among its ten
-worst hold paths, which end at +7.4 ps. The top's hold repair on the
-extracted wires keeps 15 ps on the paths from the input ports, because flat
-timing can put their hold below the sign-off run's, and 8 ps on every other
-path.
+``make flat-timing-1250``, build/flat and build/flat_1250 of the clean checkout
+of commit 0c8b04f) finds the same worst setup paths, inside the partitions:
++82.1 ps at 841.75 ps and +40.3 ps at 800 ps at SS. Its worst hold slack is
++4.9 ps at FF, on ``in_data[37]`` into the parser. The flat run counts the port
+budgets from the register nearest the mean clock arrival of both levels, a
+partition register that the clock reaches 14.6 ps before the top's reference
+in the sign-off runs, so it reads the paths from the input ports that much
+better for setup and worse for hold than those runs. The top's hold repair on
+the extracted wires keeps 15 ps on the paths from the input ports for that
+reason, and 8 ps on every other path.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
 checks taken 10% larger (``make macro-timing`` and ``make macro-timing-1250``,
-build/macro_timing and build/macro_timing_1250 at commit 2c49ac2). The least
-hold on a macro pin is +11.4 ps at FF in the top, on a delay macro's write
-data, and +16.6 ps in a partition, on bank 0's write data. Setup on a macro
-pin has at least +144.2 ps at the standard grade and +102.4 ps at the fast
-grade, at SS on a delay macro's write data. Inside a partition the clock
-reaches each ring macro 62.4 to 78.7 ps before its bank's flops at SS, inside
+build/macro_timing and build/macro_timing_1250 of the clean checkout of commit
+0c8b04f). The least hold on a macro pin is +10.3 ps at FF in the top, on a
+delay macro's write data, and +15.5 ps in a partition, on bank 14's address.
+Setup on a macro pin has at least +155.5 ps at the standard grade and
++113.7 ps at the fast grade, at SS in a partition. Inside a partition the clock
+reaches each ring macro 63.8 to 78.2 ps before its bank's flops at SS, inside
 the window of 40 to 80 ps that the partition's clock check sets (``make
-clock-layer``). At FF the lead is 41.0 to 49.3 ps and is only reported,
+clock-layer`` on the layouts of commit 80d1bfe). At FF the lead is 39.6 to
+50.4 ps and is only reported,
 because hold at FF is judged on the macro pins themselves.
 
 Clocks and modes
@@ -332,7 +332,7 @@ The block comes in two speed grades from one layout. The standard grade runs
 1.25 GHz (800 ps), 156.25 Mpixel/s. Both run shift at 250 MHz and ``tck`` at
 50 MHz. The layout is closed at 800 ps and signed off at both periods, so a
 part that passes the fast grade's test runs at either. The figures in these
-notes come from the release 1.4 layouts and their sign-off runs at both grades,
+notes come from the release 1.5 layouts and their sign-off runs at both grades,
 and each figure that depends on the period is given for both.
 
 Time the block with the mode files of the grade you use. A fast grade's file
@@ -526,7 +526,7 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 With pixels offered at full rate and ``out_ready`` high, the word of a pixel is
 taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
@@ -534,7 +534,7 @@ taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
 testbench's workload stream measured that figure on every pixel of its first
 two stripes, at commit 988e223. The bypass, which release 1.3 adds to the RTL,
 adds no pipeline stage (Jyvaskyla-BKR specification, Depth-of-field bypass),
-and release 1.4 keeps release 1.3's RTL, so the count stays the same. Inside
+and releases 1.4 and 1.5 keep release 1.3's RTL, so the count stays the same. Inside
 the pipeline, the 18 cycles from the ring read to ``out_valid`` are held by
 assertions in the RTL, against the specification's limit of 20. The cycle count
 follows the input. A reader that runs slower delays its output by the same 8
@@ -551,7 +551,7 @@ standard grade and 156.25 Mpixel/s at the fast grade, and gives one output word
 for each. Configuration words can come in consecutive cycles. You may offer
 words at any time, and ``in_ready`` paces them. The testbench's workload run in
 the top's whole sign-off runs (build/signoff/top_full and
-build/signoff/top_full_1250, at commit 2c49ac2) measured 7.9994 cycles a pixel
+build/signoff/top_full_1250, at commit 80d1bfe) measured 7.9994 cycles a pixel
 in and 8.0000 out at both grades over three back-to-back stripes, from the
 first to the last input pixel taken with ``out_ready`` high, and failed above
 8.0. A reader pause before an ``sos`` costs at most its own length. A pause of
@@ -635,7 +635,7 @@ pass that writes zero everywhere, so the ring is clear when it reports done.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
 operations on each of 256 words) and the clear pass of 256. At the ports, from
@@ -644,9 +644,9 @@ the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
 4.54 us, and 4.31 us at the fast grade's 1.25 GHz. The testbench's ``bist`` run
-checks the count. In the top's whole sign-off runs of release 1.4 at both
+checks the count. In the top's whole sign-off runs of release 1.5 at both
 grades (build/signoff/top_full and build/signoff/top_full_1250, at commit
-2c49ac2) it read 5,390 and 5,387 on the RTL and on the synthesized and final
+80d1bfe) it read 5,390 and 5,387 on the RTL and on the synthesized and final
 netlists. Loading start = 0 before done cancels the run, the controllers clear
 their macros and ``in_ready`` returns 320 cycles after the synchronised start
 falls.
@@ -663,13 +663,14 @@ the flow put on a scan path, and a chain with an odd number of flops and
 inverters together gives its pattern back inverted. Take each chain's polarity
 from the table below, not from its length.
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 The chains below were traced from ``scan_out`` back to ``scan_in`` in the
-final netlists of the partition and the top of release 1.4. ``make scan-layer
+final netlists of the partition and the top of release 1.5 (``make
+scan-report`` on the layouts of commit 80d1bfe). ``make scan-layer
 scan-top`` shifted through every one of them in simulation on the final
-layouts (build/scanshift at commit 2c49ac2). The lengths include the spare
-flops, 30 in each partition and 54 at the top, each of them on a chain.
+layouts (build/scanshift of the clean checkout of commit 0c8b04f). The lengths include the spare
+flops, 30 in each partition and 56 at the top, each of them on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -687,14 +688,14 @@ flops, 30 in each partition and 54 at the top, each of them on a chain.
      - partition k = n / 4, its chain 3
      - 965
      - inverted
-   * - 16
-     - the top's own flops
-     - 1,860
-     - as shifted in
-   * - 17, 18, 19
+   * - 16, 17, 18
      - the top's own flops
      - 1,861
      - inverted
+   * - 19
+     - the top's own flops
+     - 1,862
+     - as shifted in
 
 Each chain holds one lockup latch (``scan_lockup_N`` in its level, a ``DLLx1``
 or ``DLLx2`` cell), which is transparent while ``clk`` is low. It stands
@@ -703,9 +704,9 @@ lengths above are the shift cycles. Your pattern generator must model it as a
 latch between two flops, not as a chain element. No chain ends on a latch.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
-load of 1,861 shift cycles, 7.4 us at 4 ns. Of the 22,986 flops of the block,
-22,871 are on chains, 99.5%: all 3,857 of each partition and 7,443 of the
-top's 7,558. No chain ends on the first stage of a synchroniser. The 115 flops
+load of 1,862 shift cycles, 7.4 us at 4 ns. Of the 22,988 flops of the block,
+22,873 are on chains, 99.5%: all 3,857 of each partition and 7,445 of the
+top's 7,560. No chain ends on the first stage of a synchroniser. The 115 flops
 left off are the TAP's own, because the TAP controls the test while the chains
 shift, runs on ``tck`` and is reset asynchronously by ``trst_n``, which the
 scan flop cannot take.
@@ -746,13 +747,13 @@ spare flops lengthen them, so patterns of an earlier release do not fit.
 Power
 =====
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 The figures below come from the whole sign-off runs of the partition and the
-top of release 1.4 at both grades (power at TT in func mode, ``make
+top of release 1.5 at both grades (power at TT in func mode, ``make
 signoff-layer``, ``make signoff-layer-1250``, ``make signoff-top`` and ``make
 signoff-top-1250``, build/signoff/layer_full, layer_full_1250, top_full and
-top_full_1250 at commit 2c49ac2, runs/signoff.csv). The workload is
+top_full_1250 at commit 80d1bfe, runs/signoff.csv). The workload is
 the testbench's ``workload`` run: three back-to-back stripes of 16 rows at
 full rate with ``out_ready`` high, every pixel within 40 depth codes of a
 layer bound so that it splits between two layers, every pixel at the largest
@@ -777,45 +778,45 @@ and 0.53 mW at 1.25 GHz).
      - Of which clock tree
    * - one partition
      - 1.188 GHz
-     - 80.33 mW
+     - 80.16 mW
      - 72.52 mW (16 ring banks)
-     - 2.11 mW
-     - 2.52 mW
+     - 2.10 mW
+     - 2.51 mW
    * - one partition
      - 1.25 GHz
-     - 84.55 mW
-     - 76.34 mW
-     - 2.11 mW
-     - 2.66 mW
+     - 84.37 mW
+     - 76.33 mW
+     - 2.10 mW
+     - 2.64 mW
    * - the top's own cells and delay macros
      - 1.188 GHz
      - 39.9 mW
      - 30.6 mW (8 delay macros)
-     - 1.15 mW
-     - 3.51 mW
+     - 1.11 mW
+     - 3.76 mW
    * - the top's own cells and delay macros
      - 1.25 GHz
      - 42.0 mW
      - 32.2 mW
-     - 1.15 mW
-     - 3.70 mW
+     - 1.11 mW
+     - 3.95 mW
    * - the whole block
      - 1.188 GHz
-     - 361.3 mW
+     - 360.5 mW
      - 320.7 mW
-     - 9.6 mW
-     - 13.6 mW
+     - 9.5 mW
+     - 13.8 mW
    * - the whole block
      - 1.25 GHz
-     - 380.2 mW
+     - 379.4 mW
      - 337.6 mW
-     - 9.6 mW
-     - 14.3 mW
+     - 9.5 mW
+     - 14.5 mW
 
 The top's own figures are the top's run less four times the partition's run of
-the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.9 mW more
-than in release 1.3 (360.3 mW). The spare cells draw 26 uW in each partition
-and 60 uW at the top at 1.188 GHz, and 27 uW and 63 uW at 1.25 GHz, nearly all
+the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.7 mW less
+than in release 1.4 (361.3 mW). The spare cells draw 26 uW in each partition
+and 61 uW at the top at 1.188 GHz, and 27 uW and 64 uW at 1.25 GHz, nearly all
 of it clock power in the spare flops, and their leakage is below 1 uW at
 either level.
 
@@ -843,36 +844,37 @@ fast grade's drops are about 5% larger.
      - the clock buffer of bank 9's macro, near the north edge
    * - partition
      - VSS
-     - 0.63% / 0.66%
-     - 0.78% / 0.83%
+     - 0.58% / 0.61%
+     - 0.73% / 0.77%
      - a leaf buffer of the ring macros' clock tree, beside bank 14's macro
        clock buffer near the north edge
    * - top
      - VDD
-     - 0.44% / 0.46%
-     - 0.55% / 0.58%
-     - a buffer of the top's own clock tree in the vertical channel
+     - 0.45% / 0.48%
+     - 0.57% / 0.60%
+     - a buffer of the top's own clock tree beside the delay macros on the
+       east edge, in the south
    * - top
      - VSS
-     - 1.29% / 1.35%
-     - 1.61% / 1.69%
-     - the clock buffer of a delay macro on the east edge near the north-east
-       corner, where M8 is fed from one side
+     - 1.28% / 1.35%
+     - 1.60% / 1.69%
+     - a leaf buffer of the top's own clock tree between the delay macros on
+       the east edge near the south-east corner, where M8 is fed from one side
    * - both levels
      - VDD
      -
-     - 1.27% / 1.33%
+     - 1.28% / 1.35%
      - limit 3%
    * - both levels
      - VSS
      -
-     - 2.39% / 2.52%
+     - 2.33% / 2.45%
      - limit 3%
 
 Power grid and bumps
 --------------------
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -1010,7 +1012,7 @@ The bounds of one ``clk`` period follow the grade in func and mbist. In shift
 Spare cells and metal-only changes
 ==================================
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 Both levels carry spare cells, so that a later fix needs new metal and via
 masks only. The spares stand in clusters of 14 cells (two scan flops, NAND2,
@@ -1032,12 +1034,12 @@ scan chains (Scan).
      - 15, on a 45 um pitch
      - 210 (30)
    * - ``bkr_top``
-     - 27, 23 of them on a 60 um pitch, two beside the parser's
+     - 28, 24 of them on a 60 um pitch, two beside the parser's
        configuration decode and two beside the compositor's output register
-     - 378 (54)
+     - 392 (56)
 
-Every spare of both levels is free in release 1.4, whose bypass is built from
-the RTL as in release 1.3. The top has one cluster more than in release 1.3,
+Every spare of both levels is free in release 1.5, whose bypass is built from
+the RTL as in release 1.3. The top has one cluster more than in release 1.4,
 because one more tile of the pitch now holds logic.
 
 Making a change
@@ -1104,17 +1106,17 @@ step.
 Open items
 ==========
 
-.. figure-from: 2c49ac2 (release 1.4 layouts)
+.. figure-from: 80d1bfe (release 1.5 layouts)
 
 The partition's whole sign-off runs give SIGNOFF PASS at both grades. The
 top's runs give SIGNOFF OPEN on one row alone at both grades, the DRC tool row
 of each grade's configuration, which stands in ``signoff/pending``. No other
 check of the top fails (build/signoff/layer_full, layer_full_1250, top_full
-and top_full_1250 at commit 2c49ac2).
+and top_full_1250 at commit 80d1bfe).
 
 The top's two runs check the same layout with the same deck, and give the
-same markers. The deck ran on 276 of the 1,378 windows and found 6,246
-markers of two rules, 6,218 of M4.W.3 and 28 of M4.S.2. Every one lies inside
+same markers. The deck ran on 276 of the 1,378 windows and found 6,596
+markers of two rules, 6,568 of M4.W.3 and 28 of M4.S.2. Every one lies inside
 a ring macro's outline in a partition, and none is on the top's own delay
 macros or anywhere else. The sign-off command draws a black-box macro's LEF
 pins only where the checked level places it, so at the top each M4 via and
@@ -1123,24 +1125,24 @@ which draws the pins, finds none. This is taken as a fault of the tool. The
 project's own check, ``make drc-macro-pins``, draws the ring macros' pins into
 a copy of the top's GDS and runs the flow's deck on all 64 ring macro windows.
 It finds no marker beyond the rules that stock blocks break in the top of
-release 1.4 (build/macro_pin_drc at commit 2c49ac2).
+release 1.5 (build/macro_pin_drc of the clean checkout of commit 0c8b04f).
 
 The limits below remain, and you should weigh them when you use the block.
 
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +6.2 ps at FF, runs between registers
+  corners. The top's worst hold path, +6.7 ps at FF, runs between registers
   and touches no macro.
-* The top's functional hold repair is 523 cells, within release 1.1's aim of
-  under 749 (551 in release 1.3). The partition's fell from 440 cells in
-  release 1.3 to 196. These counts and the next come from ``make census`` on
-  the layouts of commit 2c49ac2.
-* The partition's scan paths carry 110 hold cells and 4 lockup latches (92 and
-  4 in release 1.3). 20 of them stand on the spare flops' hops, so the
-  design's own flops carry 94 hold cells and lockup latches, 12 over the limit
+* The top's functional hold repair is 545 cells, within release 1.1's aim of
+  under 749 (523 in release 1.4). The partition's fell from 196 cells in
+  release 1.4 to 171. These counts and the next come from ``make census`` on
+  the layouts of commit 80d1bfe.
+* The partition's scan paths carry 69 hold cells and 4 lockup latches (110 and
+  4 in release 1.4). 15 of them stand on the spare flops' hops, so the
+  design's own flops carry 58 hold cells and lockup latches, within the limit
   of 82 that replaced release 1.1's aim of under 75. Hold in shift mode is
-  still met at every corner.
+  met at every corner.
 * A fault that ORed the bypass bit onto the BIST data would pass every test,
   because bit 42 of the delay word is always 0 when a BIST run can start.
 * The power and drop figures rest on estimated macro power, and on activity
@@ -1151,7 +1153,7 @@ The limits below remain, and you should weigh them when you use the block.
 * The top's equivalence proof lets the reference's unknown values take any
   value (tools/README.rst).
 * The sign-off's comparison of each netlist with the RTL is not a full proof.
-  37 of the top's 23,531 compare points, in the evaluator's multiplier, and
+  38 of the top's 23,531 compare points, in the evaluator's multiplier, and
   87 of the partition's 12,784, in the scatter unit, rest on 20,000 random
   cycles.
 * The pins other than ``clk`` and ``rst_n`` are placed, not fixed, and can move

@@ -505,3 +505,14 @@ fix that followed.
      - 0 / 6,596 (tool)
      - 3,521 / 5,138
      - `Release 1.5 <release-1.5.rst>`_
+   * - make signoff and make handoff from a clean checkout
+     - both
+     - 0c8b04f
+     - both layouts rebuilt to the release 1.5 GDS, the four whole runs as recorded, every step passed (86 min), hand-off passed
+     - +82.1 / +40.3 (top, 841.75 / 800 ps)
+     - 0
+     - +6.7
+     - 0 (top)
+     - 6,596 (tool)
+     - --
+     - `Release 1.5 from a clean checkout <clean-signoff-1.5.rst>`_

@@ -13,15 +13,18 @@ It is built in ASAP7 as a top level, `bkr_top`, that holds four copies of one ha
 
 ## Status
 
-Release 1.4 adds a 1.25 GHz speed grade of the same block (doc/release-1.4.rst). Each level is laid
-out once, closed at 800 ps, and signed off twice on that layout: at the standard grade, 1.188 GHz
+Release 1.5 recovers the area that the speed grade cost, on release 1.4's RTL, ports, outline,
+spare cells, constraints of both grades and margins (doc/release-1.5.rst). Each level is laid out
+once, closed at 800 ps, and signed off twice on that layout: at the standard grade, 1.188 GHz
 (841.75 ps), with the limits of the requirements (`signoff/bkr_layer.toml`, `signoff/bkr_top.toml`),
 and at the fast grade, 1.25 GHz (800 ps, 156.25 Mpixel/s), with the project's own limits, which
 equal the locked ones but for the clock period and the macros' power estimates
 (`signoff/bkr_layer_1250.toml`, `signoff/bkr_top_1250.toml`; `make grade-limits` compares them).
-The RTL, the ports, the outline and the spare cells are release 1.3's. The partition's ring macros
-now have a clock tree of their own, which keeps the register tree as it was built and brought the
-partition's skew from 37.5 to 19.3 ps (runs/speed-grade-1.4.rst).
+The flow no longer repairs slew on global route estimates, which had put 4,993 buffers on the top
+that no limit asked for; it builds the test ports' trees with a stated margin, repairs the top's
+input port paths against the reference that sign-off reads, orders the top's scan chains by the
+clock path that two leaves share, and keeps the partition's repairs off the SDFHx4 scan flop
+(runs/area-recovery-1.5.rst).
 
 The partition's whole sign-off runs give **SIGNOFF PASS** at both grades. The top's give SIGNOFF
 OPEN at both grades on one item only, its DRC, where the sign-off command draws no ring macro pins
@@ -32,92 +35,100 @@ check of both layouts at both grades, flat timing and macro pin timing at 800 an
 drop sum at both grades, the clock check, scan shift, the floorplan checks and the bypass bench on
 the top's final netlist pass. Under the project's rules the top is therefore not **signed off**.
 
-Figures are those of release 1.4. They come from the release 1.4 layouts, built from the files of
-commit 2c49ac2, and from the four whole sign-off runs of those layouts (runs/signoff.csv,
-runs/figures.rst). `make signoff` and then `make handoff`, from a clean checkout of commit 2c49ac2 with an empty build, rebuilt both layouts byte for byte and passed every step (runs/clean-signoff-1.4.rst). Release 1.3 came from commit 33f30a7, with layouts built from
-fe75922 and rebuilt at 355a422, and stays buildable from that commit with `make signoff`; release
-1.2 came from commit 1e442b5 with layouts from 699bfa7, release 1.1 from commit 7551366 with
-layouts from 898775f, and release 1.0 from commit e96a997 with layouts from 57aa19c. Their figures
-stand in runs/release-1.3.rst, runs/release-1.2.rst, runs/release-1.1.rst and
-runs/baseline-1.0.rst, and the before-and-after tables of release 1.4 are in runs/release-1.4.rst.
-Paths through the SRAM macros rest on their typical-only view, derated 10% in delay and in setup
-and hold, so those figures are estimates.
+Figures are those of release 1.5. They come from the release 1.5 layouts, built from the files of
+commit 80d1bfe, and from the four whole sign-off runs of those layouts (runs/signoff.csv,
+runs/figures.rst). `make signoff` and then `make handoff`, from a clean checkout of commit 0c8b04f
+with an empty build, rebuilt both layouts byte for byte and passed every step
+(runs/clean-signoff-1.5.rst). Release 1.4 came from commit 1a7df21, with layouts built from
+2c49ac2, and stays buildable from that commit with `make signoff`; release 1.3 came from commit
+33f30a7 with layouts from fe75922 (rebuilt at 355a422), release 1.2 from commit 1e442b5 with
+layouts from 699bfa7, release 1.1 from commit 7551366 with layouts from 898775f, and release 1.0
+from commit e96a997 with layouts from 57aa19c. Their figures stand in runs/release-1.4.rst,
+runs/release-1.3.rst, runs/release-1.2.rst, runs/release-1.1.rst and runs/baseline-1.0.rst, and
+the before-and-after tables of release 1.5 are in runs/release-1.5.rst. Paths through the SRAM
+macros rest on their typical-only view, derated 10% in delay and in setup and hold, so those
+figures are estimates.
 
 ![Final partition](doc/images/bkr_layer.png)
 
 ![Final top](doc/images/bkr_top.png)
 
-The pictures show the final layouts of release 1.4 (built from commit 2c49ac2), with each spare
-cluster outlined in magenta: 15 in the partition and 27 at the top (`make picture-layer
+The pictures show the final layouts of release 1.5 (built from commit 80d1bfe), with each spare
+cluster outlined in magenta: 15 in the partition and 28 at the top (`make picture-layer
 picture-top`).
 
 | Target | Required | Standard grade, 1.188 GHz | Fast grade, 1.25 GHz | State |
 |---|---|---|---|---|
-| Core clock, partition | 841.75 ps; 800 ps at the fast grade | setup +114.1 ps, hold +10.9 ps, every mode and corner, extracted (SIGNOFF PASS) | setup +72.3 ps, hold +10.9 ps (SIGNOFF PASS) | met |
-| Core clock, top | as the partition | setup +59.5 ps, hold +6.2 ps, every mode and corner, on the partition's views | setup +17.8 ps, hold +6.2 ps | met |
-| Flat timing, both levels | every mode, SS and FF | setup +73.5 ps (func at SS), hold +6.2 ps (FF) | setup +31.7 ps (func at SS), hold +6.2 ps (FF) | met |
-| Macro pins, with checks derated 10% | every mode and corner | worst hold +16.6 ps (partition), +11.4 ps (top) at FF; setup at least +144.2 ps (top, func at SS) | the same hold; setup at least +102.4 ps (top, func at SS) | met |
-| Clock, top | latency and skew | mean latency 411.2 ps, skew 50.4 ps, port skew 28.1 ps (at most 42) | the same layout | met |
-| Clock, partition | latency and skew | mean latency 226.3 ps, skew 19.3 ps, port skew 8.8 ps | the same layout | met |
-| Macro clock lead | 40 to 80 ps at SS; reported at FF | 62.4 to 78.7 ps at SS; 41.0 to 49.3 ps at FF (`make clock-layer`) | the same layout | met |
+| Core clock, partition | 841.75 ps; 800 ps at the fast grade | setup +82.1 ps, hold +12.0 ps, every mode and corner, extracted (SIGNOFF PASS) | setup +40.3 ps, hold +12.0 ps (SIGNOFF PASS) | met |
+| Core clock, top | as the partition | setup +82.1 ps, hold +6.7 ps, every mode and corner, on the partition's views | setup +40.3 ps, hold +6.7 ps | met |
+| Flat timing, both levels | every mode, SS and FF | setup +82.1 ps (func at SS), hold +4.9 ps (FF, `in_data[37]`) | setup +40.3 ps (func at SS), hold +4.9 ps (FF) | met |
+| Macro pins, with checks derated 10% | every mode and corner | worst hold +15.5 ps (partition), +10.3 ps (top) at FF; setup at least +155.5 ps (partition, func at SS) | the same hold; setup at least +113.7 ps (partition, func at SS) | met |
+| Clock, top | latency and skew | mean latency 430.7 ps, skew 47.0 ps, port skew 25.2 ps (at most 42) | the same layout | met |
+| Clock, partition | latency and skew | mean latency 225.5 ps, skew 23.0 ps, port skew 11.0 ps | the same layout | met |
+| Macro clock lead | 40 to 80 ps at SS; reported at FF | 63.8 to 78.2 ps at SS; 39.6 to 50.4 ps at FF (`make clock-layer`) | the same layout | met |
 | Throughput | 8.0 cycles a pixel | 8.0000 (testbench `workload`), 148.5 Mpixel/s | 8.0000 at 800 ps, 156.25 Mpixel/s | met |
 | Ramp error | under 1e-4 | 6.1e-5 over every input code (model test) | the same | met |
 | Latency, ring read to east port | at most 20 cycles | 18 (held by RTL assertions) | the same | met |
-| Cells | about 116,000 | 4 x 24,185 + 34,992 = 131,732 placed, 1,218 of them spares; design cells 4 x 23,975 + 34,614 = 130,514 | the same layout | 12.5% over without spares (doc/size.rst); the top's 4,710 slew buffers are an open item |
-| Spare cells | about 1% of each level | 210 of 24,185 (0.9%) in the partition, 378 of 34,992 (1.1%) at the top, none in use | the same layout | met |
+| Cells | about 116,000 | 4 x 24,096 + 30,067 = 126,451 placed, 1,232 of them spares; design cells 4 x 23,886 + 29,675 = 125,219 | the same layout | 7.9% over without spares (doc/size.rst) |
+| Spare cells | about 1% of each level | 210 of 24,096 (0.9%) in the partition, 392 of 30,067 (1.3%) at the top, none in use | the same layout | met |
 | SRAM macros | 63 at 14 rows | 72 at 16 rows (runs/first-synthesis.rst) | the same | ring depth set from the first count |
-| SLVT share | at most 28% | 4.6% partition, 13.7% top, 7.0% both | the same layout | met |
-| Utilization | 54% | 56.3% partition; top strips 56.2% (sign-off measure 89.3%, partitions counted as macros) | the same layout | met |
+| SLVT share | at most 28% | 1.9% partition, 8.1% top, 3.4% both | the same layout | met |
+| Utilization | 54% | 56.2% partition; top strips 55.2% (sign-off measure 89.0%, partitions counted as macros) | the same layout | met |
 | Outline | partition at most 28,500 um2, top at most 140,000 um2 | 27,310 um2; 523.0 x 258.1 um = 135,008 um2 (2.03 wide), release 1.3's | the same layout | met |
 | Channels | at most 10 um | 9.72 um (horizontal), 9.94 um (vertical) | the same layout | met |
 | Routing layers | M1-M6 partition, M1-M7 top, M8-M9 power | partition M2-M6, top M2-M7, M8 and M9 only in the grid | the same layout | met |
-| Static IR drop, partition | 0.7% at the workload | VDD 0.57%, VSS 0.63% at 80.3 mW | VDD 0.60%, VSS 0.66% at 84.5 mW | met |
-| Static IR drop, top | 1.7% at the workload | VDD 0.44%, VSS 1.29% at 361.3 mW, partitions included | VDD 0.46%, VSS 1.35% at 380.2 mW | met |
-| Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.27%, VSS 2.39% | VDD 1.33%, VSS 2.52% | met |
-| DRC | no marker beyond a stock block's | partition 0; top 6,218 M4.W.3 and 28 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins`: no marker beyond the stock rules in any of the 64 ring macro windows | the same layout and counts | open (tool), stand-in passes |
+| Static IR drop, partition | 0.7% at the workload | VDD 0.57%, VSS 0.58% at 80.2 mW | VDD 0.60%, VSS 0.61% at 84.4 mW | met |
+| Static IR drop, top | 1.7% at the workload | VDD 0.45%, VSS 1.28% at 360.5 mW, partitions included | VDD 0.48%, VSS 1.35% at 379.4 mW | met |
+| Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.28%, VSS 2.33% | VDD 1.35%, VSS 2.45% | met |
+| DRC | no marker beyond a stock block's | partition 0; top 6,568 M4.W.3 and 28 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins`: no marker beyond the stock rules in any of the 64 ring macro windows | the same layout and counts | open (tool), stand-in passes |
 | Bypass | word for word with the model | 8 runs of the bypass bench pass on the RTL and on the top's final netlist | the same | met |
 | Memory BIST on the final netlist | pass | gate simulation of both levels: pass, fault runs fail; bit 42 of a delay macro forced to 1 and to 0 found on the top's netlist | gate simulation at 800 ps: pass | met |
 | Scan shift | every chain | 4 partition chains and 20 top chains of the final netlists, spare flops included | the same | met |
 | Coverage | 90% lines and branches | 99.6% and 99.6% with the bypass bench (RTL unchanged from release 1.3) | the same | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20, partition 28 of 30 and 16 of 20 | the same | met |
 
-Aims of release 1.4, on the one layout of each level (doc/release-1.4.rst, figures from `make
-census`, runs/census-1.4.csv):
+Aims of release 1.5, on the one layout of each level (doc/release-1.5.rst, figures from `make
+census`, runs/census-1.5.csv):
 
-| Aim | Release 1.3 | Release 1.4 | State |
+| Aim | Release 1.4 | Release 1.5 | State |
 |---|---|---|---|
-| Whole sign-off runs the same at both grades | partition PASS, top OPEN on DRC (tool), standard grade | partition PASS at both grades; top OPEN on its DRC tool row alone at both | met |
-| Flat timing and macro pin timing at 800 and 841.75 ps | 841.75 ps only | every mode at SS and FF at both periods (`make flat-timing flat-timing-1250 macro-timing macro-timing-1250`) | met |
-| Design cells, spares apart, at most 3% more | 23,418 partition, 29,392 top | 23,975 partition (+2.4%), 34,614 top (+17.8%) | partition met, top missed |
-| Top power at most 2% more at 1.188 GHz; reported at 1.25 GHz | 360.35 mW | 361.26 mW (+0.3%); 380.20 mW at 1.25 GHz, leakage 1.15 mW, drop VDD 0.46%, VSS 1.35% | met |
-| SLVT share at most 28%, with the step that chose the cells | 6.8% partition, 6.9% top | 4.6% partition, 13.7% top; both chosen mostly at global route (`scripts/vt_mix.py --stages`) | met |
-| Partition skew at most 32.6 ps, functional hold repair at most 200 | 37.5 ps, 440 | 19.3 ps, 196 | met |
-| Top skew at most 45.3 ps; balance gap under 5 ps at SS and FF; mean latency at most 430.9 ps | 43.5 ps; -1.4 / +2.4 ps; 430.9 ps | 50.4 ps; +0.1 / -0.0 ps; 411.2 ps | gap and latency met, skew missed |
-| Top functional hold repair, ECO included, under 749 | 551 | 523 | met |
+| Whole sign-off runs the same at both grades | partition PASS, top OPEN on DRC (tool) at both | partition PASS at both grades; top OPEN on its DRC tool row alone at both | met |
+| Flat timing and macro pin timing at 800 and 841.75 ps | both periods | every mode at SS and FF at both periods | met |
+| Top design cells, spares apart, at most 30,274 | 34,614 | 29,675 | met |
+| Partition design cells, spares apart, at most 23,975 | 23,975 | 23,886 | met |
+| Top slew, load and wire length buffers at most 300, each traced to a net and a limit | 4,258 + 434 | 58 + 70 (each stage's log lists every buffer with its net and limit) | met |
+| Top SLVT share at most 10%, counted by step | 13.7% | 8.1%; global route turned 4 cells (`scripts/vt_mix.py --stages`) | met |
+| Top skew at SS at most 45.3 ps, its cause recorded | 50.4 ps | 47.0 ps; cause in runs/area-recovery-1.5.rst | missed |
+| Partition scan hold repair and latches on the design's flops at most 82 | 94 | 58 (spare flops' hops 15, apart) | met |
+| Top scan hold repair and latches on the design's flops at most 108 | 139 | 77 | met |
+| Worst setup at 800 ps in the whole runs at least +10 ps, port paths included | partition +72.3 ps, top +17.8 ps | partition +40.3 ps, top +40.3 ps | met |
+| Top power at the peak workload at most release 1.4's at each clock | 361.26 mW, 380.20 mW | 360.53 mW at 1.188 GHz, 379.43 mW at 1.25 GHz, leakage 1.11 mW | met |
+| Partition skew at most 32.6 ps, functional hold repair at most 200 | 19.3 ps, 196 | 23.0 ps, 171 | met |
+| Top balance gap under 5 ps at SS and FF; mean latency at most 430.9 ps; functional hold repair under 749 | +0.1 / -0.0 ps; 411.2 ps; 523 | +1.7 / +0.9 ps; 430.7 ps; 545 | met |
+| Drop sum of both levels within 3% per rail at both grades | VSS 2.39% / 2.52% | VSS 2.33% / 2.45%, VDD 1.28% / 1.35% | met |
 
 ## What is open
 
 - DRC at the top (`signoff/pending`, tool rows of `bkr_top` and `bkr_top_1250`). The sign-off
   command draws a black-box macro's LEF pins only where the checked level places it, so inside the
-  partitions' GDS each via and route end on a ring macro's M4 pin stands alone. In the release 1.4
-  runs of both grades the markers of rules that stock blocks do not break are 6,218 M4.W.3 and 28
-  M4.S.2, the same rules as in releases 1.2 and 1.3; the partition's own runs, which draw the pins,
+  partitions' GDS each via and route end on a ring macro's M4 pin stands alone. In the release 1.5
+  runs of both grades the markers of rules that stock blocks do not break are 6,568 M4.W.3 and 28
+  M4.S.2, the same rules as in releases 1.2 to 1.4; the partition's own runs, which draw the pins,
   find none. The row was tried again with sign-off version 1.6d. `make drc-macro-pins` draws the
   pins into a copy of the top's GDS and runs the flow's deck on every window that holds a ring
   macro pin (runs/macro-pin-drc.rst).
-- The top's design cells grew by 17.8% (aim: at most 3%), and its skew is 50.4 ps (aim: at most
-  45.3 ps). The slew repair that global route now runs with the test ports free, added for the
-  partition's scan enable tree, read the top's nets on the global routes and buffered 4,078 of them
-  (4,993 buffers, 903 long wires). With placement estimates for that one repair a trial of the
-  top's global route inserted one buffer and kept 29,889 cells, but it came after the release runs
-  had started and was not carried into the release layouts (runs/speed-grade-1.4.rst). The skew's
-  cause was not analysed.
-- The partition's scan hold repair and lockup latches on the design's flops are 94 (90 hold cells
-  and 4 latches), over the bar of 82 that review R44 set at release 1.3 (80 then); no aim of
-  release 1.4 covers it, and it was not worked on.
-- The sign-off runs count the top's port budgets from a register that the clock reaches 33 ps after
-  the top's mean arrival at SS (the sign-off command's choice), so the top run's setup is 14 ps
-  below flat timing's on the port paths.
+- The top's skew is 47.0 ps at SS against the aim of at most 45.3 ps (50.4 ps in release 1.4). Its
+  ends are gated branches that the routed wires spread after the tree: the parser's
+  `shadow_bound` registers on a clock gate that drives them with no leaf buffer, about 25 ps ahead
+  of the mean, and compositor registers on a gated leaf about 23 ps after it. The fixes of release
+  1.4's causes, early leaves delayed at the clock tree stage, shadow delays sized per gate and a
+  tree built for skew alone each gained some; three further attempts did not
+  (runs/area-recovery-1.5.rst).
+- The top's mean latency is 430.7 ps, 0.2 ps inside its bar of 430.9 ps, after the leaf delays and
+  the tree built for skew alone.
+- Placement keeps the router's own allowance for what routing may add and its long-wire rule, as
+  release 1.3 did (464 of the top's 693 placement buffers; 128 slew, load and wire length buffers, and 24 on scan paths,
+  stay in the final layout). Every other repair states its margin.
 - The fast grade's limits are the project's own and not locked; `make grade-limits` holds them to
   the locked limits, and `make grade-sdc` holds the fast mode files to the standard ones.
 - A fault that ORed the bypass bit onto the BIST data would pass every test, since that bit is
@@ -159,6 +170,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make ir-sum ir-sum-1250` | drop of both levels added at 1.25 times peak, at each grade's power |
 | `make drc-macro-pins` | the flow's DRC deck on every ring macro pin window of the top, pins drawn |
 | `make scan-layer scan-top` | scan shift through every chain of the final netlists, lockup latches included |
+| `make test-port-slew` | worst extracted slew on each test port's tree of both final layouts at SS and FF (`make test-port-slew-selftest` shows its failing cases) |
 | `make handoff` | hand-off views of both levels and both grades' mode files, their check and runs/handoff-manifest.txt |
 | `make figures` | runs/figures.rst, the targets table from the final layouts and the four whole sign-off runs |
 | `make size-table pin-table scan-report` | size by unit (doc/size.rst), pin list (doc/pins.rst), flops on and off the chains |
@@ -188,4 +200,6 @@ ASAP7 kit and the open tools installed with it.
   the clock trees fixed at their cause, with its before-and-after table and aims.
 - `doc/release-1.4.rst`: the 1.25 GHz speed grade on the same layouts, with its before-and-after
   tables at both grades and its aims.
+- `doc/release-1.5.rst`: the area recovered after the speed grade, at the causes that release 1.4
+  left, with its before-and-after tables at both grades and its aims.
 - `runs/index.rst`: the table of runs and a record of each run that decided something.
