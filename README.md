@@ -127,8 +127,13 @@ census`, runs/census-1.5.csv):
 - The top's mean latency is 430.7 ps, 0.2 ps inside its bar of 430.9 ps, after the leaf delays and
   the tree built for skew alone.
 - Placement keeps the router's own allowance for what routing may add and its long-wire rule, as
-  release 1.3 did (464 of the top's 693 placement buffers; 128 slew, load and wire length buffers, and 24 on scan paths,
-  stay in the final layout). Every other repair states its margin.
+  release 1.3 did (464 of the top's 693 placement buffers; 128 slew, load and wire length buffers
+  and 24 more on scan paths stay in the final layout). Every other repair states its margin. The
+  stage logs trace each buffer of the slew and load repairs to its net and limit; setup and hold
+  buffers are counted by class in the census only.
+- Flat timing reads the top's worst hold at +4.9 ps on an input port path (`in_data[37]` at FF),
+  1.3 ps less than in release 1.4. It counts the port budgets from a partition register 14.6 ps
+  ahead of the sign-off runs' reference, which read +6.7 ps.
 - The fast grade's limits are the project's own and not locked; `make grade-limits` holds them to
   the locked limits, and `make grade-sdc` holds the fast mode files to the standard ones.
 - A fault that ORed the bypass bit onto the BIST data would pass every test, since that bit is
