@@ -1,6 +1,8 @@
 # Top layout settings
 
 export DESIGN_NAME = bkr_top
+# The level places the partitions' views, which the partition's own flow writes first
+LEVEL_KIND = top
 export SYNTH_NETLIST ?= $(CURDIR)/build/synth/bkr_top/synth.v
 # The layout is closed at the fast grade's period, 800 ps, and signed off at both grades
 export SDC_FILE ?= $(CURDIR)/constraints/bkr_top_1250.func.sdc
@@ -165,6 +167,7 @@ export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 GDS_BLOCKS = $(CURDIR)/build/pnr/bkr_layer/final.gds
 
 # Pictures
+PICTURE_NAME = bkr_top
 PICTURE_RESOLUTION = 0.2
 PICTURE_WIDTH = 1200
 PICTURE_HIDE = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
