@@ -65,6 +65,8 @@ export CLOCK_TREE_TCL = $(FLOW_DIR)/top_clock_tree.tcl
 export CLOCK_REPORT_TCL = $(CURDIR)/scripts/clock_report.tcl
 CLOCK_TREE_INPUTS = $(CLOCK_REPORT_TCL) $(CORNER_LIBS_SLOW) $(CORNER_LIBS_FAST)
 export CLOCK_PORT = clk
+# clk enters at the middle of the south edge and turns where the channels cross
+export CLOCK_ENTRY = south
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_STEP = 45

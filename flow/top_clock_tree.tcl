@@ -70,8 +70,9 @@ puts "took [llength $macros] delay macros off the clock"
 set spare_flops [take_spare_flops_off_clock]
 
 # Find the partitions' clock pins and the trunk's points
-# The trunk turns where the vertical channel above the clock port meets the middle of the
-# horizontal channel, between the pins of the south and north rows.
+# From the south edge the trunk turns where the vertical channel above the clock port meets the
+# middle of the horizontal channel, between the pins of the south and north rows. From the west
+# edge it turns at the middle of the middle channel, and one branch runs to each pair's channel.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
@@ -81,25 +82,63 @@ foreach inst [$block getInsts] {
 }
 set port_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
 set port_x [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set centre_y [expr {([tcl::mathfunc::min {*}[lmap pin $partition_pins {lindex $pin 2}]] + \
-  [tcl::mathfunc::max {*}[lmap pin $partition_pins {lindex $pin 2}]]) / 2}]
-set west_pins [lsort -unique [lmap pin $partition_pins {expr {[lindex $pin 1] < $port_x ? [lindex $pin 0] : [continue]}}]]
-set east_pins [lsort -unique [lmap pin $partition_pins {expr {[lindex $pin 1] > $port_x ? [lindex $pin 0] : [continue]}}]]
-set west_x [lindex [lsearch -inline -index 0 $partition_pins [lindex $west_pins 0]] 1]
-set east_x [lindex [lsearch -inline -index 0 $partition_pins [lindex $east_pins 0]] 1]
-puts [format "trunk from (%.3f, 0) to (%.3f, %.3f), branches to x = %.3f and %.3f um" \
-  $port_x $port_x $centre_y $west_x $east_x]
+if {$::env(CLOCK_ENTRY) eq "west"} {
+  set port_y [to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  set strip_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER) ? [to_microns [lindex [$inst getLocation] 0]] : [continue]}}]]
+  set partition_width [to_microns [[[ord::get_db] findMaster $::env(PARTITION_MASTER)] getWidth]]
+  set turn [list [expr {$strip_x + $partition_width / 2}] $port_y]
+  set trunk_ends {}
+  foreach side {south north} {
+    set pins [lmap pin $partition_pins {
+      expr {($side eq "south") == ([lindex $pin 2] < $port_y) ? $pin : [continue]}}]
+    set names [lsort [lmap pin $pins {lindex $pin 0}]]
+    set pin_x [lindex $pins 0 1]
+    set channel_y [expr {([tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 2}]] + \
+      [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]) / 2}]
+    dict set trunk_ends $side [list $names $pin_x $channel_y]
+  }
+  puts [format "trunk from (%.3f, %.3f) to (%.3f, %.3f), branches to (%.3f, %.3f) and (%.3f, %.3f) um" \
+    $port_x $port_y {*}$turn {*}[lrange [dict get $trunk_ends south] 1 2] {*}[lrange [dict get $trunk_ends north] 1 2]]
 
-# Lay the trunk up the vertical channel, then west and east to the partitions' pins
-# Each branch ends in one buffer midway between the two pins that face each other across the
-# horizontal channel.
-set rise [lay_trunk clk_trunk $clock_port {} [list $port_x 0] [list $port_x $centre_y]]
-set centre_net [get_name [get_nets -of_objects [get_pins [lindex $rise end]/Y]]]
-set west [lay_trunk clk_west {} $west_pins [list $port_x $centre_y] [list $west_x $centre_y]]
-set east [lay_trunk clk_east {} $east_pins [list $port_x $centre_y] [list $east_x $centre_y]]
+  # Lay the trunk east along the middle channel to the column's middle
+  # From there each branch runs north or south on M7 over a partition, where no buffer can stand,
+  # to one buffer between its pair's pins. Laid through the west strip instead, the trunk's wide
+  # wires shared the strip's upright tracks with the west units and the partitions' inputs.
+  set rise [lay_trunk clk_trunk $clock_port {} [list $port_x $port_y] $turn]
+  set centre_net [get_name [get_nets -of_objects [get_pins [lindex $rise end]/Y]]]
+  set branches {}
+  dict for {side end} $trunk_ends {
+    lassign $end names pin_x channel_y
+    set head [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $names \
+      -location [list $pin_x $channel_y] -buffer_name clk_${side}_1 -net_name clk_${side}_1]
+    lappend branches [list [get_name $head]]
+    set length [expr {abs([lindex $turn 0] - $port_x) + abs($channel_y - $port_y) + abs($pin_x - [lindex $turn 0])}]
+    puts [format "trunk from the clock port to the channel of %s: %.1f um" [join $names {, }] $length]
+  }
+} else {
+  set centre_y [expr {([tcl::mathfunc::min {*}[lmap pin $partition_pins {lindex $pin 2}]] + \
+    [tcl::mathfunc::max {*}[lmap pin $partition_pins {lindex $pin 2}]]) / 2}]
+  set west_pins [lsort -unique [lmap pin $partition_pins {expr {[lindex $pin 1] < $port_x ? [lindex $pin 0] : [continue]}}]]
+  set east_pins [lsort -unique [lmap pin $partition_pins {expr {[lindex $pin 1] > $port_x ? [lindex $pin 0] : [continue]}}]]
+  set west_x [lindex [lsearch -inline -index 0 $partition_pins [lindex $west_pins 0]] 1]
+  set east_x [lindex [lsearch -inline -index 0 $partition_pins [lindex $east_pins 0]] 1]
+  puts [format "trunk from (%.3f, 0) to (%.3f, %.3f), branches to x = %.3f and %.3f um" \
+    $port_x $port_x $centre_y $west_x $east_x]
+
+  # Lay the trunk up the vertical channel, then west and east to the partitions' pins
+  # Each branch ends in one buffer midway between the two pins that face each other across the
+  # horizontal channel.
+  set rise [lay_trunk clk_trunk $clock_port {} [list $port_x 0] [list $port_x $centre_y]]
+  set centre_net [get_name [get_nets -of_objects [get_pins [lindex $rise end]/Y]]]
+  set west [lay_trunk clk_west {} $west_pins [list $port_x $centre_y] [list $west_x $centre_y]]
+  set east [lay_trunk clk_east {} $east_pins [list $port_x $centre_y] [list $east_x $centre_y]]
+  set branches [list $west $east]
+  set turn [list $port_x $centre_y]
+}
 
 # Start the register tree at the turn
-set branch_inputs [list [lindex $west 0]/A [lindex $east 0]/A]
+set branch_inputs [lmap branch $branches {string cat [lindex $branch 0] /A}]
 set register_loads {}
 foreach pin [get_pins -of_objects [get_nets $centre_net] -filter "direction == input"] {
   if {[get_full_name $pin] ni $branch_inputs} {
@@ -107,9 +146,28 @@ foreach pin [get_pins -of_objects [get_nets $centre_net] -filter "direction == i
   }
 }
 set core_root [get_name [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $register_loads \
-  -location [list $port_x $centre_y] -buffer_name clk_core_root -net_name clk_core]]
-set core_net [get_name [get_nets -of_objects [get_pins $core_root/Y]]]
-set trunk [concat $rise $west $east [list $core_root]]
+  -location $turn -buffer_name clk_core_root -net_name clk_core]]
+set top_heads [list $core_root]
+set strip_roots {}
+
+# Give each strip a root of its own at its middle, level with the turn, behind the core root
+# From the core root alone the builder's tree spread the east strip's sum registers and the west
+# strip's gated evaluator stages 94 ps apart on the extracted wires.
+if {$::env(CLOCK_ENTRY) eq "west"} {
+  set die_width [to_microns [[$block getDieArea] dx]]
+  set strip_middles [list west [expr {$strip_x / 2}] east [expr {($strip_x + $partition_width + $die_width) / 2}]]
+  set strip_loads {west {} east {}}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $core_root/Y]] -filter "direction == input"] {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x
+    dict lappend strip_loads [expr {$x < [lindex $turn 0] ? "west" : "east"}] [get_full_name $pin]
+  }
+  dict for {side loads} $strip_loads {
+    lappend strip_roots [get_name [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -load_pins $loads \
+      -location [list [dict get $strip_middles $side] [lindex $turn 1]] -buffer_name clk_core_$side -net_name clk_core_$side]]
+    puts [format "strip root of the %s strip with %d loads at x = %.1f um" $side [llength $loads] [dict get $strip_middles $side]]
+  }
+}
+set trunk [concat $rise {*}$branches $top_heads $strip_roots]
 set_dont_touch [get_cells $trunk]
 foreach buffer $trunk {
   [[[$block findInst $buffer] findITerm Y] getNet] setSigType CLOCK
@@ -119,9 +177,13 @@ foreach buffer $trunk {
 # The builder keeps the trunk, which is dont_touch, and balances the register tree, gated branches
 # included, against the partitions' insertion delay from their views. Clock gates keep their
 # place in the tree and are not copied.
+set rule_options [expr {[info exists ::env(CLOCK_NET_RULE)] ? [list -apply_ndr $::env(CLOCK_NET_RULE)] : {}}]
+if {[info exists ::env(CLOCK_SINK_DIAMETER)]} {
+  lappend rule_options -sink_clustering_max_diameter $::env(CLOCK_SINK_DIAMETER)
+}
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -no_gate_clones \
-  {*}$::env(CLOCK_TREE_OPTIONS)
+  {*}$::env(CLOCK_TREE_OPTIONS) {*}$rule_options
 set_propagated_clock [all_clocks]
 
 # Take out any buffer that the builder put on the turn
@@ -223,7 +285,7 @@ estimate_parasitics -placement
 set block_masters [list $::env(PARTITION_MASTER)]
 set block_pins [lindex [clock_sinks $clock_port] 2]
 set balance_corners {slow fast}
-set partition_heads [list [lindex $west 0] [lindex $east 0]]
+set partition_heads [lmap branch $branches {lindex $branch 0}]
 set top_probe [get_pins $core_root/Y]
 set top_offset [dict create]
 foreach corner $balance_corners {
@@ -249,12 +311,12 @@ proc format_gaps {gaps} {
 
 # Apply a remedy to one side, or take it back
 proc side_cells {side} {
-  global core_root partition_heads
-  return [expr {$side eq "top" ? [list $core_root] : $partition_heads}]
+  global top_heads partition_heads
+  return [expr {$side eq "top" ? $top_heads : $partition_heads}]
 }
 
 proc apply_remedy {side kind value {offset 0}} {
-  global block port_x centre_y
+  global block turn
   set cells [side_cells $side]
   switch $kind {
     size {
@@ -263,8 +325,15 @@ proc apply_remedy {side kind value {offset 0}} {
       }
     }
     head {
+      # Put the buffer down the vertical channel from the turn, or east along the middle channel
+      lassign $turn turn_x turn_y
+      if {$::env(CLOCK_ENTRY) eq "west"} {
+        set location [list [expr {$turn_x + $offset}] $turn_y]
+      } else {
+        set location [list $turn_x [expr {$turn_y - $offset}]]
+      }
       set ::balance_head [get_name [insert_buffer -buffer_cell $value -load_pins [lmap cell $cells {string cat $cell /A}] \
-        -location [list $port_x [expr {$centre_y - $offset}]] -buffer_name clk_balance_$side -net_name clk_balance_$side]]
+        -location $location -buffer_name clk_balance_$side -net_name clk_balance_$side]]
     }
     tap {
       set ::tapped_from [dict create]
@@ -320,6 +389,19 @@ foreach buffer [lrange $rise 0 end-1] {
   lappend early_nets [get_name [get_nets -of_objects [get_pins $buffer/Y]]]
 }
 set early_nets [lrange $early_nets end-1 end]
+# Follow the trunk back from the turn instead, since the builder buffers the long wires of the
+# narrow top's trunk and the nets that the trunk buffers drove no longer reach the turn.
+if {$::env(CLOCK_ENTRY) eq "west"} {
+  set early_nets {}
+  set pin [get_pins [lindex $rise end]/A]
+  while {[llength $early_nets] < 2} {
+    set net [get_nets -of_objects $pin]
+    set early_nets [linsert $early_nets 0 [get_name $net]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} break
+    set pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  }
+}
 set gaps [balance_gaps]
 set earlier [expr {[lindex $gaps 0] > 0 ? "top" : "partitions"}]
 set later [expr {$earlier eq "top" ? "partitions" : "top"}]
@@ -351,7 +433,7 @@ proc describe_remedy {remedy} {
 }
 
 # Try each remedy, when the gap is over the tolerance at either corner
-unset_dont_touch [get_cells [concat [list $core_root] $partition_heads]]
+unset_dont_touch [get_cells [concat $top_heads $partition_heads]]
 puts "balance: gap [format_gaps $gaps] before the step"
 set baseline $gaps
 set best [list [worse_gap $gaps] {} $gaps]
@@ -385,7 +467,7 @@ if {[llength $remedy]} {
 } else {
   puts "balance: kept the tree as built"
 }
-set balanced [concat [list $core_root] $partition_heads]
+set balanced [concat $top_heads $partition_heads]
 if {[llength [get_cells -quiet clk_balance_*]]} {
   lappend balanced {*}[get_name [get_cells clk_balance_*]]
 }
@@ -716,6 +798,8 @@ dict for {net times} $arrivals {
   if {![llength $driver]} continue
   set leaf [get_cells -of_objects $driver]
   if {![string match $::env(CLOCK_BUFFER_MASTERS) [get_property $leaf ref_name]]} continue
+  # Leave a delay macro's own buffer, which is held and clocks no register
+  if {[[sta::sta_to_db_inst $leaf] isDoNotTouch]} continue
   set before [expr {max(abs($slow_offset), abs($fast_offset))}]
   set cells $::env(CLOCK_BALANCE_CELLS)
   set delay [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins [get_full_name $leaf]/A] \
