@@ -83,16 +83,17 @@ def read_m9_straps(text, scale):
     return straps
 
 
-def generate_map(width, height, pad):
-    # Centre the largest grid of whole pads on the die, rails alternating by column
+def generate_map(width, height, pad, rails_by):
+    # Centre the largest grid of whole pads on the die, rails alternating by column, or along the
+    # rows of every column
     columns = int((width - pad) // PITCH_UM) + 1
     rows = int((height - pad) // PITCH_UM) + 1
     first_x = round((width - (columns - 1) * PITCH_UM) / 2, 3)
     first_y = round((height - (rows - 1) * PITCH_UM) / 2, 3)
     pads = []
     for column in range(columns):
-        rail = RAILS[column % 2]
         for row in range(rows):
+            rail = RAILS[(column + (row if rails_by == "rows" else 0)) % 2]
             name = f"BUMP_C{column:02d}_R{row:02d}"
             pads.append(Pad(name, rail, round(first_x + column * PITCH_UM, 3),
                             round(first_y + row * PITCH_UM, 3)))
@@ -133,18 +134,24 @@ def pad_columns(pads, pad):
     return columns
 
 
-def check_map(pads, width, height, pad):
+def check_map(pads, width, height, pad, rails_by):
     errors = []
     half = pad / 2
 
-    # Check every strap column for a single rail
+    # Check every strap column for a single rail, or for rails alternating along its rows
     columns = pad_columns(pads, pad)
     for column in columns:
         counts = {rail: sum(1 for each in column if each.rail == rail) for rail in RAILS}
-        if all(counts.values()):
+        if rails_by == "columns" and all(counts.values()):
             mixed = ", ".join(each.name for each in column[:4])
             errors.append(f"M9 strap at x = {column[0].x:.3f} um would carry pads of both rails "
                           f"(VDD {counts['VDD']}, VSS {counts['VSS']}: {mixed} ...)")
+        if rails_by == "rows":
+            ordered = sorted(column, key=lambda each: each.y)
+            for lower, upper in zip(ordered, ordered[1:]):
+                if lower.rail == upper.rail:
+                    errors.append(f"pads {lower.name} and {upper.name} of the column at x = "
+                                  f"{column[0].x:.3f} um stand next to each other on {lower.rail}")
 
     # Check that every pad lies inside the die
     for each in pads:
@@ -180,8 +187,9 @@ def summarize(columns, width, height):
           f"{height - rows[-1]:.3f} um from the north edge")
 
 
-def place_sources(columns, straps, pad):
+def place_sources(columns, straps, pad, rails_by):
     # Put feed points on every own-rail strap under each pad, spread over the pad's height
+    # Where every column carries both rails, the other rail's straps pass under a pad unconnected.
     errors = []
     sources = defaultdict(list)
     half = pad / 2
@@ -195,7 +203,7 @@ def place_sources(columns, straps, pad):
             own = [strap for strap in under if strap["rail"] == each.rail
                    and each.x - half <= strap["x"] <= each.x + half
                    and strap["low"] <= each.y - half and strap["high"] >= each.y + half]
-            if foreign:
+            if foreign and rails_by == "columns":
                 errors.append(f"{each.rail} pad {each.name} at x = {each.x:.3f} um lies over a "
                               f"{foreign[0]['rail']} strap at x = {foreign[0]['x']:.3f} um")
                 break
@@ -251,6 +259,8 @@ def main():
     outline.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die size in um")
     parser.add_argument("--bumps", help="check this bump list instead of generating one")
     parser.add_argument("--pad", type=float, default=PAD_UM, help="pad size in um")
+    parser.add_argument("--rails-by", choices=("columns", "rows"), default="columns",
+                        help="rails alternating by column, or along the rows of every column")
     parser.add_argument("--list", help="bump list to write (CSV)")
     parser.add_argument("--table", help="bump table with the pad size to write (CSV), for the hand-off")
     parser.add_argument("--sources", help="feed points to write (TOML), needs --def with an M9 grid")
@@ -275,7 +285,7 @@ def main():
             print(f"bump map: reading {args.bumps}")
             pads = read_map(args.bumps)
         else:
-            pads = generate_map(width, height, args.pad)
+            pads = generate_map(width, height, args.pad, args.rails_by)
             origin = origin or f"a die of {width} x {height} um"
     except (InputError, record_paths.PathError) as error:
         print(f"bump map: ERROR: {error}", file=sys.stderr)
@@ -283,13 +293,16 @@ def main():
 
     # Check the map before anything is written
     print(f"bump map: checking {len(pads)} pads of {args.pad:g} um")
-    errors, columns = check_map(pads, width, height, args.pad)
+    errors, columns = check_map(pads, width, height, args.pad, args.rails_by)
     summarize(columns, width, height)
     if errors:
         for error in errors:
             print(f"bump map: FAIL: {error}", file=sys.stderr)
         return 1
-    print("bump map: every column is on one rail, every pad inside the die, rails balanced")
+    if args.rails_by == "rows":
+        print("bump map: rails alternate along every column, every pad inside the die, rails balanced")
+    else:
+        print("bump map: every column is on one rail, every pad inside the die, rails balanced")
 
     # Write the bump list
     if args.list:
@@ -307,7 +320,7 @@ def main():
             print("bump map: FAIL: no M9 straps in the layout, so no feed points can be placed",
                   file=sys.stderr)
             return 1
-        errors, sources, offsets = place_sources(columns, straps, args.pad)
+        errors, sources, offsets = place_sources(columns, straps, args.pad, args.rails_by)
         if errors:
             for error in errors:
                 print(f"bump map: FAIL: {error}", file=sys.stderr)

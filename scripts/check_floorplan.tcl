@@ -42,6 +42,27 @@ proc read_limit {path key} {
   return $value
 }
 
+# Read the ceiling of one goal figure of the limits
+proc read_goal {path figure} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set goals {}
+  foreach line $lines {
+    if {[regexp {^\s*\[} $line]} {
+      lappend goals [regexp {^\s*\[\[goal\]\]} $line] "" ""
+    } elseif {[llength $goals] && [regexp {^\s*(figure|max)\s*=\s*"?([^"\s]+)"?\s*$} $line -> key value]} {
+      lset goals [expr {[llength $goals] - ($key eq "figure" ? 2 : 1)}] $value
+    }
+  }
+  foreach {is_goal name value} $goals {
+    if {$is_goal && $name eq $figure && [string is double -strict $value]} {
+      return $value
+    }
+  }
+  error "no goal $figure with a max in $path"
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -117,6 +138,10 @@ proc fanin_through_buffers {net} {
 # Open the placed design
 set settings [read_settings $::env(CHECK_SETTINGS)]
 set level [dict get $settings DESIGN_NAME]
+set arrangement [expr {[dict exists $settings PARTITION_ARRANGEMENT] ? [dict get $settings PARTITION_ARRANGEMENT] : "rows"}]
+if {$arrangement ni {rows column}} {
+  error "unknown PARTITION_ARRANGEMENT $arrangement"
+}
 source $::env(FLOW_DIR)/kit.tcl
 read_kit_lefs
 read_def $::env(CHECK_DEF)
@@ -205,7 +230,7 @@ verdict [expr {$project_utilization >= $target_utilization + [lindex $utilizatio
 
 # Macros never rotate, and only the top may mirror them about y
 foreach inst $macros {
-  set allowed [expr {$level eq "bkr_top" ? {R0 MY} : {R0}}]
+  set allowed [expr {$level eq "bkr_top" && $arrangement eq "rows" ? {R0 MY} : {R0}}]
   if {[lsearch -exact $allowed [$inst getOrient]] < 0} {
     verdict 0 "macro [$inst getName] is [$inst getOrient], allowed $allowed"
   }
@@ -245,6 +270,97 @@ if {$level eq "bkr_layer"} {
     set strip_uy [expr {min($strip_uy, [$box yMin])}]
   }
   puts [format "logic strip %.2f um high" [microns [expr {$strip_uy - $strip_ly}]]]
+} elseif {$arrangement eq "column"} {
+  # Outline against the slot and the die area goal
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  set die_area [expr {$die_width * $die_height}]
+  set width_limit [dict get $settings DIE_WIDTH_MAX]
+  set area_limit [read_goal $::env(CHECK_LIMITS) die_area_um2]
+  puts [format "die %.3f x %.3f um, %.0f um2, aspect %.2f (width over height)" \
+    $die_width $die_height $die_area [expr {$die_width / $die_height}]]
+  verdict [expr {$die_width <= $width_limit}] [format "die width %.3f um, slot at most %s um" $die_width $width_limit]
+  verdict [expr {$die_area <= $area_limit}] [format "die area %.0f um2, goal at most %s um2" $die_area $area_limit]
+
+  # Four partitions in one column, R0 and MX from the south, each pair facing across a channel
+  verdict [expr {[llength $partitions] == 4}] "[llength $partitions] partitions"
+  set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $partitions]
+  set column_x [lsort -unique -integer [lmap inst $column {[$inst getBBox] xMin}]]
+  verdict [expr {[llength $column_x] == 1}] \
+    "partitions stand at x = [join [lmap x $column_x {format %.3f [microns $x]}] {, }] um"
+  foreach inst $column orientation {R0 MX R0 MX} {
+    if {$inst ne ""} {
+      verdict [expr {[$inst getOrient] eq $orientation}] "[$inst getName] is [$inst getOrient], wanted $orientation"
+    }
+  }
+  if {[llength $column]} {
+    verdict [expr {[[[lindex $column 0] getBBox] yMin] == [$core yMin]}] "[[lindex $column 0] getName] stands on the south core edge"
+    verdict [expr {[[[lindex $column end] getBBox] yMax] == [$core yMax]}] "[[lindex $column end] getName] stands on the north core edge"
+  }
+
+  # Channels from south to north, the middle one 4 + 8k rows
+  set channel_limit [expr {min($max_channel_width, [dict get $settings CHANNEL_WIDTH])}]
+  set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+  set channels {}
+  foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+    set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+    lappend channels $gap
+    verdict [expr {$gap > 0 && [microns $gap] <= $channel_limit}] [format "channel between %s and %s %.2f um, at most %s um" \
+      [$lower getName] [$upper getName] [microns $gap] $channel_limit]
+  }
+  if {[llength $channels] == 3} {
+    set middle [lindex $channels 1]
+    set middle_rows [expr {double($middle) / $row_dbu}]
+    verdict [expr {$middle % $row_dbu == 0 && ($middle / $row_dbu - 4) % 8 == 0}] \
+      [format "middle channel %.2f rows, 4 + 8k wanted" $middle_rows]
+  }
+  puts "channels from south to north: [join [lmap gap $channels {format %.2f [microns $gap]}] {, }] um"
+
+  # Every partition's M4 pins on the top's M4 tracks
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set tracks [$block findTrackGrid $m4]
+  if {$tracks eq "NULL" || $tracks eq ""} {
+    error "the layout has no M4 tracks"
+  }
+  lassign [$tracks getGridPatternY 0] track_origin track_count track_pitch
+  set pin_centers {}
+  if {[llength $column]} {
+    set partition_master [[lindex $column 0] getMaster]
+    foreach term [$partition_master getMTerms] {
+      foreach pin [$term getMPins] {
+        foreach shape [$pin getGeometry] {
+          if {[$shape getTechLayer] eq $m4} {
+            lappend pin_centers [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          }
+        }
+      }
+    }
+    set partition_height [$partition_master getHeight]
+  }
+  verdict [expr {[llength $pin_centers] > 0}] "[llength $pin_centers] M4 pin shapes in the partition's view"
+  foreach inst $column {
+    set bottom [[$inst getBBox] yMin]
+    set flipped [expr {[$inst getOrient] in {MX R180}}]
+    set residues {}
+    foreach center $pin_centers {
+      set pin_y [expr {$flipped ? $bottom + $partition_height - $center : $bottom + $center}]
+      lappend residues [expr {($pin_y - $track_origin) % $track_pitch}]
+    }
+    set off [llength [lsearch -all -not -exact $residues 0]]
+    verdict [expr {$off == 0}] "[$inst getName]: $off M4 pins off the tracks, residues [lsort -unique -integer $residues] dbu"
+  }
+
+  # Delay macros in one column along the east edge, in the east strip
+  set macro_x [lsort -unique -integer [lmap inst $macros {[$inst getBBox] xMax}]]
+  verdict [expr {[llength $macro_x] == 1 && [lindex $macro_x 0] == [$core xMax]}] \
+    "delay macros end at x = [join [lmap x $macro_x {format %.3f [microns $x]}] {, }] um, east core edge at [format %.3f [microns [$core xMax]]] um"
+  foreach inst $macros {
+    if {[[$inst getBBox] xMin] < $block_ux} {
+      verdict 0 "delay macro [$inst getName] lies outside the east strip"
+    }
+  }
+  puts [format "west strip %.2f um, east strip %.2f um" \
+    [microns [expr {$block_lx - [$core xMin]}]] [microns [expr {[$core xMax] - $block_ux}]]]
 } else {
   # Four partitions in two rows, the north row mirrored, with narrow channels
   verdict [expr {[llength $partitions] == 4}] "[llength $partitions] partitions"
@@ -312,6 +428,13 @@ if {$level eq "bkr_layer"} {
     north {^(clk|rst_n|bist_|scan_)}
   }
   set centred {clk rst_n}
+} elseif {$arrangement eq "column"} {
+  set sides {
+    west  {^(in_|clk$)}
+    east  {^out_}
+    south {^(rst_n|tck|tms|tdi|trst_n|tdo|scan_|test_mode)}
+  }
+  set centred {clk}
 } else {
   set sides {
     west  {^in_}
@@ -368,11 +491,28 @@ foreach bterm [$block getBTerms] {
       incr misplaced
     }
   }
+  if {$arrangement eq "column" && $edge eq "south" && [$box xMax] > $block_lx && [$box xMin] < $block_ux} {
+    puts [format "  %s at x %.3f um lies along a partition's south edge, not at a strip's end" $name [microns [$box xMin]]]
+    incr misplaced
+  }
+  if {$arrangement eq "column" && $edge eq "east"} {
+    foreach inst $macros {
+      set macro_box [$inst getBBox]
+      if {[$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
+        puts [format "  %s at y %.3f um stands beside delay macro %s" $name [microns [$box yMin]] [$inst getName]]
+        incr misplaced
+      }
+    }
+  }
   if {$name in $centred} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$level eq "bkr_layer"} {
       set offset [microns [expr {abs($x - ([$die xMin] + [$die xMax]) / 2)}]]
       verdict [expr {$offset <= $middle_tolerance}] [format "$name %.2f um from the middle of the north edge" $offset]
+    } elseif {$arrangement eq "column"} {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set offset [microns [expr {abs($y - ([$die yMin] + [$die yMax]) / 2)}]]
+      verdict [expr {$offset <= $middle_tolerance}] [format "$name %.2f um from the middle of the west edge" $offset]
     } else {
       verdict [expr {$x > $west_column_ux && $x < $east_column_lx}] \
         [format "$name at x %.2f um, below the vertical channel" [microns $x]]
@@ -494,6 +634,8 @@ foreach row [$block getRows] {
       set region "west strip"
     } elseif {$centre > $block_ux} {
       set region "east strip"
+    } elseif {$arrangement eq "column"} {
+      set region "channels"
     } elseif {[$box yMin] >= $south_top && [$box yMax] <= $north_bottom} {
       set region "horizontal channel"
     } else {

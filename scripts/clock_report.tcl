@@ -171,8 +171,49 @@ proc report_clock_tree {file clock corners} {
         [expr {$block_mean - [lindex [spread $register_values] 1]}]]
     }
   }
+  if {[llength $blocks]} {
+    puts $out ""
+    puts $out "Trunk from the clock port to each partition's clock pin, along the cells that drive it"
+    foreach pin $blocks {
+      lassign [trunk_length $pin] cells length
+      puts $out [format "  %-34s %3d cells %8.1f um" [get_full_name $pin] $cells $length]
+    }
+  }
   close $out
   puts "wrote $file"
+}
+
+# Sum the Manhattan distances from a clock pin back to the port, hop by hop
+proc trunk_length {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set length 0.0
+  set cells 0
+  while 1 {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      set port [lindex [$net getBTerms] 0]
+      set box [$port getBBox]
+      set length [expr {$length + abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      break
+    }
+    set box [$driver getBBox]
+    set length [expr {$length + abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    incr cells
+    set iterm [[$driver getInst] findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      break
+    }
+  }
+  return [list $cells [expr {$length / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
 # Run as a report on a saved layout
