@@ -34,6 +34,7 @@ help:
 	@echo "make early-layer early-top  constraints and taps of the placed levels"
 	@echo "make picture-layer picture-top  layout pictures in doc/images"
 	@echo "make scan-layer scan-top  scan shift through every chain of the placed levels"
+	@echo "make scan-narrow   scan shift through every chain of the narrow top's final layout"
 	@echo "make gate-assert-selftest  the clock gate's assertion on an unreset enable, in the four-state simulator"
 	@echo "make bumps         bump list and supply feed points of the top, from its placed layout"
 	@echo "make bumps-selftest  the bump map check on bad maps in tests/cases"
@@ -42,20 +43,40 @@ help:
 	@echo "make clock-report-top  clock latency and skew of the routed top, partitions included"
 	@echo "make signoff-top   the whole sign-off of the routed top"
 	@echo "make signoff-top-1250  the top's sign-off at the 1.25 GHz grade, on the same layout"
-	@echo "make grade-limits  the 1.25 GHz grade's limits of both levels against the locked limits"
+	@echo "make place-narrow  floorplan and placement of the narrow top, against the partition's views"
+	@echo "make check-narrow  floorplan check of the placed narrow top"
+	@echo "make early-narrow  constraints and taps of the placed narrow top"
+	@echo "make picture-narrow  layout picture of the narrow top in doc/images"
+	@echo "make bumps-narrow  bump list and supply feed points of the narrow top, from its placed layout"
+	@echo "make bump-sources-narrow  the committed supply feed points of the narrow top, from its final layout"
+	@echo "make route-narrow  clock tree, routing and GDS of the narrow top, against the routed partition"
+	@echo "make clock-report-narrow  clock latency and skew of the routed narrow top, partitions included"
+	@echo "make signoff-narrow  the whole sign-off of the routed narrow top"
+	@echo "make signoff-narrow-1250  the narrow top's sign-off at the 1.25 GHz grade, on the same layout"
+	@echo "make grade-limits  the 1.25 GHz grade's limits of both levels against the locked limits, and"
+	@echo "                   the narrow top's limits of each grade against the top's"
 	@echo "make grade-limits-selftest  the limits comparison on the cases in tests/cases/limits"
 	@echo "make drc-macro-pins  the flow's DRC deck around each ring macro of the routed top, pins drawn"
+	@echo "make drc-macro-pins-narrow  the same on the routed narrow top"
 	@echo "make flat-timing flat-timing-1250  flat timing of the top with its partitions, at each grade"
+	@echo "make flat-timing-narrow flat-timing-narrow-1250  the same for the narrow top"
 	@echo "make macro-timing  worst setup and hold at the macro pins of both routed levels"
 	@echo "make macro-timing-1250  the same at the 1.25 GHz grade"
+	@echo "make macro-timing-narrow macro-timing-narrow-1250  the same at the narrow top, at each grade"
 	@echo "make ir-sum ir-sum-1250  supply drop of both levels added, at each grade's power"
+	@echo "make ir-sum-narrow ir-sum-narrow-1250  the same with the narrow top"
 	@echo "make bypass-gates-top  the bypass bench on the top's final netlist, then its BIST case with"
 	@echo "                   bit 42 of a delay macro's write data forced to 1 and to 0, which must fail"
-	@echo "make signoff       both levels to GDS, their sign-off runs at both grades, flat timing, drop sum,"
-	@echo "                   scan shift, floorplan checks and the bypass bench on the top's final netlist"
+	@echo "make bypass-gates-narrow  the same on the narrow top's final netlist"
+	@echo "make signoff       the partition, the top and the narrow top to GDS, their sign-off runs at both"
+	@echo "                   grades, flat timing, drop sum, scan shift, floorplan checks and the bypass"
+	@echo "                   bench on both tops' final netlists"
 	@echo "make size-table    doc/size.rst, cells and area by unit from the final netlists"
 	@echo "make census        cells by class, repair buffers, clock, power and slack of a build's layouts"
 	@echo "make pin-table     doc/pins.rst, the top's pins from its final layout"
+	@echo "make pin-table-narrow size-table-narrow  doc/pins_narrow.rst and doc/size_narrow.rst, from the"
+	@echo "                   narrow top's final layout"
+	@echo "make check-narrow-selftest  the narrow top's floorplan check on bad layouts made from its own"
 	@echo "make scan-report   registers on and off the scan chains of the final netlists"
 	@echo "make gating-report flops behind a clock gate and ungated register groups of both final netlists"
 	@echo "make spare-selftest  spare cells in the size table and the gating report, on a small netlist"
@@ -63,14 +84,15 @@ help:
 	@echo "make frozen BASE_DEF=DEF CHANGED=DEF  the sign-off command's frozen check of a metal-only change"
 	@echo "make mask-list-selftest  the mask list on small layouts, one with a moved cell"
 	@echo "make hold-causes   launch, capture and need of the repair buffers of both final layouts"
-	@echo "make handoff       hand-off views of both levels from the signed-off layouts, their check"
-	@echo "                   and runs/handoff-manifest.txt"
+	@echo "make handoff       hand-off views of both levels and of the narrow top from the signed-off"
+	@echo "                   layouts, their check and runs/handoff-manifest.txt"
 	@echo "make grade-sdc     each mode's constraints as the timer holds them, fast grade against standard"
 	@echo "                   and standard against release 1.3, and runs/constraints-1.4.rst"
 	@echo "make grade-sdc-selftest  the constraints comparison on the cases in tests/cases/sdc"
 	@echo "make figures       runs/figures.rst, the targets table's figures from the final layouts and"
 	@echo "                   the four whole sign-off runs, both levels at both grades"
-	@echo "make test-port-slew  worst slew on the test ports' trees of both final layouts"
+	@echo "make test-port-slew  worst slew on the test ports' trees of the final layouts of both levels"
+	@echo "                   and of the narrow top"
 	@echo "make test-port-slew-selftest  the test port slew check on its failing cases"
 
 # Reference model
@@ -180,10 +202,65 @@ signoff-top-1250: route-top
 	  { echo "signoff-top-1250: $(TOP_SOURCES) differs from the final grid, run make bump-sources"; exit 1; }
 	$(SIGNOFF) run signoff/bkr_top_1250.toml -j $(JOBS) --out build/signoff/top_full_1250
 
+# Narrow top
+# The flow level bkr_top_narrow lays out the same bkr_top module in a narrow outline, against the
+# released partition's views, in build/pnr/bkr_top_narrow.
+.PHONY: place-narrow check-narrow picture-narrow early-narrow bumps-narrow bump-sources-narrow route-narrow \
+  clock-report-narrow signoff-narrow signoff-narrow-1250
+
+place-narrow: synth-layer synth-top
+	$(MAKE) -f tools/flow.mk LEVEL=bkr_top_narrow place
+
+check-narrow:
+	$(MAKE) -f tools/flow.mk LEVEL=bkr_top_narrow check
+
+picture-narrow:
+	$(MAKE) -f tools/flow.mk LEVEL=bkr_top_narrow picture
+
+early-narrow: place-narrow
+	$(SIGNOFF) run signoff/bkr_top_narrow.toml -j $(JOBS) --early build/pnr/bkr_top_narrow/6_detail_place.def \
+	  --out build/signoff/early_narrow
+
+# Bump map of the narrow top
+NARROW_DEF ?= build/pnr/bkr_top_narrow/6_detail_place.def
+NARROW_FINAL_DEF = build/pnr/bkr_top_narrow/final.def
+NARROW_BUMPS = build/bumps_narrow
+NARROW_SOURCES = signoff/bkr_top_narrow.sources.toml
+
+bumps-narrow:
+	$(PYTHON) scripts/bump_map.py --def $(NARROW_DEF) --rails-by rows --list $(NARROW_BUMPS)/bumps.csv \
+	  --sources $(NARROW_BUMPS)/power_sources.toml
+
+bump-sources-narrow:
+	$(MAKE) bumps-narrow NARROW_DEF=$(NARROW_FINAL_DEF)
+	cp $(NARROW_BUMPS)/power_sources.toml $(NARROW_SOURCES)
+
+# Route the narrow top and sign it off at both grades, as the top
+route-narrow: place-narrow
+	$(MAKE) -f tools/flow.mk LEVEL=bkr_top_narrow final gds
+
+clock-report-narrow:
+	$(MAKE) -f tools/flow.mk LEVEL=bkr_top_narrow clock_report
+
+signoff-narrow: route-narrow
+	$(MAKE) bumps-narrow NARROW_DEF=$(NARROW_FINAL_DEF)
+	@cmp -s $(NARROW_BUMPS)/power_sources.toml $(NARROW_SOURCES) || \
+	  { echo "signoff-narrow: $(NARROW_SOURCES) differs from the final grid, run make bump-sources-narrow"; exit 1; }
+	$(SIGNOFF) run signoff/bkr_top_narrow.toml -j $(JOBS) --out build/signoff/narrow_full
+
+NARROW_BUMPS_1250 = build/bumps_narrow_1250
+
+signoff-narrow-1250: route-narrow
+	$(PYTHON) scripts/bump_map.py --def $(NARROW_FINAL_DEF) --rails-by rows --list $(NARROW_BUMPS_1250)/bumps.csv \
+	  --sources $(NARROW_BUMPS_1250)/power_sources.toml
+	@cmp -s $(NARROW_BUMPS_1250)/power_sources.toml $(NARROW_SOURCES) || \
+	  { echo "signoff-narrow-1250: $(NARROW_SOURCES) differs from the final grid, run make bump-sources-narrow"; exit 1; }
+	$(SIGNOFF) run signoff/bkr_top_narrow_1250.toml -j $(JOBS) --out build/signoff/narrow_full_1250
+
 # Reject each bad map by its own check, exit status 1 and message
 define bump_reject
-	@echo "bumps-selftest: $(1) must be rejected"
-	@$(PYTHON) scripts/bump_map.py --die 200 100 --bumps tests/cases/bumps_$(1).csv \
+	@echo "bumps-selftest: $(1) $(3) must be rejected"
+	@$(PYTHON) scripts/bump_map.py --die 200 100 --bumps tests/cases/bumps_$(1).csv $(3) \
 	  > build/bumps/selftest_$(1).log 2>&1; status=$$?; cat build/bumps/selftest_$(1).log; \
 	  if [ $$status -ne 1 ] || ! grep -q "FAIL: .*$(2)" build/bumps/selftest_$(1).log; then \
 	    echo "bumps-selftest: FAIL, $(1) was not rejected for: $(2)"; exit 1; fi
@@ -192,16 +269,22 @@ endef
 bumps-selftest:
 	@mkdir -p build/bumps
 	$(call bump_reject,checkerboard,would carry pads of both rails)
+	$(call bump_reject,columns,stand next to each other on,--rails-by rows)
 	$(call bump_reject,outside,lies outside the die)
 	$(call bump_reject,unbalanced,rails are unbalanced)
 	@echo "bumps-selftest: columns must be accepted"
 	$(PYTHON) scripts/bump_map.py --die 200 100 --bumps tests/cases/bumps_columns.csv
+	@echo "bumps-selftest: the checkerboard must be accepted with rails along the rows"
+	$(PYTHON) scripts/bump_map.py --die 200 100 --bumps tests/cases/bumps_checkerboard.csv --rails-by rows
 	@echo "bumps-selftest: PASS"
 
 # Limits of the 1.25 GHz grade against the locked limits of each level
+# The narrow top's limits of each grade must equal the top's, comments aside.
 grade-limits:
 	$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_layer.limits.toml --fast signoff/bkr_layer_1250.limits.toml
 	$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_top.limits.toml --fast signoff/bkr_top_1250.limits.toml
+	$(PYTHON) scripts/grade_limits.py --source signoff/bkr_top.limits.toml --copy signoff/bkr_top_narrow.limits.toml
+	$(PYTHON) scripts/grade_limits.py --source signoff/bkr_top_1250.limits.toml --copy signoff/bkr_top_narrow_1250.limits.toml
 
 # Reject each bad limits file, naming the key that differs
 define grade_reject
@@ -214,11 +297,21 @@ endef
 
 GRADE_LIMITS_OUT ?= build/grade_limits
 
+# Reject a copy of the top's limits with one key changed
+define copy_reject
+	@echo "grade-limits-selftest: $(1) must be rejected"
+	@$(PYTHON) scripts/grade_limits.py --source signoff/bkr_top.limits.toml --copy tests/cases/limits/$(1).toml \
+	  > $(GRADE_LIMITS_OUT)/$(1).log 2>&1; status=$$?; cat $(GRADE_LIMITS_OUT)/$(1).log; \
+	  if [ $$status -ne 1 ] || ! grep -qF "FAIL $(2):" $(GRADE_LIMITS_OUT)/$(1).log; then \
+	    echo "grade-limits-selftest: FAIL, $(1) was not rejected for $(2)"; exit 1; fi
+endef
+
 grade-limits-selftest:
 	@mkdir -p $(GRADE_LIMITS_OUT)
 	$(call grade_reject,top_uncertainty,timing.clock[0].uncertainty_ns)
 	$(call grade_reject,top_period,timing.clock[0].period_ns)
 	$(call grade_reject,top_power_missing,power.macro_mw)
+	$(call copy_reject,narrow_die_area,goal[1].max)
 	@echo "grade-limits-selftest: top_good must be accepted"
 	$(PYTHON) scripts/grade_limits.py --locked signoff/bkr_top.limits.toml --fast tests/cases/limits/top_good.toml
 	@echo "grade-limits-selftest: PASS"
@@ -253,6 +346,18 @@ FLAT_1250 = FLAT_GRADE=_1250 FLAT_LAYER_OUT=build/signoff/layer_full_1250 FLAT_T
 
 flat-timing-1250:
 	$(MAKE) flat-timing $(FLAT_1250) FLAT_DIR=build/flat_1250
+
+# Flat timing of the narrow top with the partition, on the narrow top's sign-off runs of each grade
+.PHONY: flat-timing-narrow flat-timing-narrow-1250 macro-timing-narrow macro-timing-narrow-1250 \
+  ir-sum-narrow ir-sum-narrow-1250
+FLAT_NARROW = FLAT_TOP_OUT=build/signoff/narrow_full
+FLAT_NARROW_1250 = FLAT_GRADE=_1250 FLAT_LAYER_OUT=build/signoff/layer_full_1250 FLAT_TOP_OUT=build/signoff/narrow_full_1250
+
+flat-timing-narrow:
+	$(MAKE) flat-timing $(FLAT_NARROW) FLAT_DIR=build/flat_narrow
+
+flat-timing-narrow-1250:
+	$(MAKE) flat-timing $(FLAT_NARROW_1250) FLAT_DIR=build/flat_narrow_1250
 
 # Flat timing of the placed levels, with wires estimated from the placement
 # The placed levels have no clock tree yet, so their clocks stay ideal.
@@ -292,6 +397,14 @@ macro-timing:
 macro-timing-1250:
 	$(MAKE) macro-timing $(FLAT_1250) MACRO_DIR=build/macro_timing_1250
 
+# The narrow top's macro pins at each grade
+# The partition's layout is the released one, which make macro-timing already times.
+macro-timing-narrow:
+	$(MAKE) macro-timing MACRO_LEVELS=bkr_top $(FLAT_NARROW) MACRO_DIR=build/macro_timing_narrow
+
+macro-timing-narrow-1250:
+	$(MAKE) macro-timing MACRO_LEVELS=bkr_top $(FLAT_NARROW_1250) MACRO_DIR=build/macro_timing_narrow_1250
+
 # Supply drop of both levels added, against the specification's limit
 IR_LAYER_REPORT ?= build/signoff/layer_full/report.json
 IR_TOP_REPORT ?= build/signoff/top_full/report.json
@@ -306,33 +419,54 @@ ir-sum-1250:
 	$(PYTHON) scripts/ir_sum.py --layer $(IR_LAYER_REPORT_1250) --top $(IR_TOP_REPORT_1250) \
 	  --layer-limits signoff/bkr_layer_1250.limits.toml --top-limits signoff/bkr_top_1250.limits.toml
 
+# The same with the narrow top
+IR_NARROW_REPORT ?= build/signoff/narrow_full/report.json
+IR_NARROW_REPORT_1250 ?= build/signoff/narrow_full_1250/report.json
+
+ir-sum-narrow:
+	$(PYTHON) scripts/ir_sum.py --layer $(IR_LAYER_REPORT) --top $(IR_NARROW_REPORT) \
+	  --top-limits signoff/bkr_top_narrow.limits.toml
+
+ir-sum-narrow-1250:
+	$(PYTHON) scripts/ir_sum.py --layer $(IR_LAYER_REPORT_1250) --top $(IR_NARROW_REPORT_1250) \
+	  --layer-limits signoff/bkr_layer_1250.limits.toml --top-limits signoff/bkr_top_narrow_1250.limits.toml
+
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
 SIGNOFF_STEPS = grade-limits flat-timing flat-timing-1250 macro-timing macro-timing-1250 ir-sum ir-sum-1250 \
-  drc-macro-pins scan-layer scan-top check-layer check-top bypass-gates-top
-SIGNOFF_PARALLEL_JOBS ?= 6
+  drc-macro-pins scan-layer scan-top check-layer check-top bypass-gates-top \
+  flat-timing-narrow flat-timing-narrow-1250 macro-timing-narrow macro-timing-narrow-1250 ir-sum-narrow \
+  ir-sum-narrow-1250 drc-macro-pins-narrow scan-narrow check-narrow check-narrow-selftest bypass-gates-narrow \
+  test-port-slew
+SIGNOFF_CORES ?= 12
 SIGNOFF_LOGS = build/signoff/make
 
-# Both layouts, then both grades' partition runs side by side, then both grades' top runs, then the
-# checks that read their layouts and sign-off runs
-# The runs side by side are told that the layout is made (make -o), so that they do not start the
-# layout's own make twice at once. Each top waits for both partition runs, since it reads the report
-# of its own grade's partition run.
+# The three layouts, then both grades' partition runs side by side, then both tops' runs at both
+# grades side by side, then the checks that read their layouts and sign-off runs
+# The runs side by side are told that their layouts are made (make -o), so that they do not start a
+# layout's own make twice at once, and share the cores. Each top waits for both partition runs,
+# since it reads the report of its own grade's partition run.
 signoff:
 	@failed=""; \
 	echo "signoff: route-layer"; \
 	$(MAKE) route-layer || failed="$$failed route-layer"; \
 	echo "signoff: route-top"; \
 	$(MAKE) route-top || failed="$$failed route-top"; \
+	echo "signoff: route-narrow"; \
+	$(MAKE) route-narrow || failed="$$failed route-narrow"; \
 	mkdir -p $(SIGNOFF_LOGS); \
-	for pair in "signoff-layer signoff-layer-1250 route-layer" "signoff-top signoff-top-1250 route-top"; do \
-	  set -- $$pair; \
-	  echo "signoff: $$1 and $$2 side by side, logs in $(SIGNOFF_LOGS)"; \
-	  $(MAKE) -o $$3 $$1 JOBS=$(SIGNOFF_PARALLEL_JOBS) > $(SIGNOFF_LOGS)/$$1.log 2>&1 & first=$$!; \
-	  $(MAKE) -o $$3 $$2 JOBS=$(SIGNOFF_PARALLEL_JOBS) > $(SIGNOFF_LOGS)/$$2.log 2>&1 & second=$$!; \
-	  wait $$first || failed="$$failed $$1"; \
-	  wait $$second || failed="$$failed $$2"; \
-	  cat $(SIGNOFF_LOGS)/$$1.log $(SIGNOFF_LOGS)/$$2.log; \
+	for group in "route-layer:signoff-layer signoff-layer-1250" \
+	  "route-top route-narrow:signoff-top signoff-top-1250 signoff-narrow signoff-narrow-1250"; do \
+	  layouts=$${group%%:*}; runs=$${group#*:}; skip=""; \
+	  for layout in $$layouts; do skip="$$skip -o $$layout"; done; \
+	  jobs=$$(( $(SIGNOFF_CORES) / $$(echo $$runs | wc -w) )); \
+	  echo "signoff: $$runs side by side, $$jobs jobs each, logs in $(SIGNOFF_LOGS)"; \
+	  pids=""; \
+	  for run in $$runs; do \
+	    $(MAKE) $$skip $$run JOBS=$$jobs > $(SIGNOFF_LOGS)/$$run.log 2>&1 & pids="$$pids $$!:$$run"; \
+	  done; \
+	  for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; done; \
+	  for run in $$runs; do cat $(SIGNOFF_LOGS)/$$run.log; done; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -402,6 +536,22 @@ drc-macro-pins:
 	  --kit-gds $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*.gds) --stock-report $(MACRO_PIN_STOCK) \
 	  --out $(MACRO_PIN_OUT) --jobs $(JOBS) $(MACRO_PIN_ARGS)
 
+# The same around the ring macros of the routed narrow top
+.PHONY: drc-macro-pins-narrow
+
+drc-macro-pins-narrow:
+	$(MAKE) drc-macro-pins MACRO_PIN_GDS=build/pnr/bkr_top_narrow/final.gds \
+	  MACRO_PIN_TOP_DEF=build/pnr/bkr_top_narrow/final.def MACRO_PIN_OUT=build/macro_pin_drc_narrow
+
+# The narrow top's floorplan check on bad layouts made from its placed layout
+.PHONY: check-narrow-selftest
+NARROW_SELFTEST_DEF ?= build/pnr/bkr_top_narrow/6_detail_place.def
+NARROW_SELFTEST_OUT ?= build/floorplan_narrow
+
+check-narrow-selftest:
+	$(PYTHON) tests/cases/floorplan_narrow/selftest.py --def $(NARROW_SELFTEST_DEF) --out $(NARROW_SELFTEST_OUT) \
+	  --check "$(MAKE) -s -f tools/flow.mk LEVEL=bkr_top_narrow check_only PNR_THREADS=2"
+
 # Continuous integration
 ci:
 	scripts/ci.sh
@@ -470,10 +620,21 @@ scan-report:
 	  --partition-netlist $(SIZE_PNR)/bkr_layer/final.v
 
 # Pin list of the top, from its final layout
-.PHONY: pin-table
+.PHONY: pin-table pin-table-narrow size-table-narrow
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py --def $(SIZE_PNR)/bkr_top/final.def --source "$(SIZE_SOURCE)" --out doc/pins.rst
+
+# Pin list and size table of the narrow top, from its final layout
+pin-table-narrow:
+	$(PYTHON) scripts/pin_table.py --def $(SIZE_PNR)/bkr_top_narrow/final.def --source "$(SIZE_SOURCE)" \
+	  --title "Jyvaskyla-BKR narrow derivative pin list" --design "the narrow derivative's \`\`bkr_top\`\`" \
+	  --target pin-table-narrow --out doc/pins_narrow.rst
+
+size-table-narrow:
+	$(PYTHON) scripts/size_table.py \
+	  --level bkr_top:$(SIZE_PNR)/bkr_top_narrow/final.v:$(SIZE_PNR)/bkr_top_narrow/final.def \
+	  $(SIZE_LEFS) --source "$(SIZE_SOURCE)" --notes doc/size_notes.rst --out doc/size_narrow.rst $(RECORD_BUILD)
 
 # Clock gating coverage of both final netlists, with each flop's power from the whole sign-off runs
 # Leave GATING_POWER empty to report from the netlists alone.
@@ -606,27 +767,33 @@ grade-sdc-selftest:
 	$(call grade_sdc_reject,bkr_top,bkr_top_1250_reset,set_max_delay -ignore_clock_latency -from port:rst_n 841.75: 841.75 kept)
 	@echo "grade-sdc-selftest: PASS"
 
-# Slew on the test ports' trees of both final layouts at SS and FF
+# Slew on the test ports' trees of the final layouts at SS and FF
 # The kit's cells limit every input to 320 ps, and the limits files set no slew bar of their own.
-# The sign-off run's extracted wires are read where that run has them, else the flow's own.
+# The sign-off run's extracted wires are read where that run has them, else the flow's own. The
+# narrow top is the bkr_top module, so it reads the top's constraints.
 .PHONY: test-port-slew test-port-slew-selftest
 PORT_SLEW_LIMIT = 0.32
-port_slew_run = build/signoff/$(if $(filter bkr_top,$(1)),top_full,layer_full)/parasitics
+port_slew_out_bkr_layer = layer_full
+port_slew_out_bkr_top = top_full
+port_slew_out_bkr_top_narrow = narrow_full
+port_slew_run = build/signoff/$(port_slew_out_$(1))/parasitics
 port_slew_spef = $(firstword $(wildcard $(call port_slew_run,$(1))/$(2).spef) build/pnr/$(1)/final.spef)
 port_slew_env = PLATFORM_DIR=$(KIT_DIR) PORT_SLEW_DEF=build/pnr/$(1)/final.def \
-  PORT_SLEW_SDC=constraints/$(1).func.sdc \
+  PORT_SLEW_SDC=constraints/$(if $(filter bkr_top%,$(1)),bkr_top,$(1)).func.sdc \
   PORT_SLEW_SPEF_FF=$(call port_slew_spef,$(1),FF) \
-  $(if $(filter bkr_top,$(1)),PORT_SLEW_LEFS=build/views/bkr_layer.lef \
+  $(if $(filter bkr_top%,$(1)),PORT_SLEW_LEFS=build/views/bkr_layer.lef \
   PORT_SLEW_LIBS_SS=build/views/bkr_layer_slow.lib PORT_SLEW_LIBS_FF=build/views/bkr_layer_fast.lib)
 port_slew_ports = $(shell sed -n 's/^export TEST_PORT_TREES = //p' flow/$(1).mk)
 PORT_SLEW_FILTER = grep -v '^\[INFO \|STA-1212\|ORD-2056\|^  '
 
 test-port-slew:
-	@status=0; for level in bkr_layer bkr_top; do \
+	@status=0; for level in bkr_layer bkr_top bkr_top_narrow; do \
 	  if [ $$level = bkr_layer ]; then env="$(call port_slew_env,bkr_layer)"; \
 	    ports="$(call port_slew_ports,bkr_layer)"; ss=$(call port_slew_spef,bkr_layer,SS); \
-	  else env="$(call port_slew_env,bkr_top)"; \
-	    ports="$(call port_slew_ports,bkr_top)"; ss=$(call port_slew_spef,bkr_top,SS); fi; \
+	  elif [ $$level = bkr_top ]; then env="$(call port_slew_env,bkr_top)"; \
+	    ports="$(call port_slew_ports,bkr_top)"; ss=$(call port_slew_spef,bkr_top,SS); \
+	  else env="$(call port_slew_env,bkr_top_narrow)"; \
+	    ports="$(call port_slew_ports,bkr_top_narrow)"; ss=$(call port_slew_spef,bkr_top_narrow,SS); fi; \
 	  env $$env PORT_SLEW_PORTS="$$ports" PORT_SLEW_LIMIT=$(PORT_SLEW_LIMIT) PORT_SLEW_SPEF_SS=$$ss \
 	    openroad -no_splash -exit scripts/test_port_slew.tcl 2>&1 | $(PORT_SLEW_FILTER) \
 	    | tee build/pnr/$$level/port_slew.txt; \

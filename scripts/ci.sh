@@ -53,6 +53,9 @@ step synth-top make synth-top
 step place-top make place-top
 step check-top make check-top
 step early-top make early-top
+step place-narrow make place-narrow
+step check-narrow make check-narrow
+step check-narrow-selftest make check-narrow-selftest
 
 echo "ci: ${passed} passed, ${failed} failed"
 if ((failed > 0)); then

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Fast grade limits against the locked limits
+# Limits files against their source
 
 import argparse
 import math
@@ -12,6 +12,9 @@ TIMED_MODES = {"func", "mbist"}
 MACRO_POWER = ("power", "macro_mw", "fakeram_256x64")
 
 failures = []
+
+# Names of the two files in the messages, the fast grade's by default
+names = {"source": "locked", "other": "fast"}
 
 
 def fail(key, message):
@@ -71,7 +74,7 @@ def compare(locked, fast, path, allowed, seen):
         seen.add(path)
         stated = allowed[path]
         if not isinstance(fast, (int, float)) or isinstance(fast, bool) or abs(fast - stated) > 1e-9:
-            fail(name(path), f"is {fast!r}, stated {stated!r} (locked {locked!r})")
+            fail(name(path), f"is {fast!r}, stated {stated!r} ({names['source']} {locked!r})")
         else:
             print(f"grade_limits: {name(path)} {locked!r} -> {fast!r} as stated")
         return 1
@@ -79,47 +82,64 @@ def compare(locked, fast, path, allowed, seen):
         count = 0
         for key in locked:
             if key not in fast:
-                fail(name(path + (key,)), "missing in the fast file")
+                fail(name(path + (key,)), f"missing in the {names['other']} file")
                 if path + (key,) in allowed:
                     seen.add(path + (key,))
                 continue
             count += compare(locked[key], fast[key], path + (key,), allowed, seen)
         for key in fast:
             if key not in locked:
-                fail(name(path + (key,)), "only in the fast file")
+                fail(name(path + (key,)), f"only in the {names['other']} file")
         return count
     if isinstance(locked, list) and isinstance(fast, list) and any(isinstance(item, dict) for item in locked + fast):
         if len(locked) != len(fast):
-            fail(name(path), f"{len(fast)} entries, locked {len(locked)}")
+            fail(name(path), f"{len(fast)} entries, {names['source']} {len(locked)}")
         count = 0
         for index, (old, new) in enumerate(zip(locked, fast)):
             count += compare(old, new, path + (index,), allowed, seen)
         return count
     if not same(locked, fast):
-        fail(name(path), f"is {fast!r}, locked {locked!r}")
+        fail(name(path), f"is {fast!r}, {names['source']} {locked!r}")
     return 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare a fast grade limits file with its locked file.")
-    parser.add_argument("--locked", required=True)
-    parser.add_argument("--fast", required=True)
+    parser = argparse.ArgumentParser(
+        description="Compare a fast grade limits file with its locked file, or a copy with its source.")
+    parser.add_argument("--locked", help="locked limits of the standard grade")
+    parser.add_argument("--fast", help="fast grade limits, which differ from --locked only as stated")
+    parser.add_argument("--source", help="limits file that --copy must equal")
+    parser.add_argument("--copy", help="limits file whose every key and value equal --source's")
     args = parser.parse_args()
+    if bool(args.locked and args.fast) == bool(args.source and args.copy) or \
+            (args.locked or args.fast) and (args.source or args.copy):
+        parser.error("give either --locked and --fast, or --source and --copy")
 
-    print(f"grade_limits: {args.fast} against {args.locked}")
-    locked = load(args.locked)
-    fast = load(args.fast)
-    allowed = allowed_keys(locked)
-    seen = set()
-    count = compare(locked, fast, (), allowed, seen)
-    for path in allowed.keys() - seen:
-        fail(name(path), "not reached in the fast file")
-    print(f"grade_limits: {count} values compared, {len(allowed)} of them allowed to differ")
+    # A copy may differ from its source in its comments alone
+    if args.copy:
+        names.update(source="source", other="copy")
+        print(f"grade_limits: {args.copy} against {args.source}, every key equal")
+        source = load(args.source)
+        copy = load(args.copy)
+        count = compare(source, copy, (), {}, set())
+        print(f"grade_limits: {count} values compared, none allowed to differ")
+        checked = args.copy
+    else:
+        print(f"grade_limits: {args.fast} against {args.locked}")
+        locked = load(args.locked)
+        fast = load(args.fast)
+        allowed = allowed_keys(locked)
+        seen = set()
+        count = compare(locked, fast, (), allowed, seen)
+        for path in allowed.keys() - seen:
+            fail(name(path), "not reached in the fast file")
+        print(f"grade_limits: {count} values compared, {len(allowed)} of them allowed to differ")
+        checked = args.fast
 
     if failures:
-        print(f"grade_limits: FAIL, {len(failures)} {'key differs' if len(failures) == 1 else 'keys differ'} in {args.fast}")
+        print(f"grade_limits: FAIL, {len(failures)} {'key differs' if len(failures) == 1 else 'keys differ'} in {checked}")
         return 1
-    print(f"grade_limits: PASS {args.fast}")
+    print(f"grade_limits: PASS {checked}")
     return 0
 
 

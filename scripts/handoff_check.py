@@ -286,7 +286,7 @@ def check_timing(args, corner, liberty, work, ports, flat_cache=True, flat_work=
 def check_constraints(args, work, root=None, read=True):
     # Read each mode's written constraints on both netlists, without the sign-off helper
     errors = []
-    root = root or Path(args.dir) / "bkr_top"
+    root = root or Path(args.dir) / args.top_folder
     present = []
     for name in CONSTRAINT_FILES:
         sdc = root / name
@@ -352,14 +352,14 @@ def drop_pin(source, target, pin):
     Path(target).write_text("".join(lines[:start] + lines[end + 1:]))
 
 
-def read_views(root):
+def read_views(root, folder):
     # Read the ports and bumps that the checks of the views need
-    for path in [root / "bkr_top" / "bkr_top.v", root / "bkr_top" / "bkr_top.lef",
-                 root / "bkr_top" / "bkr_top.bumps.csv", root / "bkr_layer" / "bkr_layer.v",
+    for path in [root / folder / "bkr_top.v", root / folder / "bkr_top.lef",
+                 root / folder / "bkr_top.bumps.csv", root / "bkr_layer" / "bkr_layer.v",
                  root / "bkr_layer" / "bkr_layer.lef"]:
         if not path.is_file() or path.stat().st_size == 0:
             raise CheckError(f"missing {path}")
-    return read_ports(root / "bkr_top" / "bkr_top.v", "bkr_top"), read_bumps(root / "bkr_top" / "bkr_top.bumps.csv")
+    return read_ports(root / folder / "bkr_top.v", "bkr_top"), read_bumps(root / folder / "bkr_top.bumps.csv")
 
 
 def main():
@@ -370,6 +370,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--layer-out", required=True, help="sign-off output of the partition")
     parser.add_argument("--top-out", required=True, help="sign-off output of the top")
+    parser.add_argument("--top-folder", default="bkr_top",
+                        help="folder of the top's views in the hand-off folder, such as the narrow top's")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--arcs-script", default="scripts/port_arcs.tcl")
     parser.add_argument("--constraints-script", default="scripts/read_constraints.tcl")
@@ -382,21 +384,22 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     liberty_of = {"SS": "slow", "TT": "typical", "FF": "fast"}
-    top_netlist = root / "bkr_top" / "bkr_top.v"
+    folder = args.top_folder
+    top_netlist = root / folder / "bkr_top.v"
     try:
         if args.selftest:
             return selftest(args, root, work, liberty_of)
-        ports, bumps = read_views(root)
+        ports, bumps = read_views(root, folder)
         errors = []
         rows = []
         print("handoff check: pins of the LEF views against the netlists")
-        errors += check_pins("bkr_top", root / "bkr_top" / "bkr_top.lef", "bkr_top", top_netlist, bumps)
+        errors += check_pins(folder, root / folder / "bkr_top.lef", "bkr_top", top_netlist, bumps)
         errors += check_pins("bkr_layer", root / "bkr_layer" / "bkr_layer.lef", "bkr_layer",
                              root / "bkr_layer" / "bkr_layer.v")
 
         print("handoff check: stream port arcs of the top's Liberty against flat timing")
         for corner in args.corners:
-            liberty = root / "bkr_top" / f"bkr_top_{liberty_of[corner]}.lib"
+            liberty = root / folder / f"bkr_top_{liberty_of[corner]}.lib"
             found, table = check_timing(args, corner, liberty, work, ports, flat_cache=False)
             errors += found
             rows += table
@@ -412,9 +415,10 @@ def main():
     print(table)
     if args.report:
         verdict = "FAIL" if errors else "PASS"
+        subject = "bkr_top's Liberty" if folder == "bkr_top" else f"the Liberty of bkr_top in {folder}"
         Path(args.report).write_text(
             "# Written by scripts/handoff_check.py (make handoff)\n"
-            "Stream port arcs of bkr_top's Liberty against flat timing of both netlists\n"
+            f"Stream port arcs of {subject} against flat timing of both netlists\n"
             f"Limit {LIMIT_PS:g} ps on every arc. {verdict}\n\n{table}\n"
             + "".join(f"\n{error}" for error in errors) + "\n")
     for error in errors:
@@ -434,9 +438,10 @@ def selftest(args, root, work, liberty_of):
     shutil.rmtree(copies, ignore_errors=True)
     copies.mkdir(parents=True)
     dropped = f"{FAST}.mbist.sdc"
+    folder = args.top_folder
     for name in CONSTRAINT_FILES:
-        if name != dropped and (root / "bkr_top" / name).is_file():
-            shutil.copy(root / "bkr_top" / name, copies / name)
+        if name != dropped and (root / folder / name).is_file():
+            shutil.copy(root / folder / name, copies / name)
     print(f"handoff selftest: {dropped} left out of {copies}, must be rejected")
     errors = check_constraints(args, work / "selftest", root=copies, read=False)
     for error in errors:
@@ -445,11 +450,11 @@ def selftest(args, root, work, liberty_of):
         print("handoff selftest: FAIL, the missing mode file was not found alone")
         failures += 1
 
-    ports, bumps = read_views(root)
+    ports, bumps = read_views(root, folder)
     corner = args.corners[0]
     bad_liberty = work / "selftest" / f"bkr_top_{liberty_of[corner]}.lib"
     bad_liberty.parent.mkdir(parents=True, exist_ok=True)
-    spoil_liberty(root / "bkr_top" / bad_liberty.name, bad_liberty, "in_data[0]", "setup_rising")
+    spoil_liberty(root / folder / bad_liberty.name, bad_liberty, "in_data[0]", "setup_rising")
     print(f"handoff selftest: setup of in_data[0] raised by 20 ps in {bad_liberty}, must be rejected")
     errors, _ = check_timing(args, corner, bad_liberty, work / "selftest", ports, flat_work=work)
     for error in errors:
@@ -459,12 +464,12 @@ def selftest(args, root, work, liberty_of):
         failures += 1
 
     bad_lef = work / "selftest" / "bkr_top.lef"
-    drop_pin(root / "bkr_top" / "bkr_top.lef", bad_lef, "in_data[5]")
+    drop_pin(root / folder / "bkr_top.lef", bad_lef, "in_data[5]")
     print(f"handoff selftest: pin in_data[5] dropped from {bad_lef}, must be rejected")
-    errors = check_pins("bkr_top", bad_lef, "bkr_top", root / "bkr_top" / "bkr_top.v", bumps)
+    errors = check_pins(folder, bad_lef, "bkr_top", root / folder / "bkr_top.v", bumps)
     for error in errors:
         print(f"  found: {error}")
-    if errors != ["bkr_top: port in_data[5] has no pin in the LEF"]:
+    if errors != [f"{folder}: port in_data[5] has no pin in the LEF"]:
         print("handoff selftest: FAIL, the missing pin was not found alone")
         failures += 1
 

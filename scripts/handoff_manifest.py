@@ -32,6 +32,11 @@ def main():
                         help="files, relative to the folder, copied from the layouts as they are")
     parser.add_argument("--constraints", nargs="+", required=True,
                         help="mode files of both grades, relative to the folder, each of which must be there")
+    parser.add_argument("--narrow-layout-commit", help="commit whose narrow top layout the narrow copies come from")
+    parser.add_argument("--narrow-copied", nargs="+", default=[],
+                        help="files, relative to the folder, copied from the narrow top's layout as they are")
+    parser.add_argument("--narrow-constraints", nargs="+", default=[],
+                        help="mode files of the narrow top at both grades, each of which must be there")
     record_paths.add_options(parser)
     args = parser.parse_args()
     try:
@@ -48,6 +53,7 @@ def main():
     dirty = bool(git("status", "--porcelain", "--untracked-files=no"))
     built = f"{head}-dirty" if dirty else head
     layout = git("rev-parse", f"{args.layout_commit}^{{commit}}")
+    narrow_layout = git("rev-parse", f"{args.narrow_layout_commit or args.layout_commit}^{{commit}}")
 
     root = Path(args.dir)
     files = sorted(path for path in root.rglob("*") if path.is_file())
@@ -55,11 +61,11 @@ def main():
         print(f"handoff manifest: FAIL, {root} holds no files", file=sys.stderr)
         return 1
     names = {path.relative_to(root).as_posix() for path in files}
-    unknown = sorted(set(args.copied) - names)
+    unknown = sorted(set(args.copied + args.narrow_copied) - names)
     if unknown:
         print(f"handoff manifest: FAIL, copied files missing: {', '.join(unknown)}", file=sys.stderr)
         return 1
-    absent = sorted(set(args.constraints) - names)
+    absent = sorted(set(args.constraints + args.narrow_constraints) - names)
     if absent:
         print(f"handoff manifest: FAIL, mode files missing: {', '.join(absent)}", file=sys.stderr)
         return 1
@@ -72,12 +78,20 @@ def main():
         f"# constraints, bump table and check report written by make handoff name the commit above.",
         "# The mode files bkr_top.MODE.sdc hold the standard grade (clk 841.75 ps), and",
         "# bkr_top_1250.MODE.sdc the fast grade (clk 800 ps).",
+    ]
+    if args.narrow_copied:
+        folders = " and ".join(sorted({name.split("/")[0] for name in args.narrow_copied}))
+        lines += [
+            f"# The folder {folders} holds the narrow top under the same file names, since its cell is",
+            f"# also bkr_top. Its files copied from its routed layout name that layout's commit, {narrow_layout}.",
+        ]
+    lines += [
         "",
         f"{'file':40} {'bytes':>11}  {'sha256':64}  commit",
     ]
     for path in files:
         name = path.relative_to(root).as_posix()
-        commit = layout if name in args.copied else built
+        commit = layout if name in args.copied else narrow_layout if name in args.narrow_copied else built
         lines.append(f"{name:40} {path.stat().st_size:>11}  {digest(path)}  {commit}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"handoff manifest: {len(files)} files listed in {args.out}, built at {built}")
