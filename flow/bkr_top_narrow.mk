@@ -140,7 +140,9 @@ export MACRO_CLOCK_PIN = clk
 # limit (48 ps). The router keeps its own allowance for what routing may add below that margin and
 # none from 15% up.
 export TEST_PORT_TREES = scan_en test_mode rst_n
-export TEST_PORT_SLEW_MARGIN = 15
+# In the narrow top's strips the routes of these trees run longer than their estimates: at 15% a net
+# of scan enable over 226 um of the west strip read 0.367 ns at SS in sign-off.
+export TEST_PORT_SLEW_MARGIN = 35
 
 # Repair after the tree
 # The reset port is timed for hold as shift mode times it.
@@ -168,6 +170,10 @@ export ECO_HOLD_MARGIN = 8
 # Flat timing across both levels takes the ports' reference register from the registers of both,
 # and put in_data[2]'s hold 8.4 ps below the top's own timing of it
 export ECO_PORT_HOLD_MARGIN = 15
+# Sign-off timed the east strip's long clock nets up to 22 ps later than the flow's own timing of
+# the same extracted wires, and 57 paths from the partitions' sum pins missed hold at FF by up to
+# 14.7 ps with the flow reading +8 ps, so those paths get a margin of their own.
+export ECO_BLOCK_HOLD_MARGIN = 30
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
 export ECO_ROUNDS = 3
 # Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF
@@ -190,6 +196,7 @@ GDS_BLOCKS = $(CURDIR)/build/pnr/bkr_layer/final.gds
 
 # Pictures
 PICTURE_NAME = bkr_top_narrow
+PICTURE_TARGET = picture-narrow
 PICTURE_RESOLUTION = 0.2
 PICTURE_WIDTH = 1200
 PICTURE_HIDE = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8

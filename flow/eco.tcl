@@ -15,7 +15,8 @@ time_scan_port_hold
 time_test_reset_hold
 set margin $::env(ECO_HOLD_MARGIN)
 
-# Give paths from the input ports a margin of their own
+# Give paths from the input ports a margin of their own, and paths from the partitions too where
+# the settings give one
 # Sign-off times each corner in a session of its own and takes the register nearest that corner's
 # mean arrival as the ports' reference, while this session, with both corners, takes the one
 # nearest both means. At the partition the two stood 11.6 ps apart at FF.
@@ -29,6 +30,14 @@ proc short_endpoints {margin} {
   foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN) -sort_by_slack] {
     dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
+    set block_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(PARTITION_MASTER)" *] \
+      -filter "direction == output"]
+    foreach end [find_timing_paths -through $block_outputs -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_BLOCK_HOLD_MARGIN) -sort_by_slack] {
+      dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
   }
   return [lmap {pin slack} $short {list $pin $slack}]
 }

@@ -178,9 +178,6 @@ foreach buffer $trunk {
 # included, against the partitions' insertion delay from their views. Clock gates keep their
 # place in the tree and are not copied.
 set rule_options [expr {[info exists ::env(CLOCK_NET_RULE)] ? [list -apply_ndr $::env(CLOCK_NET_RULE)] : {}}]
-if {[info exists ::env(CLOCK_SINK_DIAMETER)]} {
-  lappend rule_options -sink_clustering_max_diameter $::env(CLOCK_SINK_DIAMETER)
-}
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) -no_gate_clones \
   {*}$::env(CLOCK_TREE_OPTIONS) {*}$rule_options
