@@ -17,13 +17,17 @@ xprop:
 # Scan shift on the placed netlists, at the shift period with test_mode and scan_en high
 SCAN_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify --top bkr_scan_tb -f
 
-.PHONY: scan-layer scan-top
+.PHONY: scan-layer scan-top scan-narrow
 
 scan-layer:
 	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" scripts/scan_shift.sh bkr_layer
 
 scan-top:
 	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" scripts/scan_shift.sh bkr_top
+
+# The narrow top is the bkr_top module in a layout folder of its own
+scan-narrow:
+	SCAN_SIMULATOR="$(SCAN_SIMULATOR)" SCAN_CUT="$(SCAN_CUT)" SCAN_TOP_DIR=bkr_top_narrow scripts/scan_shift.sh bkr_top
 
 # Clock gate assertion with poppy: an unreset enable must stop the run, a reset one must pass
 GATE_FILES = rtl/bkr_clock_gate.sv models/ICGx1_ASAP7_75t_L.sv tests/cases/gate_unreset_tb.sv
@@ -154,4 +158,15 @@ bypass-gates-top:
 	@status=0; \
 	$(MAKE) --no-print-directory bypass-gates NETLIST=$(TOP_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory bypass-stuck NETLIST=$(TOP_NETLIST) || status=1; \
+	exit $$status
+
+# The same on the narrow top's final netlist, with logs of its own
+.PHONY: bypass-gates-narrow
+NARROW_NETLIST ?= build/pnr/bkr_top_narrow/final.v
+NARROW_BYPASS_WORK = build/bypass_narrow
+
+bypass-gates-narrow:
+	@status=0; \
+	$(MAKE) --no-print-directory bypass-gates NETLIST=$(NARROW_NETLIST) BYPASS_WORK=$(NARROW_BYPASS_WORK) || status=1; \
+	$(MAKE) --no-print-directory bypass-stuck NETLIST=$(NARROW_NETLIST) BYPASS_WORK=$(NARROW_BYPASS_WORK) || status=1; \
 	exit $$status
