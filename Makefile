@@ -226,6 +226,8 @@ NARROW_DEF ?= build/pnr/bkr_top_narrow/6_detail_place.def
 NARROW_FINAL_DEF = build/pnr/bkr_top_narrow/final.def
 NARROW_BUMPS = build/bumps_narrow
 NARROW_SOURCES = signoff/bkr_top_narrow.sources.toml
+# Give NARROW_RECORD=--record to write the narrow runs' rows of runs/signoff.csv
+NARROW_RECORD ?=
 
 bumps-narrow:
 	$(PYTHON) scripts/bump_map.py --def $(NARROW_DEF) --rails-by rows --list $(NARROW_BUMPS)/bumps.csv \
@@ -246,7 +248,7 @@ signoff-narrow: route-narrow
 	$(MAKE) bumps-narrow NARROW_DEF=$(NARROW_FINAL_DEF)
 	@cmp -s $(NARROW_BUMPS)/power_sources.toml $(NARROW_SOURCES) || \
 	  { echo "signoff-narrow: $(NARROW_SOURCES) differs from the final grid, run make bump-sources-narrow"; exit 1; }
-	$(SIGNOFF) run signoff/bkr_top_narrow.toml -j $(JOBS) --out build/signoff/narrow_full
+	$(SIGNOFF) run signoff/bkr_top_narrow.toml -j $(JOBS) $(NARROW_RECORD) --out build/signoff/narrow_full
 
 NARROW_BUMPS_1250 = build/bumps_narrow_1250
 
@@ -255,7 +257,7 @@ signoff-narrow-1250: route-narrow
 	  --sources $(NARROW_BUMPS_1250)/power_sources.toml
 	@cmp -s $(NARROW_BUMPS_1250)/power_sources.toml $(NARROW_SOURCES) || \
 	  { echo "signoff-narrow-1250: $(NARROW_SOURCES) differs from the final grid, run make bump-sources-narrow"; exit 1; }
-	$(SIGNOFF) run signoff/bkr_top_narrow_1250.toml -j $(JOBS) --out build/signoff/narrow_full_1250
+	$(SIGNOFF) run signoff/bkr_top_narrow_1250.toml -j $(JOBS) $(NARROW_RECORD) --out build/signoff/narrow_full_1250
 
 # Reject each bad map by its own check, exit status 1 and message
 define bump_reject

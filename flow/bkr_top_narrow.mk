@@ -141,8 +141,10 @@ export MACRO_CLOCK_PIN = clk
 # none from 15% up.
 export TEST_PORT_TREES = scan_en test_mode rst_n
 # In the narrow top's strips the routes of these trees run longer than their estimates: at 15% a net
-# of scan enable over 226 um of the west strip read 0.367 ns at SS in sign-off.
+# of scan enable over 226 um of the west strip read 0.367 ns at SS in sign-off, and at 35% one that
+# drove 65 pins read 0.343 ns. The trees' nets are held to 16 loads as well.
 export TEST_PORT_SLEW_MARGIN = 35
+export TEST_PORT_MAX_FANOUT = 16
 
 # Repair after the tree
 # The reset port is timed for hold as shift mode times it.
@@ -175,7 +177,9 @@ export ECO_PORT_HOLD_MARGIN = 15
 # 14.7 ps with the flow reading +8 ps, so those paths get a margin of their own.
 export ECO_BLOCK_HOLD_MARGIN = 30
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
-export ECO_ROUNDS = 3
+# Paths from the partitions' pins need up to three buffers each to reach their margin, and after
+# three rounds 45 were left under it.
+export ECO_ROUNDS = 5
 # Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF
 # (9.5 to 9.7 ps for BUFx2 on the top's extracted wires).
 export ECO_SETUP_MARGIN = 10

@@ -36,7 +36,9 @@ proc short_endpoints {margin} {
       -filter "direction == output"]
     foreach end [find_timing_paths -through $block_outputs -path_delay min -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $::env(ECO_BLOCK_HOLD_MARGIN) -sort_by_slack] {
-      dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+      set name [get_full_name [get_property $end endpoint]]
+      if {[llength [get_ports -quiet $name]]} continue
+      dict set short $name [get_property $end slack]
     }
   }
   return [lmap {pin slack} $short {list $pin $slack}]
@@ -75,7 +77,11 @@ if {[llength $late]} {
   foreach {pin buffers} $candidates {
     foreach buffer $buffers {
       if {![llength [get_cells -quiet $buffer]]} continue
-      set slack [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow] 0] slack]
+      set target [get_pins -quiet $pin]
+      if {![llength $target]} {
+        set target [get_ports $pin]
+      }
+      set slack [get_property [lindex [find_timing_paths -to $target -path_delay max -corner slow] 0] slack]
       if {$slack >= $::env(ECO_SETUP_MARGIN)} break
       set hold [get_property [lindex [find_timing_paths -through [get_pins $buffer/Y] -path_delay min \
         -corner fast] 0] slack]
