@@ -23,8 +23,11 @@ to R53 come from a review of the plan for release 1.4, which adds a 1.25 GHz spe
 same layouts, and R54 to R56 record its changes to the constraints and both clock trees; its RTL
 and scan structure are release 1.3's. R57 to R61 come from a review of the plan for release 1.5,
 which recovers the area that the speed grade cost, and R62 to R66 record its changes to the repair
-stages, both clock trees and the scan structure; its RTL and constraints are release 1.4's. Later work that changes the architecture is reviewed the
-same way and added here.
+stages, both clock trees and the scan structure; its RTL and constraints are release 1.4's. R67 to
+R71 come from a review of the plan for release 1.6, a derivative of the top for a narrow slot, and
+R72 to R76 record its changes to the flow's shared scripts, the tools' make include and the
+project's checks; the RTL, the constraints and the partition are release 1.5's. Later work that
+changes the architecture is reviewed the same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -958,3 +961,124 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        3,446 hold buffers into the top's global route stage and was dropped.
      - The fast top's whole run; ``make grade-sdc`` (the mode files are
        unchanged)
+   * - R67
+     - release 1.6 plan
+     - The released bump map stops the narrow die's grid stage and puts the
+       top's drop over its limit. Under 272 um only five pad columns fit, so
+       with the rails alternating by column one rail feeds each die edge from
+       one side over 67 to 74 um of partitions, and the grid stage's edge term
+       reads 7.8 to 9.5 mV against its 4.7 mV stop.
+     - high
+     - Fixed. Every pad column of the narrow die carries both rails,
+       alternating along its rows, and its six M9 straps alternate rails, so
+       that M8 meets both rails at every column: the edge span is 17.2 um and
+       the term 0.75 mV at the partitions' current density. The stop is kept,
+       and the narrow top's feed points come from its own final layout.
+     - The narrow grid stage's log (edge span and term), which stops at
+       11.39 mV on the released map (run record "Narrow floorplan, release
+       1.6"); ``ir`` in both narrow whole runs; ``make ir-sum-narrow
+       ir-sum-narrow-1250``; ``make bumps-selftest``
+   * - R68
+     - release 1.6 plan
+     - A level named ``bkr_top_narrow`` loses the top's router options and
+       the partition views' rule, which the tools' make include gives by the
+       level's name, and its picture would overwrite the released top's.
+     - medium
+     - Fixed. The options, the views rule and the picture's file and target
+       are keyed on ``LEVEL_KIND = top``, ``PICTURE_NAME`` and
+       ``PICTURE_TARGET``, which both top settings files give, in tools
+       commits of their own. ``make -n`` of every stage of both released
+       levels is unchanged but for the commit in the picture's comment, and
+       the limits check compares each narrow file with its source key for key.
+     - ``make -n -p`` of the narrow level's clock tree and global route
+       stages; ``make grade-limits`` and ``make grade-limits-selftest``; the
+       narrow layout target built alone in the clean checkout; the released
+       levels rebuilt byte for byte
+   * - R69
+     - release 1.6 plan
+     - Two abutting middle partitions leave the upper pair's pins half a
+       track off, since the partition is 2,587.5 M4 pitches tall.
+     - medium
+     - Fixed. The middle channel is 4 + 8k rows (9.72 um), and the floorplan
+       script checks every partition's M4 pin residue and stops where a
+       column leaves one off its tracks.
+     - The floorplan script, which stops on an abutted middle pair; the
+       floorplan check's residue items and its bad layouts
+       (``make check-narrow-selftest``); global route of the narrow top
+   * - R70
+     - release 1.6 plan
+     - ``clk`` cannot stay at the middle of the south edge, which the column
+       makes the south partition's own; balancing the far pair would add
+       about 215 ps of latency.
+     - low
+     - Fixed. ``clk`` enters at the middle of the west edge and runs along
+       the middle channel to the column's middle, then on M7 over a partition
+       to each pair's channel, 256.8 um to each. The latency aim is at most
+       440 ps with the trunk's length reported.
+     - The narrow clock report (``make clock-report-narrow``): trunk length
+       to each partition's pin, gap at SS and FF, mean latency; the pin side
+       items of ``make check-narrow``
+   * - R71
+     - release 1.6 plan
+     - The derivative's outline contradicts the requirements' aspect of about
+       two to one without saying so.
+     - low
+     - Fixed. The plan and the specification state that the derivative's
+       outline comes from its slot and the two-to-one aspect stays the
+       released top's; the derivative's tables give its aspect, 0.49.
+     - The derivative's targets table in the README and the floorplan
+       check's outline figures
+   * - R72
+     - release 1.6 changes
+     - Top clock tree script: the narrow top enters from the west, and its
+       register tree from one root at the column's middle spread the east
+       strip's sum registers and the west strip's gated stages 94 ps apart.
+     - medium
+     - ``CLOCK_ENTRY = west`` lays the trunk along the middle channel and over
+       the partitions on M7, hangs a root for each strip behind the column's
+       root, and follows the trunk back from the turn for the balance step's
+       earlier taps. The early-leaf step leaves held buffers alone. The tree's
+       nets may keep the default spacing (``CLOCK_NET_RULE``). The released
+       top's settings give ``CLOCK_ENTRY = south`` and none of the new ones.
+     - The released top rebuilt byte for byte; the narrow clock report and
+       the clocks item of both narrow whole runs
+   * - R73
+     - release 1.6 changes
+     - Hold ECO: sign-off timed the narrow top's long clock nets in the east
+       strip up to 22 ps later than the flow, and 57 paths from the
+       partitions' sum pins missed hold at FF by up to 14.7 ps.
+     - high
+     - ``ECO_BLOCK_HOLD_MARGIN`` gives paths from the partitions' output pins
+       a margin of their own (30 ps at the narrow top). The released levels
+       give none, and their ECO runs as before.
+     - The slack item of both narrow whole runs; flat timing of the narrow
+       top at both grades; the released top rebuilt byte for byte
+   * - R74
+     - release 1.6 changes
+     - Tools' make include: four settings were given to the top by its
+       level's name (R68).
+     - medium
+     - Keyed on ``LEVEL_KIND``, ``PICTURE_NAME`` and ``PICTURE_TARGET``.
+     - ``make -n`` of both released levels' stages before and after
+   * - R75
+     - release 1.6 changes
+     - Project checks: the bump map, the floorplan check, the pin list and
+       the clock report knew only the released top's arrangement.
+     - medium
+     - The bump map takes rails along the rows of every column, the
+       floorplan check a column of partitions (``PARTITION_ARRANGEMENT``),
+       the pin list tells each pin's edge from the die side it touches, and
+       the clock report gives the trunk's length to each partition's pin.
+       Each released check's output is unchanged.
+     - ``make bumps-selftest`` (the column map fails with rails along the
+       rows); ``make check-narrow-selftest`` (thirteen bad layouts); the
+       released checks' logs compared before and after
+   * - R76
+     - release 1.6 changes
+     - ``make signoff``: the narrow top's two whole runs after the released
+       top's would have added about 40 minutes to a clean run.
+     - low
+     - The four whole runs of the two tops run side by side after both
+       partition runs, sharing 12 cores.
+     - The clean run of release 1.6 (run record "Clean sign-off, release
+       1.6")

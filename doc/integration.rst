@@ -1103,6 +1103,82 @@ A clean checkout of commit c99ad2d, whose flow and checks are those of
 1e442b5, rebuilt all three layouts byte for byte this way and passed every
 step.
 
+Narrow derivative
+=================
+
+.. figure-from: the narrow top's release layout (release 1.6)
+
+Release 1.6 adds a derivative of the block for a slot at most 270 um wide. It
+is the same ``bkr_top`` module, with the same RTL, ports, port budgets, mode
+files of both grades, clocks, registers, test access and scan chains, so
+everything above applies to it but the outline, the pin places and the bumps.
+Its four partitions are release 1.5's, placed in one column, and its hand-off
+views stand in a folder of their own (``bkr_top_narrow/`` in the hand-off).
+
+The die is 256.068 x 525.96 um (134,682 um2, 0.49 as wide as tall) with its
+origin at the south-west corner. The stream inputs still enter on the west
+edge, the stream outputs still leave on the east edge, and the test and scan
+pins stay on the south edge. ``clk`` is the one pin that changes edge: it
+enters at the middle of the west edge. The south edge is the south partition's
+own edge except at the strips' ends, so the south pins stand within 13 um of
+the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 30 24
+
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - Position of the pin centres (um)
+     - Placed by
+   * - ``clk``
+     - in
+     - west
+     - M4
+     - x = 0.042, y = 263.004
+     - grid stage (fixed)
+   * - ``in_data[47:0]``, ``in_valid``, ``in_ready``
+     - in, in, out
+     - west
+     - M4
+     - x = 0.042, y = 197.292 to 242.796
+     - pin placer
+   * - ``out_data[47:0]``, ``out_valid``, ``out_ready``
+     - out, out, in
+     - east
+     - M4
+     - x = 256.026, y = 238.956 to 299.340
+     - pin placer
+   * - ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, out
+     - south
+     - M5
+     - y = 0.042, x = 3.372 to 12.396
+     - pin placer
+   * - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - south
+     - M5
+     - y = 0.042, x = 8.076 to 12.300
+     - pin placer
+
+The stream pins are confined to the middle quarter of the west and east edges
+(y = 197.2 to 328.7 um), and the south pins to the west strip's end
+(x = 0.5 to 12.5 um). The Jyvaskyla-BKR narrow derivative pin list, which
+``make pin-table-narrow`` writes from the narrow top's final layout, gives
+every bit. Take the positions from the pin list of the layout you receive.
+
+The narrow die needs a bump map of its own. Five columns of eleven 22 um pads
+stand on the 50 um pitch, centred on the die at x = 28.034 + 50k um and
+y = 12.98 + 50j um, and the rails alternate along every column and between
+neighbouring columns: 28 pads on VDD and 27 on VSS. The six M9 straps under
+each column alternate rails too, and each pad lands on the three straps of its
+own rail, which your package's redistribution must respect. The hand-off's
+``bkr_top_narrow.bumps.csv`` lists every pad. The drop figures of the
+derivative are in the release note of release 1.6.
+
 Open items
 ==========
 

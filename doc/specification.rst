@@ -1638,6 +1638,206 @@ supply drop are those of the faster clock.
      - A macro's power follows its access rate, so the requirements'
        estimates are scaled by 1250 / 1188 and rounded up.
 
+Narrow derivative
+=================
+
+The narrow derivative is the same block for a chip whose slot for it is at most
+270 um wide, with the die area goal unchanged. It places release 1.5's
+partition, its GDS, LEF and Liberty of both grades, unchanged, and only the top
+is laid out again. The RTL, ports, port budgets, constraints of both grades,
+macros and margins are those of the released top. The module and its cell keep
+the name ``bkr_top``. The flow's level is ``bkr_top_narrow``, with its settings
+in ``flow/bkr_top_narrow.mk``, and its sign-off configurations are
+``bkr_top_narrow`` (1.188 GHz) and ``bkr_top_narrow_1250`` (1.25 GHz), each
+reading its own grade's partition run. Their limits equal the released top's,
+die area goal included, and ``make grade-limits`` holds them to those files.
+The requirements' outline of about twice as wide as tall stays the released
+top's. The derivative's outline follows from its slot, and its aspect is about
+0.5.
+
+Floorplan
+---------
+
+The four partitions stand in one column, with the west strip for the parser,
+evaluator and sequencer on its west and the east strip for the compositor and
+the delay macros on its east. Each partition's 74 inputs enter on its west
+edge, which faces the west strip, and its 65 sum pins leave on its east edge,
+which faces the compositor.
+
+.. code-block:: text
+
+   y=526.0 +----+-------------------+--+----+
+           |    | layer 3 (MX)      |  | D  |
+   y=401.8 |    +-------------------+  +----+
+           |    |  pair channel 9.72 um     |
+   y=392.0 |    +-------------------+       |
+           |  W | layer 2 (R0)      |  compositor
+   y=267.8 |    +-------------------+       |
+           |  clk  middle channel 9.72 um   |  out_*
+   y=258.1 |    +-------------------+       |
+           |    | layer 1 (MX)      |       |
+   y=133.9 |    +-------------------+  +----+
+           |    |  pair channel 9.72 um |  D |
+   y=124.2 |    +-------------------+  +----+
+           |    | layer 0 (R0)      |  | D  |
+       y=0 +----+-------------------+--+----+
+          x=0  13.0              232.8 239.3 256.1
+
+Partitions stand R0 or MX and are never rotated. Each pair faces its north
+edges, with their 26 pins and ``clk``, across a pair channel. The partition is
+124.2 um tall, 2,587.5 M4 pitches of 0.048 um, so a mirrored partition's pins
+meet the tracks only across a channel of an odd number of half pitches. The
+pair channels are the widest whole number of rows under 10 um that does so,
+36 rows or 9.72 um. An abutted middle pair would put the upper pair half a
+track off, and the router would reach none of its pins. The middle channel is
+therefore 4 + 8k rows (1.08, 3.24, 5.40, 7.56 or 9.72 um), and the widest of
+these, 9.72 um, carries the traffic from west to east. The floorplan script
+checks every partition's M4 pin residue and stops on a column that leaves one
+off its tracks.
+
+The layers keep their order from south to north. The evaluator and the
+compositor stand at the middle of their strips, and every partition's input
+and sum pins lie at its own mid-height, so the outer pair's buses run about
+197 um along the strips and the inner pair's about 66 um in any order of the
+layers.
+
+The top's own cells and the eight delay macros take 10,198 um2, which at 54%
+over the column's height needs 35.9 um of strips. The east strip is the delay
+macros' column of 16.72 um along the east edge and a logic column of 6.48 um
+between it and the partitions, where the macros' pins face the logic. The west
+strip takes the rest, on the 0.432 um step of the released top's strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Size
+     - Derivation
+   * - die height
+     - 525.96 um
+     - 4 x 124.2 + 3 x 9.72
+   * - die width
+     - 256.07 um
+     - 12.96 + 219.89 + 23.22, on the site grid
+   * - die area
+     - 134,682 um2
+     - goal at most 140,000 um2
+   * - aspect
+     - 0.49
+     - from the slot of at most 270 um
+   * - east strip
+     - 23.22 um
+     - 16.72 + 6.48, on the site grid
+   * - west strip
+     - 12.96 um
+     - 10,198 um2 / 0.54 / 525.96 um less the east strip, on the pin grid
+   * - channels
+     - 9.72 um each
+     - 36 rows, the middle one 4 + 8 x 4 rows
+
+The delay macros stand in one column along the east edge, in R0, four at the
+south end and four at the north end, so that the middle of the east strip is
+free for the compositor and the output ports. The west units take a band of
+the west strip about its middle, sized for their cells at 45%. At the
+utilization the band filled to 75% and global routing overflowed there,
+mostly on upright tracks. Each pair's channel registers stand at the west end
+of the pair's channel. Left free, all of them gathered beside the evaluator at
+the middle channel's mouth, and their wires ran up to 200 um along the west
+strip to the partitions' pins.
+
+No top layer runs west to east over a partition, since M7 is vertical there and
+M8 and M9 carry only the grid. The west-to-east traffic, the sharp pixel and
+its flags to the delay unit, the configuration to the compositor, and the BIST
+and test nets, crosses in the channels. Each channel has 202 M4 and 151 M6
+tracks. The placement of the first trial crossed the column's middle with 80
+nets in the south pair's channel, 61 in the middle channel and 27 in the north
+pair's channel. With the 26 north-edge pins of each partition of a pair, the
+south pair's channel carries 132 signals, 37% of its M4 and M6 tracks before
+power.
+
+Pins
+----
+
+``clk`` enters at the middle of the west edge. The south edge is the south
+partition's own edge except at the strips' ends, so an entry there would put
+one pair about 500 um from the root. The inputs ``in_*`` stand on the west
+edge and the outputs ``out_*`` on the east edge, both within the middle quarter
+of the edge's height, where no delay macro stands on the east. ``rst_n``, the
+test access port and the scan ports keep the south edge, at the west strip's
+end beside the test access port. The pin plan has room for all 48 there, so no
+port moves to another edge.
+
+Power grid
+----------
+
+The released bump map does not carry over. Under 272 um only five columns of
+22 um pads fit on the 50 um pitch. With the rails alternating by column, the
+rail with two columns would feed each die edge from one side over 67 um, mostly
+over partitions at 4.2 uA/um2, which costs 11.4 mV against the 4.7 mV that
+the grid stage allows that term.
+
+Each pad column of the narrow die therefore carries both rails, alternating
+along its rows, and neighbouring columns start on different rails, so the pads
+form a checkerboard. Five columns of eleven pads stand centred on the die, at
+x = 28.03 + 50k um and y = 12.98 + 50j um, 28 on VDD and 27 on VSS. The six M9
+straps under each column alternate rails as well, VDD at -10, -2 and +6 um
+from the column's centre and VSS at -6, +2 and +10 um, and each pad lands on
+the three straps of its own rail. The other rail's straps pass under it
+unconnected. The straps below M9 are the released top's.
+
+M8 meets both rails at every column, so its one-sided span at a die edge is
+the outermost column's distance less half a bundle, 17.2 um. Taken at the
+partitions' 4.2 uA/um2, that term is 0.75 mV, under the grid stage's stop of
+4.7 mV. Along a row a rail's pads stand 100 um apart, as in the released map,
+so the M8 term of 3.9 mV stays. Along a column they stand 100 um apart against
+50 um, but at the row between them the same rail's pads of both neighbouring
+columns stand 50 um away over M8. The grid stage of the narrow top prints its
+edge span and term, and stops on the released map (run record "Narrow
+floorplan, release 1.6"), and the whole sign-off runs measure the drop. The
+derivative's feed points come from its own final layout,
+``signoff/bkr_top_narrow.sources.toml``.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge (y = 263.0 um) and runs east along
+the middle channel, with a BUFx12f every 61.5 um, to the column's middle at
+x = 122.9 um. There it splits into the register tree's root and one branch for
+each pair. A branch runs 134 um north or south on M7 over a partition, where no
+buffer can stand, to one BUFx12f midway between the pair's clock pins, which
+face each other across the pair's channel 4.9 um away. The trunk is 256.8 um
+from the port to each pin channel, against the released top's 244 um, so
+its buffers stand further apart than the released top's 45 um to keep the
+mean latency.
+
+The register tree's root at the column's middle drives one root for each
+strip, at the strip's middle and level with the turn, and the tree builder
+balances the tree below them, bounded at 50 ps of skew as in the released
+top. From a single root the builder's tree spread the east strip's sum
+registers and the west strip's gated evaluator stages 94 ps apart on the
+extracted wires. The tree's nets keep the default spacing, since the strips
+carry most of their wires upright.
+
+The balance step, the port registers' leaves, the early leaves' delays, the
+shadow gates' delays and the delay macros' clock buffers are the released
+top's. The balance step's earlier taps follow the trunk back from the turn,
+because the tree builder buffers the long wires of the narrow trunk. The clock
+report (``make clock-report-narrow``) gives the trunk's length to each
+partition's clock pin along the cells that drive it, the balance gap at SS and
+FF, the mean latency and the spread. The tree stage times the clock on
+placement estimates with M5's resistance, while the branches over the
+partitions are extracted on M7: the partitions' pins then arrive about 38 ps
+earlier at SS than the stage expects, and the spread of the top's own
+registers grows from the stage's 44 ps to about 72 ps on the extracted wires
+(run record "Narrow floorplan, release 1.6").
+
+Spare cells
+-----------
+
+The spare clusters follow the released rules: 14 cells to each 60 um tile of
+the strips and channels that holds placed logic, about 1% of the top's cells.
+
 RTL freeze
 ==========
 

@@ -1,0 +1,141 @@
+=============================
+Narrow floorplan, release 1.6
+=============================
+
+The narrow derivative stands the released partition four times in one column, 256.1 um wide and
+526.0 um tall (specification, Narrow derivative). This record gives the trials that took it from
+the first placement to the layout of release 1.6, what each one decided, and the checks of the
+floorplan and grid scripts that were seen to stop on a bad input. Trials 1 to 9 were built from
+the working tree on commit 60e8ed4 with the change that their row names, and trial 10 is the flow
+of commit e358553. The first nine were judged at placement or global route, and only trials 7 and
+10 were routed in detail. Every figure is at SS and 800 ps unless a row says otherwise.
+
+First placement
+===============
+
+The floorplan of the plan placed at once: die 256.068 x 525.960 um (134,682 um2, aspect 0.49),
+channels of 36 rows (9.72 um) from south to north, west strip 12.96 um, east strip 23.22 um, and
+every partition's M4 pins on the top's tracks. The strips hold the top's own cells and delay
+macros at 55.7% after placement. With ideal clocks the placement met 800 ps by 53.4 ps and hold by
+5.3 ps, against 54.7 and 6.7 ps for the released top, and its slew and load repair put in 861
+buffers on 363 nets (693 on 254 nets in the released top).
+
+The evaluator and the compositor stand at the middle of their strips, and each partition's input
+and sum pins lie at its own mid-height. The outer pair's buses therefore run about 197 um along the
+strips and the inner pair's about 66 um, whichever layer stands where, so the layers keep their
+order from south to north. On the first placement, nets crossing the column's middle from west to
+east were 80 in the south pair's channel, 61 in the middle channel and 27 in the north pair's
+channel, against 202 M4 and 151 M6 tracks in each.
+
+Trials
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Trial
+     - Change
+     - Result
+     - Decision
+   * - 1
+     - The plan: west units in a band of the west strip at 54%, channel registers free, trunk up
+       and down the west strip from a turn at x = 6.5 um, register tree rooted at the turn
+     - Tree spread 82.9 ps, mean latency 460.6 ps. Global route overflowed by 138 tracks in the
+       west strip at y = 225 to 300 um, mostly upright. Setup -66.0 ps and hold -85.0 ps after
+       the repairs, 1,480 hold cells; the east strip's sum registers stood 58 ps after the mean
+     - Root the register tree at the column's middle; give the west units the whole strip
+   * - 2
+     - West units over the whole strip, root at the middle of the middle channel
+     - Overflow 3 tracks, but the clock gates' groups spread along the strip: one gated branch
+       took 247 ps over 110 um on the global routes. Setup -114.8 ps, hold -133.5 ps, 1,811 hold
+       cells
+     - West units back in a band, at 45%
+   * - 3
+     - Band at 45% (y = 96 to 429 um)
+     - The tree stage stopped where its early-leaf step put a delay buffer in front of a delay
+       macro's own clock buffer, which is held. With that buffer left alone: spread 67.4 ps,
+       overflow 198 tracks, setup -111.1 ps
+     - Leave held clock buffers out of the early-leaf step; find where the upright wires come from
+   * - 4
+     - Channel registers of each pair fenced at the west end of the pair's channel (they had
+       gathered at the middle channel's mouth); trunk buffers 63 um apart
+     - Spread 51.0 ps, mean 437.1 ps. The first global route left one edge over and met setup
+       by 41.8 ps, but its hold repair put in 1,153 cells and the routes then overflowed by 1,461
+       tracks
+     - Find the cause of the hold repair
+   * - 5
+     - East logic column 2.7 um, west strip 16.85 um
+     - Global route overflowed by 82 tracks at the delay macros' pins and stopped
+     - Logic column back to 6.48 um
+   * - 6
+     - Trunk along the middle channel to the column's middle, then on M7 over a partition to each
+       pair's channel, with no buffer over the partition
+     - Mean latency 430.8 ps, spread 78.0 ps. Hold repair 1,550 cells for 770 endpoints: 441
+       shadow-to-active copies, 96 input port paths, about 200 sequencer FIFO entries. Overflow
+       931 tracks after the hold repair
+     - Clock nets without the wider spacing
+   * - 7
+     - The tree's nets at the default spacing (half its levels had had the wider one)
+     - Overflow 1 track after the same hold repair; setup +8.2 ps at global route. Routed with no
+       violation; the hold ECO put in 682 buffers; setup +10.7 ps, hold +11.9 ps at SS and +8.0 ps
+       at FF. Extracted spread 94.1 ps. A whole sign-off run at 1.188 GHz passed every check but
+       the port skew (7 of 160 port registers over 42.1 ps, ``out_data[42]`` 49.8 ps after the
+       mean) and the DRC tool row
+     - Find a tree that keeps the port registers near the mean
+   * - 8
+     - Trial 7 with sink clusters of at most 30 um, and alone with a skew bound of 35 ps
+     - Spread 63.1 ps, mean 462.8 ps, 977 hold cells at global route. The tighter bound gave the
+       same tree as trial 7
+     - Neither kept
+   * - 9
+     - A root for each strip at its middle, behind the root at the column's middle
+     - Spread 43.8 ps, mean 457.4 ps at the tree stage. With the strips' roots hung on the turn
+       directly, the builder buffered their long wires and the balance step could not insert a
+       head buffer in front of both; behind trunk buffers of the flow's own the spread was 76.9 ps
+     - Keep the roots behind the column's root; follow the trunk back from the turn for the
+       balance step's earlier taps
+   * - 10
+     - Trial 9 with the trunk buffers 63 um apart (with 130 um the mean latency was 461.1 ps)
+     - At the tree stage: spread 43.8 ps, mean latency 448.4 ps, balance gap -0.6 ps at SS and
+       +3.7 ps at FF. Hold repair 1,328 cells at global route and 475 in the ECO; setup +10.1 ps,
+       hold +19.7 ps at SS and +8.0 ps at FF after the ECO. Extracted: spread 72.2 ps, mean
+       431.5 ps, worst port register 28.1 ps from the mean
+     - The release layout
+
+Trial 10 was built twice, at 6 and at 4 threads, and gave the same final DEF (sha256 7a5285a2).
+
+What limits the tree
+====================
+
+The tree stage times the clock on placement estimates with M5's resistance. The trunk's branches
+to the pairs run 134 um on M7 over a partition, which is extracted faster: the partitions' clock
+pins arrive 38 ps earlier at SS than the stage expects (219.7 against 181.5 ps), and the register
+tree moves too. The gap that the balance step closes at the tree stage therefore opens again on
+the extracted wires, and the spread of the top's own registers grows from 43.8 to 72.2 ps. The
+early end of the spread is the evaluator's gated stages, which a clock gate drives directly, and
+the late end the sum registers along the east strip, which span the column's whole height.
+
+Checks seen to stop
+===================
+
+The grid stage of the narrow top prints its edge term and stops over 4.7 mV. Run on trial 10's tap
+stage with the released map (``BUMP_RAILS=columns``), it stopped:
+
+.. code-block:: text
+
+   bump columns: 5 from x = 28.034 um, rails by columns, widest M8 span to the die edge 67.2 um, 11.39 mV
+   Error: narrow_grid.tcl, 59 M8 from the outer straps to the die edge drops 11.39 mV, over its 4.7 mV
+
+With the narrow map it reads ``rails by rows, widest M8 span to the die edge 17.2 um, 0.75 mV``.
+
+The floorplan script checks every partition's M4 pin residue against the tracks. With the middle
+channel set to zero rows (``MIDDLE_CHANNEL_ROWS=0``), which abuts the middle pair, no pair channel
+from 36 rows down put every partition's pins on the tracks, and it stopped:
+
+.. code-block:: text
+
+   Error: narrow_floorplan.tcl, 147 no pair channel of whole rows puts every partition's M4 pins on the tracks with a middle channel of 0 rows
+
+Both commands are ``make -f tools/flow.mk LEVEL=bkr_top_narrow RESULTS_DIR=<folder> <stage>.odb``
+with the setting on the command line, the grid stage with ``-o`` on a copy of the tap stage.
