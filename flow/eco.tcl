@@ -36,12 +36,12 @@ proc short_endpoints {margin} {
       -filter "direction == output"]
     foreach end [find_timing_paths -through $block_outputs -path_delay min -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $::env(ECO_BLOCK_HOLD_MARGIN) -sort_by_slack] {
-      set name [get_full_name [get_property $end endpoint]]
-      if {[llength [get_ports -quiet $name]]} continue
-      dict set short $name [get_property $end slack]
+      dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
     }
   }
-  return [lmap {pin slack} $short {list $pin $slack}]
+
+  # Leave output ports, which the flow times against the early arrival of its reference
+  return [lmap {pin slack} $short {expr {[llength [get_ports -quiet $pin]] ? [continue] : [list $pin $slack]}}]
 }
 set short [short_endpoints $margin]
 puts "eco: [llength $short] hold endpoints under $margin ps"
