@@ -142,9 +142,10 @@ export MACRO_CLOCK_PIN = clk
 export TEST_PORT_TREES = scan_en test_mode rst_n
 # In the narrow top's strips the routes of these trees run longer than their estimates: at 15% a net
 # of scan enable over 226 um of the west strip read 0.367 ns at SS in sign-off, and at 35% one that
-# drove 65 pins read 0.343 ns. The trees' nets are held to 16 loads as well.
+# drove 65 pins read 0.343 ns. Held to 16 loads as well, the repair sized that net's driver down to a
+# BUFx2 and it read 0.529 ns, so the trees' wires are cut at 60 um instead.
 export TEST_PORT_SLEW_MARGIN = 35
-export TEST_PORT_MAX_FANOUT = 16
+export TEST_PORT_MAX_WIRE = 60
 
 # Repair after the tree
 # The reset port is timed for hold as shift mode times it.
@@ -167,8 +168,10 @@ export TEST_RESET_PORT = rst_n
 export CASE_PORTS = scan_en test_mode
 
 # Hold ECO on the extracted routes
-# Sign-off reads the macros' hold up to 3 ps below these wires, so the top keeps 8 too.
-export ECO_HOLD_MARGIN = 8
+# Sign-off reads the macros' hold up to 3 ps below these wires, and other paths up to 12 ps below
+# them where the capture clock crosses the east strip's long clock nets (a compositor path read
+# -4.4 ps against the flow's +7.0 ps), so the narrow top keeps 16.
+export ECO_HOLD_MARGIN = 16
 # Flat timing across both levels takes the ports' reference register from the registers of both,
 # and put in_data[2]'s hold 8.4 ps below the top's own timing of it
 export ECO_PORT_HOLD_MARGIN = 15

@@ -131,13 +131,8 @@ proc build_test_port_trees {ports margin} {
   # Buffer the ports that buffer_ports skipped under case analysis
   buffer_bare_ports $::env(PORT_BUFFER_CELL)
   estimate_parasitics -placement
-  if {[info exists ::env(TEST_PORT_MAX_FANOUT)]} {
-    set_max_fanout $::env(TEST_PORT_MAX_FANOUT) [current_design]
-  }
-  repair_design_traced "test port trees" -slew_margin $margin -cap_margin $margin
-  if {[info exists ::env(TEST_PORT_MAX_FANOUT)]} {
-    set_max_fanout 100000 [current_design]
-  }
+  set wire_options [expr {[info exists ::env(TEST_PORT_MAX_WIRE)] ? [list -max_wire_length $::env(TEST_PORT_MAX_WIRE)] : {}}]
+  repair_design_traced "test port trees" -slew_margin $margin -cap_margin $margin {*}$wire_options
   foreach net $held {
     $net setDoNotTouch 0
   }
