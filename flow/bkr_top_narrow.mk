@@ -146,6 +146,9 @@ export TEST_PORT_TREES = scan_en test_mode rst_n
 # BUFx2 and it read 0.529 ns, so the trees' wires are cut at 60 um instead.
 export TEST_PORT_SLEW_MARGIN = 35
 export TEST_PORT_MAX_WIRE = 60
+# The trees are built once the register tree stands, since the tree builder moves clock gates, whose
+# test enables the scan enable tree drives
+export TEST_PORT_TREES_AFTER_CLOCK = 1
 
 # Repair after the tree
 # The reset port is timed for hold as shift mode times it.

@@ -20,8 +20,11 @@ set clock_port $::env(CLOCK_PORT)
 # Buffer the ports, so that none meets logic directly
 buffer_ports -inputs -outputs
 
-# Build the test ports' trees behind their port buffers
-build_test_port_trees $::env(TEST_PORT_TREES) $::env(TEST_PORT_SLEW_MARGIN)
+# Build the test ports' trees behind their port buffers, here or once the register tree stands
+set late_test_trees [expr {[info exists ::env(TEST_PORT_TREES_AFTER_CLOCK)] && $::env(TEST_PORT_TREES_AFTER_CLOCK)}]
+if {!$late_test_trees} {
+  build_test_port_trees $::env(TEST_PORT_TREES) $::env(TEST_PORT_SLEW_MARGIN)
+}
 
 # Find a pin's place in microns
 proc pin_location {iterm} {
@@ -854,6 +857,14 @@ estimate_parasitics -placement
 order_scan_chains $::env(SCAN_CHAIN_PORTS) fast $::env(SCAN_TAIL_EXCLUDE) $::env(SCAN_LOCKUP_CELL) \
   $::env(SCAN_LOCKUP_SKEW) $::env(SCAN_ORDER_BAND)
 estimate_parasitics -placement
+
+# Build the test ports' trees on the gates' final places
+# The tree builder moves clock gates to their registers, and at the narrow top it took the
+# sequencer's FIFO gates 200 um along the west strip, stretching a scan enable net built before.
+if {$late_test_trees} {
+  build_test_port_trees $::env(TEST_PORT_TREES) $::env(TEST_PORT_SLEW_MARGIN)
+  estimate_parasitics -placement
+}
 
 # Repair setup at both corners
 # Hold waits for global route, since placement estimates put buffers on paths that the routed

@@ -6,9 +6,10 @@ The narrow derivative stands the released partition four times in one column, 25
 526.0 um tall (specification, Narrow derivative). This record gives the trials that took it from
 the first placement to the layout of release 1.6, what each one decided, and the checks of the
 floorplan and grid scripts that were seen to stop on a bad input. Trials 1 to 9 were built from
-the working tree on commit 60e8ed4 with the change that their row names, and trial 10 is the flow
-of commit e358553. The first nine were judged at placement or global route, and only trials 7 and
-10 were routed in detail. Every figure is at SS and 800 ps unless a row says otherwise.
+the working tree on commit 60e8ed4 with the change that their row names, trial 10 is the flow of
+commit e358553, and trials 11 to 14 are those of commits 04dff9b, 1b9c3a3, 88d83e5 and the
+release commit. The first nine were judged at placement or global route, and only trials 7 and 10
+to 14 were routed in detail. Every figure is at SS and 800 ps unless a row says otherwise.
 
 First placement
 ===============
@@ -104,6 +105,48 @@ Trials
      - The release layout
 
 Trial 10 was built twice, at 6 and at 4 threads, and gave the same final DEF (sha256 7a5285a2).
+Its whole sign-off runs at both grades (``--record``, stopped once their verdict was clear) passed
+every item but three. A scan enable net of 32 loads over 226 um of the west strip read 0.367 ns at
+SS against 0.32 ns, and one net that setup repair had made on the global routes read 0.324 ns; 57
+paths from the partitions' sum pins to the east strip's sum registers missed hold at FF by up to
+14.7 ps, where the flow read them at +8 ps; and a spare flop's clock pin read 63 ps at TT against
+60 ps. The drop was 0.96% on VDD and 0.76% on VSS in trial 7's run.
+
+The sum paths' capture clock crosses long nets of the east strip's tree, which sign-off times 22 ps
+later than the flow does on nets of the same extracted resistance and capacitance (clock arrival
+306.1 against 283.8 ps at FF). Trials 11 to 14 then changed the margins and the order that these figures ask for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Trial
+     - Change
+     - Result
+     - Decision
+   * - 11
+     - Test ports' trees at a 35% slew margin; a hold margin of 30 ps in the ECO for paths from the
+       partitions' pins
+     - Sign-off (slack, electrical and clock items): 5 sum paths at -1.2 ps after the ECO's three
+       rounds; a scan enable net of 65 loads at 0.343 ns
+     - Five ECO rounds; test trees held to 16 loads
+   * - 12
+     - Test trees held to 16 loads; five ECO rounds, which leave output ports out of their
+       endpoints
+     - The repair sized a scan enable driver down to a BUFx2, and 47 pins read up to 0.529 ns.
+       Three compositor paths read -4.4 ps at FF against the flow's +7.0 ps
+     - Cut the test trees' wires at 60 um instead; an ECO hold margin of 16 ps
+   * - 13
+     - Test trees' wires cut at 60 um; ECO hold margin 16 ps
+     - Hold met in sign-off at both grades (3,792 ECO buffers). Five test enable pins of the
+       sequencer's FIFO gates still read up to 0.442 ns at SS and 0.422 ns at FF, on a net that
+       the test tree build saw within 21 um: the tree builder then moved those clock gates 200 um
+       along the west strip to their registers
+     - Build the test trees after the register tree
+   * - 14
+     - Test trees built once the register tree stands
+     - The release layout (figures in the release record)
+     -
 
 What limits the tree
 ====================
