@@ -153,7 +153,7 @@ handoff-views-narrow:
 	@echo "handoff: copied $(words $(HANDOFF_NARROW_COPIES)) files of the narrow top's layout"
 
 # Bump table of the narrow top, checked against the feed points that its sign-off read
-	$(PYTHON) scripts/bump_map.py --def $(HANDOFF_NARROW_PNR)/final.def \
+	$(PYTHON) scripts/bump_map.py --def $(HANDOFF_NARROW_PNR)/final.def --rails-by rows \
 	  --table $(HANDOFF_DIR)/$(HANDOFF_NARROW)/bkr_top.bumps.csv --sources $(HANDOFF_NARROW_WORK)/power_sources.toml
 	@grep -v '^#' $(HANDOFF_NARROW_WORK)/power_sources.toml > $(HANDOFF_NARROW_WORK)/power_sources.points
 	@grep -v '^#' $(NARROW_SOURCES) > $(HANDOFF_NARROW_WORK)/committed_sources.points
