@@ -20,7 +20,7 @@ def log(message):
 
 
 # Groups that the layout adds, by instance name
-CLOCK_TREE = re.compile(r"^(clkbuf_|clk_(west|east|trunk)_|clk_core_root\d*$|clk_balance(_top|_partitions)?\d*$|clk_shadow_delay\d*$|clk_leaf_delay\d*$|clk_macro_|"
+CLOCK_TREE = re.compile(r"^(clkbuf_|clk_(west|east|trunk|north|south)_|clk_core_(root|west|east)\d*$|clk_balance(_top|_partitions)?\d*$|clk_shadow_delay\d*$|clk_leaf_delay\d*$|clk_macro_|"
                         r"macro_clock_buffer_|port_leaf_)")
 REPAIR = re.compile(r"^(hold|eco_hold|rebuffer|load_slew|max_length|input|output|split|wire|port_buffer)_?\d*$")
 REPAIR_KINDS = {"hold": "hold buffers", "eco_hold": "hold buffers of the ECO", "rebuffer": "setup buffers", "split": "setup buffers",
