@@ -1038,8 +1038,12 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        the partitions on M7, hangs a root for each strip behind the column's
        root, and follows the trunk back from the turn for the balance step's
        earlier taps. The early-leaf step leaves held buffers alone. The tree's
-       nets may keep the default spacing (``CLOCK_NET_RULE``). The released
-       top's settings give ``CLOCK_ENTRY = south`` and none of the new ones.
+       nets may keep the default spacing (``CLOCK_NET_RULE``), and the test
+       ports' trees may be built after the register tree
+       (``TEST_PORT_TREES_AFTER_CLOCK``), with their wires cut
+       (``TEST_PORT_MAX_WIRE``), since the tree builder moves clock gates. The
+       released top's settings give ``CLOCK_ENTRY = south`` and none of the
+       new ones.
      - The released top rebuilt byte for byte; the narrow clock report and
        the clocks item of both narrow whole runs
    * - R73
@@ -1049,8 +1053,10 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        partitions' sum pins missed hold at FF by up to 14.7 ps.
      - high
      - ``ECO_BLOCK_HOLD_MARGIN`` gives paths from the partitions' output pins
-       a margin of their own (30 ps at the narrow top). The released levels
-       give none, and their ECO runs as before.
+       a margin of their own (30 ps at the narrow top), the narrow top's ECO
+       keeps 16 ps elsewhere and runs five rounds, and output ports are left
+       out of the ECO's endpoints. The released levels give no block margin,
+       and their ECO runs as before. The margins cost 3,971 ECO buffers.
      - The slack item of both narrow whole runs; flat timing of the narrow
        top at both grades; the released top rebuilt byte for byte
    * - R74

@@ -1176,7 +1176,7 @@ y = 12.98 + 50j um, and the rails alternate along every column and between
 neighbouring columns: 28 pads on VDD and 27 on VSS. The six M9 straps under
 each column alternate rails too, and each pad lands on the three straps of its
 own rail, which your package's redistribution must respect. The hand-off's
-``bkr_top_narrow.bumps.csv`` lists every pad. The drop figures of the
+``bkr_top_narrow/bkr_top.bumps.csv`` lists every pad. The drop figures of the
 derivative are in the release note of release 1.6.
 
 Open items

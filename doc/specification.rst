@@ -1827,10 +1827,16 @@ report (``make clock-report-narrow``) gives the trunk's length to each
 partition's clock pin along the cells that drive it, the balance gap at SS and
 FF, the mean latency and the spread. The tree stage times the clock on
 placement estimates with M5's resistance, while the branches over the
-partitions are extracted on M7: the partitions' pins then arrive about 38 ps
-earlier at SS than the stage expects, and the spread of the top's own
-registers grows from the stage's 44 ps to about 72 ps on the extracted wires
-(run record "Narrow floorplan, release 1.6").
+partitions are extracted on M7. In one trial the partitions' pins then arrived
+38 ps earlier at SS than the stage expected, and the spread of the top's own
+registers grew from the stage's 44 ps to 72 ps on the extracted wires (run
+record "Narrow floorplan, release 1.6"). In the release layout the spread is
+56.6 ps at the tree stage and 57.7 ps on the extracted wires, at SS.
+
+The test ports' trees are built once the register tree stands. The tree
+builder moves each clock gate to its registers, and it took the sequencer's
+FIFO gates 200 um along the west strip, which stretched a scan enable net that
+had been built before it.
 
 Spare cells
 -----------

@@ -516,3 +516,25 @@ fix that followed.
      - 6,596 (tool)
      - --
      - `Release 1.5 from a clean checkout <clean-signoff-1.5.rst>`_
+   * - narrow derivative of release 1.6: floorplan, grid, clock and margin trials
+     - bkr_top_narrow
+     - 60e8ed4 to 3ecf18b
+     - column of four partitions, checkerboard bumps, trunk over M7, a root for each strip, clock nets at the default spacing, channel registers in the pair channels, test trees built after the register tree, ECO hold margins 16 and 30 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Narrow floorplan, 1.6 <narrow-floorplan-1.6.rst>`_
+   * - release 1.6 whole sign-off runs, both grades, from a clean checkout
+     - bkr_top_narrow
+     - 3ecf18b
+     - SIGNOFF OPEN on DRC (tool) at both grades; released levels byte for byte release 1.5's; flat hold -1.5 ps on two input port paths
+     - +66.3 / +24.5 (841.75 / 800 ps)
+     - 0
+     - +8.9
+     - 0
+     - 5,712 (tool)
+     - 5,555
+     - `Release 1.6 <release-1.6.rst>`_, `Release 1.6 from a clean checkout <clean-signoff-1.6.rst>`_

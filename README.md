@@ -13,6 +13,28 @@ It is built in ASAP7 as a top level, `bkr_top`, that holds four copies of one ha
 
 ## Status
 
+Release 1.6 adds a derivative of the top for a chip whose slot for it is at most 270 um wide
+(doc/release-1.6.rst). It is the same `bkr_top` with release 1.5's RTL, ports, port budgets,
+constraints of both grades, macros and margins, and with release 1.5's partition placed unchanged
+four times in one column, on a die of 256.1 x 526.0 um (134,682 um2, aspect 0.49). Only its top is
+laid out again: its flow level is `bkr_top_narrow`, and its sign-off configurations are
+`signoff/bkr_top_narrow.toml` (1.188 GHz) and `signoff/bkr_top_narrow_1250.toml` (1.25 GHz), whose
+limits equal the released top's (`make grade-limits`). The specification's section "Narrow
+derivative" derives its floorplan, grid and clock, and runs/narrow-floorplan-1.6.rst gives its
+trials. The derivative's whole sign-off runs give SIGNOFF OPEN at both grades on one item only, its DRC, the
+same fault of the sign-off command as the released top's, with tool rows of its own in
+`signoff/pending`; `make drc-macro-pins-narrow` stands in for it. Every other check of its runs
+passes: setup +66.3 ps at 841.75 ps and +24.5 ps at 800 ps, hold +8.9 ps. Flat timing of the
+derivative with the partition's netlist misses hold by 1.5 ps at FF on two input port paths from
+`out_ready`, which the whole runs pass, so the derivative is open there too; six of its aims are
+missed (What is open). Its figures come from the build of a clean checkout of commit 3ecf18b
+(runs/clean-signoff-1.6.rst).
+
+The released partition and top are release 1.5's and rebuild byte for byte from the release 1.6
+commit: partition GDS ea74d2e0, top GDS 00d05b6a and top DEF e86cc379, as in the clean run of
+release 1.5. Everything below about them, from "Release 1.5 recovers" to the aims of release 1.5,
+stands as it was written for release 1.5.
+
 Release 1.5 recovers the area that the speed grade cost, on release 1.4's RTL, ports, outline,
 spare cells, constraints of both grades and margins (doc/release-1.5.rst). Each level is laid out
 once, closed at 800 ps, and signed off twice on that layout: at the standard grade, 1.188 GHz
@@ -107,8 +129,79 @@ census`, runs/census-1.5.csv):
 | Top balance gap under 5 ps at SS and FF; mean latency at most 430.9 ps; functional hold repair under 749 | +0.1 / -0.0 ps; 411.2 ps; 523 | +1.7 / +0.9 ps; 430.7 ps; 545 | met |
 | Drop sum of both levels within 3% per rail at both grades | VSS 2.39% / 2.52% | VSS 2.33% / 2.45%, VDD 1.28% / 1.35% | met |
 
+### Narrow derivative
+
+![Narrow derivative](doc/images/bkr_top_narrow.png)
+
+The picture shows the narrow derivative's final layout, built from commit 3ecf18b in a clean
+checkout, with its 32 spare clusters outlined in magenta (`make picture-narrow`). Its figures come
+from that build's layout and its two whole sign-off runs (runs/clean-signoff-1.6.rst,
+runs/release-1.6.rst).
+
+| Target | Required | Standard grade, 1.188 GHz | Fast grade, 1.25 GHz | State |
+|---|---|---|---|---|
+| Core clock | 841.75 ps; 800 ps at the fast grade | setup +66.3 ps, hold +8.9 ps, every mode and corner, on the partition's views | setup +24.5 ps, hold +8.9 ps | met |
+| Flat timing, both levels | every mode, SS and FF | setup +66.3 ps (func at SS); hold -1.5 ps at FF on `out_ready` to `out_data[0]`, and -0.9 ps to `out_data[20]`, every other path met | setup +24.5 ps (func at SS); the same hold | missed, hold by 1.5 ps on two input port paths |
+| Macro pins, with checks derated 10% | every mode and corner | delay macros: hold at least +10.7 ps at FF, setup at least +114.7 ps (func at SS); the ring macros are release 1.5's | setup at least +72.9 ps (func at SS), the same hold | met |
+| Clock | latency and skew | mean latency 434.3 ps, skew 64.7 ps, port skew 30.7 ps (at most 42); trunk 256.8 um to each pin channel | the same layout | met |
+| Cells | about 116,000 | 4 x 24,096 + 35,605 = 131,989 placed, 1,288 of them spares; design cells 4 x 23,886 + 35,157 = 130,701 | the same layout | 12.7% over without spares (doc/size_narrow.rst) |
+| Spare cells | about 1% of each level | 448 of 35,605 (1.3%) at the top, none in use | the same layout | met |
+| SLVT share | at most 28% | 8.8% at the top (10.0% before the hold ECO) | the same layout | met |
+| Utilization | 54% | strips 55.7% after placement, 58.7% in the final layout with the hold ECO's cells (sign-off measure 89.6%) | the same layout | met at placement |
+| Outline | width at most 270 um (the slot), area at most 140,000 um2 | 256.1 x 526.0 um = 134,682 um2, aspect 0.49 (the slot's, not the requirements' two to one) | the same layout | met |
+| Channels | at most 10 um, every partition pin on its track | 9.72 um each (two pair channels and the middle one), every M4 pin residue 0 | the same layout | met |
+| Routing layers | M1-M7, M8-M9 power | M2-M7 for signals, M8 and M9 only in the grid | the same layout | met |
+| Static IR drop, top | 1.7% at the workload | VDD 0.89%, VSS 0.80% at 360.9 mW, partitions included | VDD 0.94%, VSS 0.84% at 379.9 mW | met |
+| Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.83%, VSS 1.73% | VDD 1.93%, VSS 1.82% | met |
+| DRC | no marker beyond a stock block's | 5,688 M4.W.3 and 24 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins-narrow` on the 64 ring macro windows: see runs/clean-signoff-1.6.rst | the same layout and counts | open (tool), stand-in as recorded there |
+| Bypass and BIST on the final netlist | pass | 8 runs of the bypass bench pass on the derivative's final netlist, and its BIST case fails with bit 42 of a delay macro forced to 1 and to 0; gate simulation of the BIST in both whole runs passes | gate simulation at 800 ps: pass | met |
+| Scan shift | every chain | 20 chains of the final netlists, 16 of them through the partitions: SCAN PASS | the same | met |
+| Test ports' trees | at most 0.32 ns | scan enable 0.189 ns, test mode 0.083 ns, reset 0.101 ns at SS, extracted (`make test-port-slew`) | the same layout | met |
+
+Aims of release 1.6, on the one derivative layout signed off at both grades (doc/release-1.6.rst,
+runs/release-1.6.rst):
+
+| Aim | Released top, release 1.5 | Derivative, release 1.6 | State |
+|---|---|---|---|
+| Whole sign-off runs the same at both grades | partition PASS; top OPEN on its DRC tool row | partition PASS at both grades; derivative OPEN on its DRC tool rows alone at both | met |
+| Outline: at most 270 um wide and 140,000 um2, channels at most 10 um, strips at 54%, every partition pin on its track, aspect reported | 523.0 x 258.1 um, 135,008 um2 | 256.1 x 526.0 um, 134,682 um2, aspect 0.49; channels 9.72 um; residues 0; strips 55.7% placed, 58.7% in the final layout | met but for the final strips |
+| Top design cells, spares apart, at most 31,159 | 29,675 | 35,157 | missed |
+| Top slew, load and wire length buffers at most 300, each traced | 58 + 70 | 269 + 123, each traced in the stage logs | missed |
+| Top SLVT share at most 10%, by step | 8.1% | 8.8% (10.0% before the ECO; scripts/vt_mix.py --stages) | met |
+| Top skew at SS at most 47.0 ps | 47.0 ps | 64.7 ps | missed |
+| Mean latency at most 440 ps, with the trunk's length to each pin channel | 430.7 ps over a 244 um trunk | 434.3 ps over 256.8 um to each pin channel | met |
+| Balance gap under 5 ps at SS and FF | +1.7 / +0.9 ps | +0.3 / -1.3 ps | met |
+| Top functional hold repair under 749 | 545 | 3,132 | missed |
+| Top scan hold repair and latches on the design's flops at most 108 | 77 | 1,889 | missed |
+| Worst setup at 800 ps in the whole runs at least +10 ps | +40.3 ps | +24.5 ps | met |
+| Top power at the peak workload at most release 1.5's plus 2% | 360.53 mW, 379.43 mW | 360.95 mW, 379.87 mW (+0.1%), leakage 1.12 mW | met |
+| Top drop at the workload at most 1.7% per rail | VSS 1.28% / 1.35% | VDD 0.89% / 0.94%, VSS 0.80% / 0.84% | met |
+| Drop sum at 1.25 x peak within 3% per rail | VSS 2.33% / 2.45% | VDD 1.83% / 1.93%, VSS 1.73% / 1.82% | met |
+| Released levels rebuild byte for byte | release 1.5 | partition GDS ea74d2e0, top GDS 00d05b6a, top DEF e86cc379, with release 1.5's whole-run figures | met |
+
 ## What is open
 
+- Flat timing of the narrow derivative with the partition's netlist misses hold at FF by 1.5 ps on
+  `out_ready` to `out_data[0]` and by 0.9 ps to `out_data[20]`, at both grades. Its whole runs
+  pass these paths at +8.9 ps or more, and flat timing times the input ports from a register of
+  either level, which stands ahead of the whole runs' reference. The derivative's hold ECO keeps
+  15 ps on input port paths, as the released top's does; a larger port margin for the derivative
+  is the fix, not yet run.
+- The narrow derivative's DRC (`signoff/pending`, tool rows of `bkr_top_narrow` and
+  `bkr_top_narrow_1250`): the same fault of the sign-off command as the released top's, with
+  5,688 M4.W.3 and 24 M4.S.2 markers inside the partitions in both runs of release 1.6;
+  `make drc-macro-pins-narrow` stands in for it.
+- Six aims of the derivative are missed, each after the attempts in runs/narrow-floorplan-1.6.rst.
+  The column puts the top's own logic in two strips 13.0 and 23.2 um wide and 526 um tall, whose
+  long clock nets sign-off times up to 22 ps later than the flow on the same extracted wires. The
+  hold ECO therefore keeps 16 ps (30 ps on paths from the partitions), which took the functional
+  hold repair to 3,132 cells, the scan hold repair and latches to 1,889, the design cells to
+  35,157 and the strips to 58.7% in the final layout. The skew is 64.7 ps at SS against 47.0 ps:
+  the tree stage's 56.6 ps grows on the extracted wires, with the east strip's sum registers late
+  and the evaluator's directly gated stages early. The slew, load and wire length buffers are 392
+  against 300, 133 of them on the test ports' trees, whose wires are cut at 60 um.
+- The derivative's outline is about half as wide as tall, which its slot sets; the requirements'
+  two to one stays the released top's.
 - DRC at the top (`signoff/pending`, tool rows of `bkr_top` and `bkr_top_1250`). The sign-off
   command draws a black-box macro's LEF pins only where the checked level places it, so inside the
   partitions' GDS each via and route end on a ring macro's M4 pin stands alone. In the release 1.5
@@ -166,7 +259,7 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make xprop` | four-state run from X: controls known after reset |
 | `make gate-assert-selftest` | the clock gate's assertion stops a four-state run whose gate enable comes from an unreset register, and passes it with the register reset |
 | `make route-layer route-top` | clock tree, routing, hold ECO, GDS and views of each level |
-| `make signoff` | both levels to GDS, the four whole sign-off runs (both levels at both grades) and every check of the project's own at both periods, the bypass bench on the top's final netlist included, each step run even when one before fails |
+| `make signoff` | both levels and the narrow derivative to GDS, the six whole sign-off runs (each at both grades) and every check of the project's own at both periods, the bypass bench on both tops' final netlists included, each step run even when one before fails |
 | `make signoff-layer signoff-top` | the whole sign-off of one level at the standard grade (the partition's with its clock check) |
 | `make signoff-layer-1250 signoff-top-1250` | the same at the 1.25 GHz grade, on the same layouts |
 | `make grade-limits grade-sdc` | the fast grade's limits against the locked ones, and both grades' constraints as the timer holds them (runs/constraints-1.4.rst) |
@@ -176,7 +269,10 @@ The test command is `make ci`, which runs what continuous integration runs. Othe
 | `make drc-macro-pins` | the flow's DRC deck on every ring macro pin window of the top, pins drawn |
 | `make scan-layer scan-top` | scan shift through every chain of the final netlists, lockup latches included |
 | `make test-port-slew` | worst extracted slew on each test port's tree of both final layouts at SS and FF (`make test-port-slew-selftest` shows its failing cases) |
-| `make handoff` | hand-off views of both levels and both grades' mode files, their check and runs/handoff-manifest.txt |
+| `make handoff` | hand-off views of both levels, of the narrow derivative and both grades' mode files, their check and runs/handoff-manifest.txt |
+| `make place-narrow check-narrow route-narrow` | floorplan, placement, floorplan check and routing of the narrow derivative (`make check-narrow-selftest` shows its floorplan check failing on thirteen bad layouts) |
+| `make signoff-narrow signoff-narrow-1250` | the narrow derivative's whole sign-off at each grade, with `make flat-timing-narrow`, `macro-timing-narrow`, `ir-sum-narrow`, `drc-macro-pins-narrow`, `scan-narrow`, `bypass-gates-narrow` and their `-1250` twins where the grade matters |
+| `make clock-report-narrow picture-narrow pin-table-narrow size-table-narrow` | the narrow derivative's clock report with the trunk's length to each partition pin, picture, pin list and size table |
 | `make figures` | runs/figures.rst, the targets table from the final layouts and the four whole sign-off runs |
 | `make size-table pin-table scan-report` | size by unit (doc/size.rst), pin list (doc/pins.rst), flops on and off the chains |
 | `make gating-report` | flops behind each clock gate, the gated share and the register groups of over 64 flops without a gate, in both final netlists, with their workload power |
@@ -207,4 +303,7 @@ ASAP7 kit and the open tools installed with it.
   tables at both grades and its aims.
 - `doc/release-1.5.rst`: the area recovered after the speed grade, at the causes that release 1.4
   left, with its before-and-after tables at both grades and its aims.
+- `doc/release-1.6.rst`: the narrow derivative for a slot at most 270 um wide, beside the released
+  top, with its aims.
+- `doc/pins_narrow.rst` and `doc/size_narrow.rst`: the narrow derivative's pin list and size by unit.
 - `runs/index.rst`: the table of runs and a record of each run that decided something.
