@@ -35,9 +35,9 @@ moved to it, which changes no layout input, and ``make handoff`` then passed in 
    * - ``grade-limits``
      - PASS, both levels and both narrow files
    * - ``flat-timing-narrow``, ``flat-timing-narrow-1250``
-     - FAIL: setup met in every mode (+66.3 and +24.5 ps, func at SS), hold -1.5 ps at FF in func
-       and shift on ``out_ready`` to ``out_data[0]`` (and -0.9 ps to ``out_data[20]``); mbist and
-       every SS session pass
+     - FAIL: setup met in every mode (+66.3 and +24.5 ps, func at SS), hold -1.5 ps at FF in every
+       mode on ``out_ready`` to ``out_data[0]`` (and -0.9 ps to ``out_data[20]``); every SS
+       session passes
    * - ``macro-timing-narrow``, ``macro-timing-narrow-1250``
      - PASS; hold at least +10.7 ps at FF, setup at least +114.7 and +72.9 ps (func at SS)
    * - ``ir-sum-narrow``, ``ir-sum-narrow-1250``

@@ -153,7 +153,7 @@ runs/release-1.6.rst).
 | Routing layers | M1-M7, M8-M9 power | M2-M7 for signals, M8 and M9 only in the grid | the same layout | met |
 | Static IR drop, top | 1.7% at the workload | VDD 0.89%, VSS 0.80% at 360.9 mW, partitions included | VDD 0.94%, VSS 0.84% at 379.9 mW | met |
 | Static IR drop, both levels | 3% at 1.25 x peak | VDD 1.83%, VSS 1.73% | VDD 1.93%, VSS 1.82% | met |
-| DRC | no marker beyond a stock block's | 5,688 M4.W.3 and 24 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins-narrow` on the 64 ring macro windows: see runs/clean-signoff-1.6.rst | the same layout and counts | open (tool), stand-in as recorded there |
+| DRC | no marker beyond a stock block's | 5,688 M4.W.3 and 24 M4.S.2 on ring macro pins that the tool leaves out; `make drc-macro-pins-narrow`: no marker beyond the stock rules in any of the 64 ring macro windows | the same layout and counts | open (tool), stand-in passes |
 | Bypass and BIST on the final netlist | pass | 8 runs of the bypass bench pass on the derivative's final netlist, and its BIST case fails with bit 42 of a delay macro forced to 1 and to 0; gate simulation of the BIST in both whole runs passes | gate simulation at 800 ps: pass | met |
 | Scan shift | every chain | 20 chains of the final netlists, 16 of them through the partitions: SCAN PASS | the same | met |
 | Test ports' trees | at most 0.32 ns | scan enable 0.189 ns, test mode 0.083 ns, reset 0.101 ns at SS, extracted (`make test-port-slew`) | the same layout | met |
