@@ -43,7 +43,7 @@ moved to it, which changes no layout input, and ``make handoff`` then passed in 
    * - ``ir-sum-narrow``, ``ir-sum-narrow-1250``
      - PASS; VDD 1.83% and VSS 1.73%, VDD 1.93% and VSS 1.82% at 1.25 x peak
    * - ``drc-macro-pins-narrow``
-     - running when these records were written (34 of its 129 deck runs done, none failing)
+     - PASS, 64 of 64 windows, no failing marker (31.7 min)
    * - ``scan-narrow``
      - SCAN PASS, 20 of 20 chains
    * - ``bypass-gates-narrow``
