@@ -435,11 +435,13 @@ ir-sum-narrow-1250:
 
 # Every level from synthesis to GDS, its sign-off and the project's own checks
 # Each step runs even when one before it fails, and the target fails if any of them does.
-SIGNOFF_STEPS = grade-limits flat-timing flat-timing-1250 macro-timing macro-timing-1250 ir-sum ir-sum-1250 \
-  drc-macro-pins scan-layer scan-top check-layer check-top bypass-gates-top \
-  flat-timing-narrow flat-timing-narrow-1250 macro-timing-narrow macro-timing-narrow-1250 ir-sum-narrow \
-  ir-sum-narrow-1250 drc-macro-pins-narrow scan-narrow check-narrow check-narrow-selftest bypass-gates-narrow \
-  test-port-slew
+# The checks after the runs go in three lanes side by side, each lane one step after another:
+# flat timing, the macro pin DRC stand-in, and the rest.
+SIGNOFF_LANES = "flat-timing flat-timing-1250 flat-timing-narrow flat-timing-narrow-1250" \
+  "drc-macro-pins drc-macro-pins-narrow" \
+  "grade-limits macro-timing macro-timing-1250 ir-sum ir-sum-1250 scan-layer scan-top check-layer check-top \
+  bypass-gates-top macro-timing-narrow macro-timing-narrow-1250 ir-sum-narrow ir-sum-narrow-1250 scan-narrow \
+  check-narrow check-narrow-selftest bypass-gates-narrow test-port-slew"
 SIGNOFF_CORES ?= 12
 SIGNOFF_LOGS = build/signoff/make
 
@@ -470,9 +472,25 @@ signoff:
 	  for entry in $$pids; do wait $${entry%%:*} || failed="$$failed $${entry#*:}"; done; \
 	  for run in $$runs; do cat $(SIGNOFF_LOGS)/$$run.log; done; \
 	done; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	lane=0; pids=""; \
+	for steps in $(SIGNOFF_LANES); do \
+	  lane=$$((lane + 1)); rm -f $(SIGNOFF_LOGS)/lane$$lane.failed; \
+	  echo "signoff: lane $$lane side by side: $$steps, log in $(SIGNOFF_LOGS)/lane$$lane.log"; \
+	  ( lane_failed=""; \
+	    for step in $$steps; do \
+	      echo "signoff: $$step"; \
+	      $(MAKE) $$step || lane_failed="$$lane_failed $$step"; \
+	    done; \
+	    echo "$$lane_failed" > $(SIGNOFF_LOGS)/lane$$lane.failed ) > $(SIGNOFF_LOGS)/lane$$lane.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	for n in $$(seq 1 $$lane); do \
+	  cat $(SIGNOFF_LOGS)/lane$$n.log; \
+	  if [ -f $(SIGNOFF_LOGS)/lane$$n.failed ]; then \
+	    lane_failed=$$(cat $(SIGNOFF_LOGS)/lane$$n.failed); \
+	    [ -z "$$lane_failed" ] || failed="$$failed$$lane_failed"; \
+	  else failed="$$failed lane$$n"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
