@@ -175,9 +175,15 @@ export CASE_PORTS = scan_en test_mode
 # them where the capture clock crosses the east strip's long clock nets (a compositor path read
 # -4.4 ps against the flow's +7.0 ps), so the narrow top keeps 16.
 export ECO_HOLD_MARGIN = 16
-# Flat timing across both levels takes the ports' reference register from the registers of both,
-# and put in_data[2]'s hold 8.4 ps below the top's own timing of it
-export ECO_PORT_HOLD_MARGIN = 15
+# Flat timing across both levels takes the ports' reference register from the registers of both.
+# On the narrow top it read the paths from out_ready 15.4 to 18.0 ps below the flow's own timing
+# of them (out_data[0]: +16.5 ps here, -1.5 ps flat at FF, with 15 ps here), so the input ports'
+# paths get 22 ps.
+export ECO_PORT_HOLD_MARGIN = 22
+# A hold buffer costs these paths about 21 ps of setup at SS, so a path short of the port margin
+# alone gets one only while its setup slack here, port setup margin counted, keeps the setup
+# margin after it: 10 + 21 ps.
+export ECO_PORT_SETUP_GUARD = 31
 # Sign-off timed the east strip's long clock nets up to 22 ps later than the flow's own timing of
 # the same extracted wires, and 57 paths from the partitions' sum pins missed hold at FF by up to
 # 14.7 ps with the flow reading +8 ps, so those paths get a margin of their own.

@@ -29,7 +29,19 @@ proc short_endpoints {margin} {
   }
   foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN) -sort_by_slack] {
-    dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $end slack]
+    # Where the settings give a setup guard, a path short of the port margin alone gets a buffer
+    # only while its setup slack at SS can pay for one
+    if {[info exists ::env(ECO_PORT_SETUP_GUARD)] && $slack >= $margin && ![dict exists $short $name]} {
+      set late [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+      if {$late < $::env(ECO_PORT_SETUP_GUARD)} {
+        puts [format "eco: %-48s hold %6.1f ps, setup %6.1f ps, left under the port margin" $name $slack $late]
+        continue
+      }
+    }
+    dict set short $name $slack
   }
   if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
     set block_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(PARTITION_MASTER)" *] \
