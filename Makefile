@@ -654,7 +654,8 @@ pin-table-narrow:
 size-table-narrow:
 	$(PYTHON) scripts/size_table.py \
 	  --level bkr_top:$(SIZE_PNR)/bkr_top_narrow/final.v:$(SIZE_PNR)/bkr_top_narrow/final.def \
-	  $(SIZE_LEFS) --source "$(SIZE_SOURCE)" --notes doc/size_notes.rst --out doc/size_narrow.rst $(RECORD_BUILD)
+	  $(SIZE_LEFS) --source "$(SIZE_SOURCE)" --title "Jyvaskyla-BKR narrow derivative sizes" \
+	  --out doc/size_narrow.rst $(RECORD_BUILD)
 
 # Clock gating coverage of both final netlists, with each flop's power from the whole sign-off runs
 # Leave GATING_POWER empty to report from the netlists alone.
