@@ -170,3 +170,35 @@ bypass-gates-narrow:
 	$(MAKE) --no-print-directory bypass-gates NETLIST=$(NARROW_NETLIST) BYPASS_WORK=$(NARROW_BYPASS_WORK) || status=1; \
 	$(MAKE) --no-print-directory bypass-stuck NETLIST=$(NARROW_NETLIST) BYPASS_WORK=$(NARROW_BYPASS_WORK) || status=1; \
 	exit $$status
+
+# Reset and BIST crossings
+CROSSING_RUNS = test=reset_word test=reset_word_test_mode test=bist_select test=status_reset
+CROSSING_RTL_DIR ?= rtl
+CROSSING_WORK ?= build/crossing
+CROSSING_SIMULATOR = poppy sim --timescale 1ns/1ps --threads 4 --top bkr_crossing_tb -Itb
+CROSSING_FILES = $(patsubst rtl/%,$(CROSSING_RTL_DIR)/%,$(shell python3 -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	$(BYPASS_MODELS) models/AND2x2_ASAP7_75t_L.sv tests/bkr_crossing_tb.sv
+
+.PHONY: crossing-bench
+
+crossing-bench:
+	@mkdir -p $(CROSSING_WORK)
+	@failed=0; \
+	for run in $(CROSSING_RUNS); do \
+	  plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(CROSSING_WORK)/$$run.log; \
+	  start=$$(date +%s); \
+	  timeout 600 $(CROSSING_SIMULATOR) $(CROSSING_FILES) $$plusargs +cases=$(BYPASS_CASES) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict="FAIL (exit status $$status)"; \
+	    failed=$$((failed + 1)); \
+	    grep -m 3 -E "ERROR|BENCH FAIL|[Ee]rror" $$log; \
+	  fi; \
+	  echo "crossing: $$plusargs $$verdict in $$(($$(date +%s) - start)) s, log $$log"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "crossing: $$failed runs failed"; exit 1; fi; \
+	echo "crossing: every run passed"
