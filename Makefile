@@ -439,7 +439,7 @@ ir-sum-narrow-1250:
 # flat timing, the macro pin DRC stand-in, and the rest.
 SIGNOFF_LANES = "flat-timing flat-timing-1250 flat-timing-narrow flat-timing-narrow-1250" \
   "drc-macro-pins drc-macro-pins-narrow" \
-  "grade-limits macro-timing macro-timing-1250 ir-sum ir-sum-1250 scan-layer scan-top check-layer check-top \
+  "xprop crossing-bench grade-limits macro-timing macro-timing-1250 ir-sum ir-sum-1250 scan-layer scan-top check-layer check-top \
   bypass-gates-top macro-timing-narrow macro-timing-narrow-1250 ir-sum-narrow ir-sum-narrow-1250 scan-narrow \
   check-narrow check-narrow-selftest bypass-gates-narrow test-port-slew"
 SIGNOFF_CORES ?= 12

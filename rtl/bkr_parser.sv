@@ -2,6 +2,7 @@
 module bkr_parser (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  accept_rst,
   input  logic                  scan_en,
 
   input  logic                  in_valid,
@@ -72,9 +73,17 @@ module bkr_parser (
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
-      in_ready <= 1'b0;
     end else begin
       count <= count_next;
+    end
+  end
+
+  // Drop in_ready one edge ahead of the buffer's reset
+  // accept_rst leads rst by one register, so no word is taken at an edge that resets the buffer.
+  always_ff @(posedge clk) begin
+    if (accept_rst) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= accept_enable & (count_next < 2'd2);
     end
   end

@@ -473,7 +473,8 @@ module bkr_sequencer #(
     end
   end
 
-  // Capture the mask on the grant, while the synchronised start holds it stable
+  // Capture the mask on the grant
+  // The TAP changes the select only while its start bit is 0, so it is stable at any grant.
   always_ff @(posedge clk) begin
     if (rst) begin
       mask <= 5'd0;

@@ -9,6 +9,7 @@ module bkr_tap (
   output logic             bist_start,
   output logic [4:0]       bist_mask,
   input  logic [4:0][13:0] bist_status,
+  output logic [4:0]       bist_seen,
   input  logic [7:0]       errors
 );
 
@@ -97,10 +98,14 @@ module bkr_tap (
   end
 
   // Bring status into the tck domain
-  // Errors are sticky bits, each synchronised alone. BIST fields hold while done is high,
-  // so they are read only where the synchronised done is set.
+  // Errors are sticky bits, each synchronised alone. The top holds a controller's fields from
+  // its done until the synchronised done, sent back as bist_seen, has fallen. A field is read
+  // only after done has been sampled high at three edges in a row, so a done that a reset drops
+  // within two tck periods of its rise, which bist_seen may never show, is not read.
   logic [7:0] errors_sync;
   logic [4:0] done_sync;
+  logic [4:0] done_held;
+  logic [4:0] done_steady;
 
   for (genvar i = 0; i < 8; i++) begin : g_error_sync
     bkr_sync u_sync (
@@ -118,6 +123,16 @@ module bkr_tap (
     );
   end
 
+  logic [4:0] done_last;
+
+  always_ff @(posedge tck) begin
+    done_last <= done_sync;
+    done_held <= done_last;
+  end
+
+  assign done_steady = done_sync & done_last & done_held;
+  assign bist_seen = done_sync;
+
   // Data registers share one shift register
   logic [DR_BITS-1:0] dr;
   logic [DR_BITS-1:0] captured;
@@ -134,7 +149,7 @@ module bkr_tap (
       end
       IR_BIST_STATUS: begin
         for (int i = 0; i < 5; i++) begin
-          captured[14 * i +: 14] = done_sync[i] ? {bist_status[i][13:1], 1'b1} : 14'd0;
+          captured[14 * i +: 14] = done_steady[i] ? {bist_status[i][13:1], 1'b1} : 14'd0;
         end
       end
       IR_ERR_STATUS: begin
@@ -166,7 +181,8 @@ module bkr_tap (
 
   // BIST control
   // trst_n and the reset state clear the start bit and keep the mask. Both load on the falling
-  // edge in Update-DR.
+  // edge in Update-DR, and the mask only while the start bit is 0, so it holds while the clk
+  // domain can grant a run.
   always_ff @(negedge tck or negedge trst_n) begin
     if (~trst_n) begin
       bist_start <= 1'b0;
@@ -178,7 +194,7 @@ module bkr_tap (
   end
 
   always_ff @(negedge tck) begin
-    if ((state == UPDATE_DR) && (ir == IR_BIST_CTRL)) begin
+    if ((state == UPDATE_DR) && (ir == IR_BIST_CTRL) && ~bist_start) begin
       bist_mask <= dr[5:1];
     end
   end

@@ -113,6 +113,7 @@ module bkr_top (
   bkr_parser u_parser (
     .clk              (clk),
     .rst              (rst_parser),
+    .accept_rst       (~core_rst_n),
     .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_data          (in_data),
@@ -220,6 +221,8 @@ module bkr_top (
   logic [4:0]       bist_start;
   logic [4:0]       bist_done;
   logic [4:0][13:0] bist_status;
+  logic [4:0]       bist_seen;
+  logic [4:0]       status_seen;
 
   bkr_sync #(
     .STAGES(2)
@@ -337,13 +340,13 @@ module bkr_top (
         bist_start_q <= 1'b0;
         first_sum_valid[k] <= 1'b0;
         second_sum_valid[k] <= 1'b0;
-        bist_status[k] <= 14'd0;
+        bist_done[k] <= 1'b0;
       end else begin
         slot_start_q <= slot_start;
         bist_start_q <= bist_start[k];
         first_sum_valid[k] <= layer_sum_valid[k];
         second_sum_valid[k] <= first_sum_valid[k];
-        bist_status[k] <= {layer_bist_addr[k], layer_bist_bank[k], layer_bist_fail[k], layer_bist_done[k]};
+        bist_done[k] <= layer_bist_done[k];
       end
     end
 
@@ -361,8 +364,6 @@ module bkr_top (
       first_sum_data[k] <= layer_sum_data[k];
       second_sum_data[k] <= first_sum_data[k];
     end
-
-    assign bist_done[k] = bist_status[k][0];
   end
 
   bkr_layer u_layer0 (
@@ -535,13 +536,45 @@ module bkr_top (
 
   always_ff @(posedge clk) begin
     if (rst_top) begin
-      bist_status[4] <= 14'd0;
+      bist_done[4] <= 1'b0;
     end else begin
-      bist_status[4] <= {top_bist_addr, top_bist_bank, top_bist_fail, top_bist_done};
+      bist_done[4] <= top_bist_done;
     end
   end
 
-  assign bist_done[4] = bist_status[4][0];
+  // Hand each controller's status to the TAP
+  // The TAP reads the fields while its synchronised done is set, and that can outlast the done
+  // here by two tck periods. The fields therefore load only while neither this done nor the
+  // TAP's, sent back as bist_seen, is set, and done rises only then, so a reset that drops done
+  // leaves the fields as they were until the TAP has seen it fall.
+  logic [4:0][12:0] status_source;
+
+  for (genvar k = 0; k < LAYERS; k++) begin : g_status_source
+    assign status_source[k] = {layer_bist_addr[k], layer_bist_bank[k], layer_bist_fail[k]};
+  end
+
+  assign status_source[4] = {top_bist_addr, top_bist_bank, top_bist_fail};
+
+  for (genvar k = 0; k < 5; k++) begin : g_status
+    bkr_sync #(
+      .STAGES(2)
+    ) u_seen_sync (
+      .clk(clk),
+      .d  (bist_seen[k]),
+      .q  (status_seen[k])
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst_top) begin
+        bist_status[k][0] <= 1'b0;
+      end else if (bist_status[k][0] | ~status_seen[k]) begin
+        bist_status[k][0] <= bist_done[k];
+      end
+      if (~bist_status[k][0] & ~status_seen[k]) begin
+        bist_status[k][13:1] <= status_source[k];
+      end
+    end
+  end
 
   // Compositor and output port
   logic out_direct;
@@ -576,6 +609,7 @@ module bkr_top (
     .bist_start (tap_start),
     .bist_mask  (tap_mask),
     .bist_status(bist_status),
+    .bist_seen  (bist_seen),
     .errors     (errors)
   );
 

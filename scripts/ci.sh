@@ -40,6 +40,8 @@ step grade-limits-selftest make grade-limits-selftest
 step function make mutants
 step bypass-bench make bypass-bench
 step bypass-mutants scripts/bypass_mutants.sh
+step xprop make xprop
+step crossing-bench make crossing-bench
 step gate-assert make gate-assert-selftest
 step spare-selftest make spare-selftest
 step mask-list-selftest make mask-list-selftest

@@ -77,16 +77,22 @@ to = ["u_tap.g_done_sync[*].u_sync.stage"]
 reason = "each BIST controller's done bit crosses into tck on its own two-stage synchroniser"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.g_done_sync[*].u_sync.stage"]
+to = ["g_status[*].u_seen_sync.stage"]
+reason = "each controller's synchronised done returns into clk on its own two-stage synchroniser, which tells the top when the TAP no longer reads that controller's fields"
+
+[[crossing]]
 scheme = "qualified"
 from = ["bist_status"]
 to = ["u_tap.dr"]
-reason = "a controller's status holds from its done until its start falls, and the TAP captures it only while its synchronised done bit is set"
+reason = "the top changes a controller's fail, bank and address only while its done and the TAP's synchronised done, sent back into clk, are both low, rst_n included, and the TAP captures them only after it has sampled that done high at three tck edges in a row"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mask"]
 to = ["u_sequencer.mask"]
-reason = "the sequencer loads the controller select on the grant that follows the synchronised start, and the select is held while the start is high"
+reason = "the TAP loads the controller select only at an Update-DR that finds the start bit 0, so the select holds while the start bit is 1, and the sequencer loads it only on a grant, which needs the synchronised start high"
 
 [[crossing]]
 scheme = "reset"
