@@ -184,11 +184,14 @@ route-top: place-top
 clock-report-top:
 	$(MAKE) -f tools/flow.mk LEVEL=bkr_top clock_report
 
+# Give TOP_RECORD=--record to write the top's runs' rows of runs/signoff.csv
+TOP_RECORD ?=
+
 signoff-top: route-top
 	$(MAKE) bumps TOP_DEF=build/pnr/bkr_top/final.def
 	@cmp -s build/bumps/power_sources.toml $(TOP_SOURCES) || \
 	  { echo "signoff-top: $(TOP_SOURCES) differs from the final grid, run make bump-sources"; exit 1; }
-	$(SIGNOFF) run signoff/bkr_top.toml -j $(JOBS) --out build/signoff/top_full
+	$(SIGNOFF) run signoff/bkr_top.toml -j $(JOBS) $(TOP_RECORD) --out build/signoff/top_full
 
 # The same layout at the 1.25 GHz grade
 # Its bump map goes to a folder of its own, because make signoff runs both grades' tops side by side.
@@ -200,7 +203,7 @@ signoff-top-1250: route-top
 	  --sources $(TOP_BUMPS_1250)/power_sources.toml
 	@cmp -s $(TOP_BUMPS_1250)/power_sources.toml $(TOP_SOURCES) || \
 	  { echo "signoff-top-1250: $(TOP_SOURCES) differs from the final grid, run make bump-sources"; exit 1; }
-	$(SIGNOFF) run signoff/bkr_top_1250.toml -j $(JOBS) --out build/signoff/top_full_1250
+	$(SIGNOFF) run signoff/bkr_top_1250.toml -j $(JOBS) $(TOP_RECORD) --out build/signoff/top_full_1250
 
 # Narrow top
 # The flow level bkr_top_narrow lays out the same bkr_top module in a narrow outline, against the
