@@ -196,6 +196,10 @@ export ECO_ROUNDS = 5
 # (9.5 to 9.7 ps for BUFx2 on the top's extracted wires).
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_BUFFER_DELAY = 12
+# Sign-off read a 175 um M7 net of the west strip at 0.324 ns at SS, over its 0.32 ns, where these
+# wires read 0.267 ns, so drivers of pins over 250 ps here are sized up.
+export ECO_SLEW_LIMIT = 250
+export ECO_SLEW_CELLS = BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11
 
 # Routing
 # Signals stay on M2 to M7, and M8 and M9 carry only the grid.

@@ -66,8 +66,10 @@ proc late_endpoints {margin} {
 set late [late_endpoints $::env(ECO_SETUP_MARGIN)]
 puts "eco: [llength $late] setup endpoints under $::env(ECO_SETUP_MARGIN) ps"
 set block [ord::get_db_block]
+set filled 1
 if {[llength $short] || [llength $late]} {
   remove_fillers
+  set filled 0
 }
 
 # Take surplus hold buffers off the late paths
@@ -118,6 +120,91 @@ if {[llength $late]} {
   puts "eco: [llength $short] hold endpoints under $margin ps"
 }
 
+# Size up the drivers of nets whose extracted slew at SS is over the settings' limit
+# Where the settings give ECO_SLEW_LIMIT, each buffer or inverter that drives a pin over it takes
+# the next cell of ECO_SLEW_CELLS of its own kind and threshold voltage until the pin is under the
+# limit, and its nets and those of any cell that moved are routed again. The hold endpoints are
+# then found again.
+proc slow_pins {} {
+  set pins {}
+  with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)\s*$} $line -> name slew]} {
+      if {[llength [get_pins -quiet $name]]} { dict set pins $name $slew }
+    }
+  }
+  return $pins
+}
+
+set sized 0
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  extract_parasitics -for_timing
+  set slow [slow_pins]
+  puts "eco: [dict size $slow] pins over the slew limit of $::env(ECO_SLEW_LIMIT) ps"
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  if {[dict size $slow]} {
+    if {$filled} {
+      remove_fillers
+      set filled 0
+    }
+    global_route -start_incremental
+  }
+  dict for {name slew} $slow {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^((BUF|INV)x[0-9a-z]+)(_.*)$} $master -> size kind suffix]} {
+      puts "eco: $name at $slew ps, driver [get_full_name $cell] ($master) is not a buffer or inverter, left"
+      continue
+    }
+    set stronger [lrange $::env(ECO_SLEW_CELLS) [expr {[lsearch $::env(ECO_SLEW_CELLS) $size] + 1}] end]
+    foreach candidate $stronger {
+      if {![string match "${kind}x*" $candidate]} continue
+      replace_cell [get_full_name $cell] $candidate$suffix
+      if {![dict exists [slow_pins] $name]} break
+    }
+    set now [get_property $cell ref_name]
+    puts [format "eco: %-40s %6.1f ps, driver %s %s -> %s" $name $slew [get_full_name $cell] $master $now]
+    if {$now ne $master} {
+      incr sized
+      dict set nets [get_full_name $net] 1
+      foreach pin [get_pins -of_objects $cell] {
+        set other [get_nets -quiet -of_objects $pin]
+        if {[llength $other]} { dict set nets [get_full_name $other] 1 }
+      }
+    }
+  }
+  if {[dict size $slow]} {
+    detailed_placement
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+      }
+    }
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $sized drivers sized up, [dict size $nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(RESULTS_DIR)/11_eco_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    set short [short_endpoints $margin]
+    puts "eco: [llength $short] hold endpoints under $margin ps"
+  }
+}
+
 # Delay each short endpoint by a buffer at its pin, round by round on new routes
 # Hold repair across the design put thousands of buffers on these few endpoints, so each gets
 # its own buffer, and a round adds another where one is not enough.
@@ -162,9 +249,13 @@ while {[llength $short] && $round < $::env(ECO_ROUNDS)} {
   set short [short_endpoints $margin]
 }
 puts "eco: $added buffers in $round rounds, [llength $short] hold endpoints left under $margin ps"
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  extract_parasitics -for_timing
+  puts "eco: [dict size [slow_pins]] pins left over the slew limit of $::env(ECO_SLEW_LIMIT) ps"
+}
 
 # Fill the rows again
-if {$added || $removed} {
+if {$added || $removed || $sized} {
   filler_placement $::env(FILL_CELLS)
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
