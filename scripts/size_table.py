@@ -49,8 +49,9 @@ UNITS = {
         (r"u_delay\.", "u_delay", "delay row control"),
         (r"u_mbist\.", "u_mbist", "delay macro BIST"),
         (r"u_tap\.", "u_tap", "test access port"),
-        (r"(g_channel\[|first_sum_|second_sum_|bist_status\[)", "channel", "channel registers"),
-        (r"(rst_|layer_rst_n\[|u_rst_sync\.|u_rst_bypass\.|u_start_sync\.)", "reset", "reset tree and synchronisers"),
+        (r"(g_channel\[|first_sum_|second_sum_|bist_status\[|bist_done\[)", "channel", "channel registers"),
+        (r"(rst_|layer_rst_n\[|u_rst_sync\.|u_rst_bypass\.|u_start_sync\.|g_status\[)", "reset",
+         "reset tree and synchronisers"),
     ],
     "bkr_layer": [
         (r"g_bank\[", "g_bank", "ring bank controllers"),
