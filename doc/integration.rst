@@ -28,7 +28,7 @@ marked for refresh.
 Outline and pins
 ================
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -51,25 +51,25 @@ writes from the top's final layout.
      - in
      - west
      - M4
-     - x = 0.042, y = 118.572 to 139.020
+     - x = 0.042, y = 116.268 to 131.724
      - pin placer
    * - ``in_valid``, ``in_ready``
      - in, out
      - west
      - M4
-     - x = 0.042, y = 146.316 and 139.884
+     - x = 0.042, y = 126.828 and 126.252
      - pin placer
    * - ``out_data[47:0]``
      - out
      - east
      - M4
-     - x = 523.002, y = 102.444 to 135.852
+     - x = 523.002, y = 126.924 to 161.196
      - pin placer
    * - ``out_valid``, ``out_ready``
      - out, in
      - east
      - M4
-     - x = 523.002, y = 138.252 and 136.524
+     - x = 523.002, y = 130.476 and 132.780
      - pin placer
    * - ``clk``, ``rst_n``
      - in
@@ -81,13 +81,13 @@ writes from the top's final layout.
      - in, out
      - south
      - M5
-     - y = 0.042, x = 254.220 to 256.716
+     - y = 0.042, x = 254.508 to 257.196
      - pin placer
    * - ``scan_en``, ``test_mode``
      - in
      - south
      - M5
-     - y = 0.042, x = 252.684 and 255.276
+     - y = 0.042, x = 252.684 and 256.812
      - pin placer
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
@@ -101,9 +101,8 @@ between the partition columns. The floorplan confines the other pins to
 ranges, the stream pins to the middle half of the west and east edges
 (y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
 channel. The pin placer chooses the order of the bits inside those ranges, so a
-new layout of the top can move a bit. In release 1.5 every pin stands where it
-stood in release 1.4, and in release 1.4 the stream pins, the TAP pins,
-``test_mode`` and four scan pins moved from where they stood in release 1.3.
+new layout of the top can move a bit. In release 1.7 the stream pins, the TAP
+pins, ``test_mode`` and five scan pins stand elsewhere than in release 1.6.
 Take the positions from the pin list of the layout you receive, not from these
 notes. A metal-only change keeps the outline, the pins and their order, and
 its frozen check confirms that they match the base's.
@@ -193,17 +192,17 @@ reader's and the upsampler's own delays. At the fast grade the block keeps
 41.75 ps less inside each port (Jyvaskyla-BKR specification, Top port
 budgets).
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
-The top's whole sign-off runs of release 1.5 (``make signoff-top`` and
+The top's whole sign-off runs of release 1.7 (``make signoff-top`` and
 ``make signoff-top-1250``, build/signoff/top_full and
-build/signoff/top_full_1250 at commit 80d1bfe, figures in runs/signoff.csv)
+build/signoff/top_full_1250 at commit efb0177, figures in runs/signoff.csv)
 measured the clock and the slacks below. Both runs time the same layout, so
 the clock arrival and every hold slack are the same at both grades, and only
-setup changes with the period. At both grades the worst setup path runs from
-``out_ready`` into the compositor's store fill register at SS and TT, and into
-its output register at FF. The worst hold path at FF runs from the parser's
-shadow ramp coefficient register into the evaluator's.
+setup changes with the period. At both grades and every corner the worst setup
+path runs from ``out_ready`` into the compositor's output register. The worst
+hold path at FF runs from the parser's shadow ramp coefficient register into
+the evaluator's.
 
 .. list-table::
    :header-rows: 1
@@ -214,55 +213,55 @@ shadow ramp coefficient register into the evaluator's.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 431 ps
-     - 326 ps
-     - 266 ps
+     - 418 ps
+     - 316 ps
+     - 260 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
-     - 60 ps
-     - 44 ps
-     - 36 ps
+     - 76 ps
+     - 56 ps
+     - 45 ps
    * - Worst setup slack, func and mbist, standard grade (841.75 ps)
-     - +82.1 ps
-     - +169.4 ps
-     - +215.3 ps
+     - +83.9 ps
+     - +178.5 ps
+     - +223.6 ps
    * - Worst setup slack, func and mbist, fast grade (800 ps)
-     - +40.3 ps
-     - +127.6 ps
-     - +173.5 ps
+     - +42.2 ps
+     - +136.8 ps
+     - +181.9 ps
    * - Worst hold slack, every mode
-     - +21.7 ps
-     - +13.6 ps
-     - +6.7 ps
+     - +20.0 ps
+     - +13.1 ps
+     - +6.3 ps
 
-At SS the clock reaches the registers 430.7 ps after the ``clk`` pin, 19.5 ps
-later than in release 1.4 (411.2 ps), so balance your clock to the stripe
+At SS the clock reaches the registers 417.7 ps after the ``clk`` pin, 13.0 ps
+earlier than in release 1.6 (430.7 ps), so balance your clock to the stripe
 reader and the upsampler on the insertion delay of the release you receive.
 
 The sign-off runs time each partition through its own timing view. A flat run
 of both final netlists on their extracted wires (``make flat-timing`` and
 ``make flat-timing-1250``, build/flat and build/flat_1250 of the clean checkout
-of commit 0c8b04f) finds the same worst setup paths, inside the partitions:
+of commit efb0177) finds the same worst setup paths, inside the partitions:
 +82.1 ps at 841.75 ps and +40.3 ps at 800 ps at SS. Its worst hold slack is
-+4.9 ps at FF, on ``in_data[37]`` into the parser. The flat run counts the port
-budgets from the register nearest the mean clock arrival of both levels, a
-partition register that the clock reaches 14.6 ps before the top's reference
-in the sign-off runs, so it reads the paths from the input ports that much
-better for setup and worse for hold than those runs. The top's hold repair on
-the extracted wires keeps 15 ps on the paths from the input ports for that
-reason, and 8 ps on every other path.
++6.3 ps at FF, on the sign-off runs' worst hold path in the top. The flat run
+counts the port budgets from the register nearest the mean clock arrival of
+both levels, a partition register that the clock reaches earlier than the
+top's reference in the sign-off runs, so it reads the paths from the input
+ports better for setup and worse for hold than those runs. The top's
+hold repair on the extracted wires keeps 15 ps on the paths from the input
+ports for that reason, and 8 ps on every other path.
 
 Paths that end on an SRAM macro are timed with the macros' setup and hold
 checks taken 10% larger (``make macro-timing`` and ``make macro-timing-1250``,
 build/macro_timing and build/macro_timing_1250 of the clean checkout of commit
-0c8b04f). The least hold on a macro pin is +10.3 ps at FF in the top, on a
+efb0177). The least hold on a macro pin is +14.0 ps at FF in the top, on a
 delay macro's write data, and +15.5 ps in a partition, on bank 14's address.
-Setup on a macro pin has at least +155.5 ps at the standard grade and
-+113.7 ps at the fast grade, at SS in a partition. Inside a partition the clock
-reaches each ring macro 63.8 to 78.2 ps before its bank's flops at SS, inside
-the window of 40 to 80 ps that the partition's clock check sets (``make
-clock-layer`` on the layouts of commit 80d1bfe). At FF the lead is 39.6 to
-50.4 ps and is only reported,
-because hold at FF is judged on the macro pins themselves.
+Setup on a macro pin has at least +128.9 ps at the standard grade and
++87.2 ps at the fast grade, at SS in the top, on a delay macro's write data.
+Inside a partition the clock reaches each ring macro 63.8 to 78.2 ps before its
+bank's flops at SS, inside the window of 40 to 80 ps that the partition's clock
+check sets (``make clock-layer`` on the layouts of commit 80d1bfe). At FF the
+lead is 39.6 to 50.4 ps and is only reported, because hold at FF is judged on
+the macro pins themselves.
 
 Clocks and modes
 ================
@@ -332,7 +331,7 @@ The block comes in two speed grades from one layout. The standard grade runs
 1.25 GHz (800 ps), 156.25 Mpixel/s. Both run shift at 250 MHz and ``tck`` at
 50 MHz. The layout is closed at 800 ps and signed off at both periods, so a
 part that passes the fast grade's test runs at either. The figures in these
-notes come from the release 1.5 layouts and their sign-off runs at both grades,
+notes come from the release 1.7 layouts and their sign-off runs at both grades,
 and each figure that depends on the period is given for both.
 
 Time the block with the mode files of the grade you use. A fast grade's file
@@ -390,23 +389,30 @@ Reset
 the other's domain, and you can release them in either order.
 
 ``rst_n`` is asynchronous at the pin and is synchronised inside, so ``clk``
-must run while it is low. Hold it low for at least 8 ``clk`` cycles.
-``in_ready`` and ``out_valid`` are low by the fourth rising edge after
-``rst_n`` falls, or the second in ``test_mode``, where the synchroniser is
-bypassed. Everything in flight is lost, the error bits clear and the
+must run while it is low. Hold it low for at least 8 ``clk`` cycles. The
+last rising edge that can take a word after ``rst_n`` falls is the 3rd, the
+4th where the synchroniser resolves the fall late, or the 1st in
+``test_mode``, where the synchroniser is bypassed. ``in_ready`` is low after
+that edge and ``out_valid`` after the next. Everything in flight is lost, the
+words taken up to that edge included, the error bits clear and the
 configuration registers return to their reset values.
 
 After ``rst_n`` rises, the reset passes the two-stage synchroniser and one
 register stage to every unit. Each partition then clears its 16 ring banks by
 writing zero to every address, 256 cycles, and the sequencer refuses input for
 320 cycles, which covers the clear with 61 cycles to spare. ``in_ready`` first
-rises on the 324th rising ``clk`` edge after ``rst_n`` rises, or the 325th
-where the synchroniser resolves the release one cycle late. The testbench holds
-the lower bound in every run (``in_ready`` and ``out_valid`` must stay low for
-320 cycles after ``rst_n`` rises), and a simulation of the RTL that released
-``rst_n`` three times at different cycle counts gave 324 each time. Offer
+rises on the 324th rising ``clk`` edge after ``rst_n`` rises, the 325th where
+the synchroniser resolves the release one cycle late, or the 322nd in
+``test_mode``. The testbench holds the lower bound in every run (``in_ready``
+and ``out_valid`` must stay low for 320 cycles after ``rst_n`` rises), and a
+simulation of the RTL that released ``rst_n`` twelve times at random phases
+of ``clk`` gave 324 each time, and 322 each time in ``test_mode``. Offer
 nothing but an ``sos`` pixel or configuration words after reset. A pixel
-before the first ``sos`` is dropped and sets error bit 1.
+before the first ``sos`` is dropped and sets error bit 1. ``ERR_STATUS`` and
+``BIST_STATUS`` read zero at a Capture-DR on the third rising ``tck`` edge
+after ``rst_n`` rises and at every later one. An earlier capture shows each
+error bit, and each controller's 14 status bits as a whole, either as before
+the reset or zero.
 
 ``trst_n`` resets the TAP asynchronously. Hold it low for at least one ``tck``
 period. It returns the TAP to Test-Logic-Reset with IDCODE selected, drives
@@ -526,37 +532,44 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
-With pixels offered at full rate and ``out_ready`` high, the word of a pixel is
-taken 16,446 cycles after the edge that took the pixel, which is 8 rows of
-2,048 cycles and 62 cycles of pipeline. A simulation of the RTL on the
-testbench's workload stream measured that figure on every pixel of its first
-two stripes, at commit 988e223. The bypass, which release 1.3 adds to the RTL,
-adds no pipeline stage (Jyvaskyla-BKR specification, Depth-of-field bypass),
-and releases 1.4 and 1.5 keep release 1.3's RTL, so the count stays the same. Inside
-the pipeline, the 18 cycles from the ring read to ``out_valid`` are held by
-assertions in the RTL, against the specification's limit of 20. The cycle count
-follows the input. A reader that runs slower delays its output by the same 8
-rows of its own pace.
+With ``out_ready`` high, the word of a pixel is taken 16,446 cycles after the
+edge that took the pixel once the input buffer is full, which is 8 rows of
+2,048 cycles and 62 cycles of pipeline, and up to 14 cycles sooner for a pixel
+that enters the buffer empty. A simulation of the RTL on the testbench's
+workload stream, with ``in_valid`` held high from an idle input, measured
+16,446 on every pixel of its first two stripes but the first two, which took
+16,432 to 16,439 and 16,439 to 16,446 with the phase of the slot. A reader
+that offers one pixel every 8 cycles sees one figure from 16,432 to 16,439 on
+every pixel. Inside the pipeline, the 18 cycles from the ring read to
+``out_valid`` are held by assertions in the RTL, against the specification's
+limit of 20. The cycle count follows the input. A reader that runs slower
+delays its output by the same 8 rows of its own pace.
 
 The last 8 rows of a stripe leave while the next stripe's first 8 rows are
-scattered. When no ``sos`` follows within 256 cycles of the last pixel, the
-block runs flush rows to drain them, so the final rows of a stream leave at
-most 256 cycles later than they would behind a following stripe (249 cycles
-in the same simulation).
+scattered. When rows wait to retire and no input word has been offered for
+256 cycles since the last slot that carried a pixel, the block runs flush rows
+to drain them. At full rate that slot starts 33 cycles after its pixel is
+taken, and the final rows of a stream leave 249 cycles later than they would
+behind a following stripe (16,695 cycles after their pixels in the same
+simulation). Configuration words or dropped pixels after the last pixel put
+the flush rows off for as long as they come.
 
 The block takes one pixel every 8 cycles on average, 148.5 Mpixel/s at the
 standard grade and 156.25 Mpixel/s at the fast grade, and gives one output word
-for each. Configuration words can come in consecutive cycles. You may offer
-words at any time, and ``in_ready`` paces them. The testbench's workload run in
+for each. Configuration words can come in consecutive cycles, except behind a
+pixel, which can hold them for up to 8 cycles. You may offer words at any
+time, and ``in_ready`` paces them. The testbench's workload run in
 the top's whole sign-off runs (build/signoff/top_full and
-build/signoff/top_full_1250, at commit 80d1bfe) measured 7.9994 cycles a pixel
+build/signoff/top_full_1250, at commit efb0177) measured 7.9994 cycles a pixel
 in and 8.0000 out at both grades over three back-to-back stripes, from the
 first to the last input pixel taken with ``out_ready`` high, and failed above
-8.0. A reader pause before an ``sos`` costs at most its own length. A pause of
-256 cycles or more, while rows still wait to retire, starts a flush row, and a
-pixel that arrives during it waits up to 2,048 cycles.
+8.0. A reader pause before an ``sos`` costs at most its own length unless it
+starts a flush row. While rows still wait to retire, a pause of 289 cycles or
+more after a pixel taken at full rate starts one and a pause of 256 to 288
+cycles does not, because the 256 cycles count from the pixel's slot. A pixel
+that arrives during a flush row waits up to 2,048 cycles.
 
 When ``out_ready`` is low the output FIFO of 6 words holds the words, slots
 stop when no entry is free, and ``in_ready`` falls once the input buffer is
@@ -570,10 +583,11 @@ Test
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0001 and resets to IDCODE. Data registers shift least significant bit first
-from ``tdi`` towards ``tdo``. ``tdo`` changes on the falling edge of ``tck``
-and is 0 outside Shift-IR and Shift-DR.
+The TAP uses the state machine and scan protocol of IEEE 1149.1 without
+boundary scan, so it does not serve as a chip's compliant TAP. Its 4-bit
+instruction register captures 0001 and resets to IDCODE. Data registers shift
+least significant bit first from ``tdi`` towards ``tdo``. ``tdo`` changes on
+the falling edge of ``tck`` and is 0 outside Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +605,8 @@ and is 0 outside Shift-IR and Shift-DR.
      - ``BIST_CTRL``
      - 6
      - bit 0 start, bits 5:1 controller select (bits 1 to 4 for partitions
-       0 to 3, bit 5 for the delay macros), loaded in Update-DR and
-       captured as written
+       0 to 3, bit 5 for the delay macros), loaded in Update-DR, the select
+       only while start is 0, and captured as loaded
    * - 0011
      - ``BIST_STATUS``
      - 70
@@ -622,20 +636,22 @@ twice, with solid and then with checkerboard backgrounds, and ends with a
 pass that writes zero everywhere, so the ring is clear when it reports done.
 
 #. Load ``BIST_CTRL`` with the controllers you want and start = 1. A start
-   bit already at 1 must be written 0 and then 1, because a run starts on the
-   rising edge of the synchronised start.
+   bit already at 1 must be written 0 and then 1 with the select, because a
+   run starts on the rising edge of the synchronised start and the TAP
+   ignores select bits written while start is 1.
 #. The block grants the run once no stripe is open and no row waits to
    retire. ``in_ready`` falls at the grant, and the stream stops until the
    run ends. A stripe is never cut by a run.
-#. Poll ``BIST_STATUS`` until done reads 1 for every selected controller.
-   ``in_ready`` returns when all of them are done.
+#. Poll ``BIST_STATUS`` until done reads 1 for every selected controller,
+   within five ``tck`` periods of the controller's done. ``in_ready`` returns
+   when all of them are done.
 #. Read fail for each controller. With fail at 1, bank and address give the
-   first failing read, the lowest bank on a tie. The fields hold while start
-   stays 1.
+   first failing read, the lowest bank on a tie, and both are zero when fail
+   is 0. The fields hold while start stays 1.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
 operations on each of 256 words) and the clear pass of 256. At the ports, from
@@ -644,9 +660,9 @@ the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
 4.54 us, and 4.31 us at the fast grade's 1.25 GHz. The testbench's ``bist`` run
-checks the count. In the top's whole sign-off runs of release 1.5 at both
+checks the count. In the top's whole sign-off runs of release 1.7 at both
 grades (build/signoff/top_full and build/signoff/top_full_1250, at commit
-80d1bfe) it read 5,390 and 5,387 on the RTL and on the synthesized and final
+efb0177) it read 5,390 and 5,387 on the RTL and on the synthesized and final
 netlists. Loading start = 0 before done cancels the run, the controllers clear
 their macros and ``in_ready`` returns 320 cycles after the synchronised start
 falls.
@@ -663,14 +679,15 @@ the flow put on a scan path, and a chain with an odd number of flops and
 inverters together gives its pattern back inverted. Take each chain's polarity
 from the table below, not from its length.
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 The chains below were traced from ``scan_out`` back to ``scan_in`` in the
-final netlists of the partition and the top of release 1.5 (``make
-scan-report`` on the layouts of commit 80d1bfe). ``make scan-layer
+final netlists of the partition and the top of release 1.7 (``make
+scan-report`` on the layouts of commit efb0177). ``make scan-layer
 scan-top`` shifted through every one of them in simulation on the final
-layouts (build/scanshift of the clean checkout of commit 0c8b04f). The lengths include the spare
-flops, 30 in each partition and 56 at the top, each of them on a chain.
+layouts (build/scanshift of the clean checkout of commit efb0177). The lengths
+include the spare flops, 30 in each partition and 58 at the top, each of them
+on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -688,25 +705,26 @@ flops, 30 in each partition and 56 at the top, each of them on a chain.
      - partition k = n / 4, its chain 3
      - 965
      - inverted
-   * - 16, 17, 18
+   * - 16, 18
      - the top's own flops
-     - 1,861
+     - 1,865
      - inverted
-   * - 19
+   * - 17, 19
      - the top's own flops
-     - 1,862
+     - 1,866
      - as shifted in
 
-Each chain holds one lockup latch (``scan_lockup_N`` in its level, a ``DLLx1``
-or ``DLLx2`` cell), which is transparent while ``clk`` is low. It stands
-after the chain's first flop and adds no shift cycle and no inversion, so the
-lengths above are the shift cycles. Your pattern generator must model it as a
-latch between two flops, not as a chain element. No chain ends on a latch.
+Each chain holds one lockup latch (``scan_lockup_N`` in its level, a
+``DLLx1``, ``DLLx2`` or ``DLLx3`` cell), which is transparent while ``clk`` is
+low. It stands after the chain's first flop and adds no shift cycle and no
+inversion, so the lengths above are the shift cycles. Your pattern generator
+must model it as a latch between two flops, not as a chain element. No chain
+ends on a latch.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The longest chain sets a
-load of 1,862 shift cycles, 7.4 us at 4 ns. Of the 22,988 flops of the block,
-22,873 are on chains, 99.5%: all 3,857 of each partition and 7,445 of the
-top's 7,560. No chain ends on the first stage of a synchroniser. The 115 flops
+load of 1,866 shift cycles, 7.5 us at 4 ns. Of the 23,015 flops of the block,
+22,890 are on chains, 99.5%: all 3,857 of each partition and 7,462 of the
+top's 7,587. No chain ends on the first stage of a synchroniser. The 125 flops
 left off are the TAP's own, because the TAP controls the test while the chains
 shift, runs on ``tck`` and is reset asynchronously by ``trst_n``, which the
 scan flop cannot take.
@@ -739,6 +757,10 @@ scan flop cannot take.
    * - ``u_tap.g_done_sync``
      - 10
      - two-stage synchronisers of the 5 done bits into ``tck``
+   * - ``u_tap.done_last``, ``u_tap.done_held``
+     - 10
+     - the 5 synchronised done bits one and two ``tck`` edges back, so that a
+       status is read only after three high samples
 
 Generate the scan patterns from the hand-off netlist, which is the top's own
 final netlist. The chains are stitched by location in each layout and the
@@ -747,13 +769,13 @@ spare flops lengthen them, so patterns of an earlier release do not fit.
 Power
 =====
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 The figures below come from the whole sign-off runs of the partition and the
-top of release 1.5 at both grades (power at TT in func mode, ``make
+top of release 1.7 at both grades (power at TT in func mode, ``make
 signoff-layer``, ``make signoff-layer-1250``, ``make signoff-top`` and ``make
 signoff-top-1250``, build/signoff/layer_full, layer_full_1250, top_full and
-top_full_1250 at commit 80d1bfe, runs/signoff.csv). The workload is
+top_full_1250 at commit efb0177, runs/signoff.csv). The workload is
 the testbench's ``workload`` run: three back-to-back stripes of 16 rows at
 full rate with ``out_ready`` high, every pixel within 40 depth codes of a
 layer bound so that it splits between two layers, every pixel at the largest
@@ -790,33 +812,33 @@ and 0.53 mW at 1.25 GHz).
      - 2.64 mW
    * - the top's own cells and delay macros
      - 1.188 GHz
-     - 39.9 mW
+     - 39.7 mW
      - 30.6 mW (8 delay macros)
      - 1.11 mW
-     - 3.76 mW
+     - 3.54 mW
    * - the top's own cells and delay macros
      - 1.25 GHz
-     - 42.0 mW
+     - 41.8 mW
      - 32.2 mW
      - 1.11 mW
-     - 3.95 mW
+     - 3.72 mW
    * - the whole block
      - 1.188 GHz
-     - 360.5 mW
+     - 360.4 mW
      - 320.7 mW
      - 9.5 mW
-     - 13.8 mW
+     - 13.6 mW
    * - the whole block
      - 1.25 GHz
-     - 379.4 mW
+     - 379.2 mW
      - 337.6 mW
      - 9.5 mW
-     - 14.5 mW
+     - 14.3 mW
 
 The top's own figures are the top's run less four times the partition's run of
-the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.7 mW less
-than in release 1.4 (361.3 mW). The spare cells draw 26 uW in each partition
-and 61 uW at the top at 1.188 GHz, and 27 uW and 64 uW at 1.25 GHz, nearly all
+the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.2 mW less
+than in release 1.6 (360.5 mW). The spare cells draw 26 uW in each partition
+and 63 uW at the top at 1.188 GHz, and 27 uW and 66 uW at 1.25 GHz, nearly all
 of it clock power in the spare flops, and their leakage is below 1 uW at
 either level.
 
@@ -850,20 +872,20 @@ fast grade's drops are about 5% larger.
        clock buffer near the north edge
    * - top
      - VDD
-     - 0.45% / 0.48%
-     - 0.57% / 0.60%
-     - a buffer of the top's own clock tree beside the delay macros on the
-       east edge, in the south
+     - 0.53% / 0.56%
+     - 0.66% / 0.70%
+     - a buffer of the top's own clock tree in the vertical channel between
+       the partition columns, south of the middle
    * - top
      - VSS
      - 1.28% / 1.35%
-     - 1.60% / 1.69%
-     - a leaf buffer of the top's own clock tree between the delay macros on
-       the east edge near the south-east corner, where M8 is fed from one side
+     - 1.60% / 1.68%
+     - the clock buffer of a delay macro, between the delay macros on the
+       east edge near the north-east corner, where M8 is fed from one side
    * - both levels
      - VDD
      -
-     - 1.28% / 1.35%
+     - 1.38% / 1.45%
      - limit 3%
    * - both levels
      - VSS
@@ -874,7 +896,7 @@ fast grade's drops are about 5% larger.
 Power grid and bumps
 --------------------
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -1012,7 +1034,7 @@ The bounds of one ``clk`` period follow the grade in func and mbist. In shift
 Spare cells and metal-only changes
 ==================================
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 Both levels carry spare cells, so that a later fix needs new metal and via
 masks only. The spares stand in clusters of 14 cells (two scan flops, NAND2,
@@ -1034,13 +1056,13 @@ scan chains (Scan).
      - 15, on a 45 um pitch
      - 210 (30)
    * - ``bkr_top``
-     - 28, 24 of them on a 60 um pitch, two beside the parser's
+     - 29, 25 of them on a 60 um pitch, two beside the parser's
        configuration decode and two beside the compositor's output register
-     - 392 (56)
+     - 406 (58)
 
-Every spare of both levels is free in release 1.5, whose bypass is built from
-the RTL as in release 1.3. The top has one cluster more than in release 1.4,
-because one more tile of the pitch now holds logic.
+Every spare of both levels is free in release 1.7, whose bypass is built from
+the RTL as in release 1.3. The top has one cluster more than in release 1.6,
+because one more tile of the pitch holds logic.
 
 Making a change
 ---------------
@@ -1106,14 +1128,15 @@ step.
 Narrow derivative
 =================
 
-.. figure-from: the narrow top's release layout (release 1.6)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
-Release 1.6 adds a derivative of the block for a slot at most 270 um wide. It
-is the same ``bkr_top`` module, with the same RTL, ports, port budgets, mode
-files of both grades, clocks, registers, test access and scan chains, so
-everything above applies to it but the outline, the pin places and the bumps.
-Its four partitions are release 1.5's, placed in one column, and its hand-off
-views stand in a folder of their own (``bkr_top_narrow/`` in the hand-off).
+The narrow derivative of the block fits a slot at most 270 um wide. It is the
+same ``bkr_top`` module, laid out with release 1.7's RTL, with the same ports,
+port budgets, mode files of both grades, clocks, registers, test access and
+scan chains, so everything above applies to it but the outline, the pin places
+and the bumps. Its four partitions are release 1.5's, placed in one column, and
+its hand-off views stand in a folder of their own (``bkr_top_narrow/`` in the
+hand-off).
 
 The die is 256.068 x 525.96 um (134,682 um2, 0.49 as wide as tall) with its
 origin at the south-west corner. The stream inputs still enter on the west
@@ -1143,25 +1166,25 @@ the south-west corner.
      - in, in, out
      - west
      - M4
-     - x = 0.042, y = 197.292 to 242.796
+     - x = 0.042, y = 197.292 to 256.236
      - pin placer
    * - ``out_data[47:0]``, ``out_valid``, ``out_ready``
      - out, out, in
      - east
      - M4
-     - x = 256.026, y = 238.956 to 299.340
+     - x = 256.026, y = 234.540 to 283.116
      - pin placer
    * - ``rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - in, out
      - south
      - M5
-     - y = 0.042, x = 3.372 to 12.396
+     - y = 0.042, x = 5.100 to 12.396
      - pin placer
    * - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
      - south
      - M5
-     - y = 0.042, x = 8.076 to 12.300
+     - y = 0.042, x = 4.812 to 12.300
      - pin placer
 
 The stream pins are confined to the middle quarter of the west and east edges
@@ -1177,43 +1200,58 @@ neighbouring columns: 28 pads on VDD and 27 on VSS. The six M9 straps under
 each column alternate rails too, and each pad lands on the three straps of its
 own rail, which your package's redistribution must respect. The hand-off's
 ``bkr_top_narrow/bkr_top.bumps.csv`` lists every pad. The drop figures of the
-derivative are in the release note of release 1.6.
+derivative are in the release note of release 1.7.
+
+The derivative's whole sign-off runs read setup +60.0 ps at 841.75 ps and
++18.2 ps at 800 ps, and hold +10.5 ps at FF. Flat timing with the partition's
+netlist reads its worst hold at +10.5 ps at FF, on ``second_sum_data[144]``
+into ``u_compositor.color[112]``. Flat timing counts the port budgets from a
+register of either level and read the paths from ``out_ready`` up to 18 ps
+below the flow's own timing of them, so the derivative's hold repair on the
+extracted wires keeps 22 ps on the paths from the input ports, against 15 ps
+at the released top. Its ECO also sizes up the drivers of pins whose extracted
+slew is over 250 ps, because sign-off reads long M7 nets up to 18% slower than
+the flow's extraction.
 
 Open items
 ==========
 
-.. figure-from: 80d1bfe (release 1.5 layouts)
+.. figure-from: efb0177 (release 1.7 layouts, clean build)
 
 The partition's whole sign-off runs give SIGNOFF PASS at both grades. The
-top's runs give SIGNOFF OPEN on one row alone at both grades, the DRC tool row
-of each grade's configuration, which stands in ``signoff/pending``. No other
-check of the top fails (build/signoff/layer_full, layer_full_1250, top_full
-and top_full_1250 at commit 80d1bfe).
+runs of both tops give SIGNOFF OPEN on one row alone at both grades, the DRC
+tool row of each grade's configuration, which stands in ``signoff/pending``.
+No other check of either top fails (build/signoff/layer_full,
+layer_full_1250, top_full, top_full_1250, narrow_full and narrow_full_1250 at
+commit efb0177).
 
-The top's two runs check the same layout with the same deck, and give the
-same markers. The deck ran on 276 of the 1,378 windows and found 6,596
-markers of two rules, 6,568 of M4.W.3 and 28 of M4.S.2. Every one lies inside
-a ring macro's outline in a partition, and none is on the top's own delay
+The two runs of each top check the same layout with the same deck, and give
+the same markers. The deck ran on 276 of the 1,378 windows and found 6,344
+markers of two rules at the top, 6,316 of M4.W.3 and 28 of M4.S.2, and 6,177
+at the narrow top, 6,153 of M4.W.3 and 24 of M4.S.2. Every one lies inside a
+ring macro's outline in a partition, and none is on the top's own delay
 macros or anywhere else. The sign-off command draws a black-box macro's LEF
 pins only where the checked level places it, so at the top each M4 via and
 route end on a ring macro's pin stands alone, while the partition's own run,
 which draws the pins, finds none. This is taken as a fault of the tool. The
-project's own check, ``make drc-macro-pins``, draws the ring macros' pins into
-a copy of the top's GDS and runs the flow's deck on all 64 ring macro windows.
-It finds no marker beyond the rules that stock blocks break in the top of
-release 1.5 (build/macro_pin_drc of the clean checkout of commit 0c8b04f).
+project's own check, ``make drc-macro-pins`` (``make drc-macro-pins-narrow``
+for the narrow top), draws the ring macros' pins into a copy of the top's GDS
+and runs the flow's deck on all 64 ring macro windows. It finds no marker
+beyond the rules that stock blocks break in either top of release 1.7
+(build/macro_pin_drc and build/macro_pin_drc_narrow of the clean checkout of
+commit efb0177).
 
 The limits below remain, and you should weigh them when you use the block.
 
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +6.7 ps at FF, runs between registers
+  corners. The top's worst hold path, +6.3 ps at FF, runs between registers
   and touches no macro.
-* The top's functional hold repair is 545 cells, within release 1.1's aim of
-  under 749 (523 in release 1.4). The partition's fell from 196 cells in
+* The top's functional hold repair is 660 cells, within release 1.1's aim of
+  under 749 (545 in release 1.6). The partition's fell from 196 cells in
   release 1.4 to 171. These counts and the next come from ``make census`` on
-  the layouts of commit 80d1bfe.
+  the layouts of commit efb0177.
 * The partition's scan paths carry 69 hold cells and 4 lockup latches (110 and
   4 in release 1.4). 15 of them stand on the spare flops' hops, so the
   design's own flops carry 58 hold cells and lockup latches, within the limit
@@ -1229,7 +1267,7 @@ The limits below remain, and you should weigh them when you use the block.
 * The top's equivalence proof lets the reference's unknown values take any
   value (tools/README.rst).
 * The sign-off's comparison of each netlist with the RTL is not a full proof.
-  38 of the top's 23,531 compare points, in the evaluator's multiplier, and
+  38 of the top's 23,610 compare points, in the evaluator's multiplier, and
   87 of the partition's 12,784, in the scatter unit, rest on 20,000 random
   cycles.
 * The pins other than ``clk`` and ``rst_n`` are placed, not fixed, and can move

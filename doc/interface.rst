@@ -154,8 +154,9 @@ Its first pixel carries ``sos``, each column 255 carries ``eol`` and the
 last pixel carries ``eos`` as well. Configuration words may stand anywhere in
 the stream, inside a stripe too, and do not count as pixels.
 
-The renderer can accept configuration words in consecutive cycles, and pixel
-words at an average of at most one every 8 cycles. It places no rule on
+The renderer can accept configuration words in consecutive cycles, except
+behind a pixel, which can hold them for up to 8 cycles. It accepts pixel words
+at an average of at most one every 8 cycles and places no rule on
 ``in_valid`` beyond the handshake. It keeps ``out_valid`` and ``out_data``
 unchanged from the cycle ``out_valid`` rises until the word is taken.
 
@@ -362,14 +363,18 @@ nothing.
 Test access port
 ================
 
-The TAP follows IEEE 1149.1. Its instruction register is 4 bits, captures
-0001 and resets to IDCODE. Data registers shift least significant bit first,
-from ``tdi`` towards ``tdo``. The instruction is loaded on the falling edge
-of ``tck`` in Update-IR, and ``BIST_CTRL`` on the falling edge in Update-DR.
-``tdo`` changes on the falling edge of ``tck`` and is 0 outside Shift-IR and
-Shift-DR. Test-Logic-Reset, whether reached through ``trst_n`` or ``tms``,
-selects IDCODE and clears the start bit, and the select bits keep their
-value.
+The TAP uses the state machine and scan protocol of IEEE 1149.1 without
+boundary scan. It has no boundary-scan register and none of the instructions
+EXTEST, SAMPLE and PRELOAD, and it drives ``tdo`` to 0 outside Shift-IR and
+Shift-DR, where the standard asks for high impedance, so it does not serve as
+a chip's compliant TAP. It only reaches the BIST controllers and the error
+bits. Its instruction register is 4 bits, captures 0001 and resets to
+IDCODE. Data registers shift least significant bit first, from ``tdi``
+towards ``tdo``. The instruction is loaded on the falling edge of ``tck`` in
+Update-IR, and ``BIST_CTRL`` on the falling edge in Update-DR. ``tdo``
+changes on the falling edge of ``tck``. Test-Logic-Reset, whether reached
+through ``trst_n`` or ``tms``, selects IDCODE and clears the start bit, and
+the select bits keep their value.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +439,10 @@ value.
      - fail of controller n
    * -
      - 14n + 5 : 14n + 2
-     - bank (or delay macro) of the first failing read
+     - bank (or delay macro) of the first failing read, zero when fail is 0
    * -
      - 14n + 13 : 14n + 6
-     - address of the first failing read
+     - address of the first failing read, zero when fail is 0
    * - ``ERR_STATUS``
      - 7:0
      - error bits 7 to 0 of the parser
@@ -447,7 +452,8 @@ the configuration register of the same name at address 0x07, which the TAP
 can neither read nor write.
 
 Controller n is partition n for n = 0 to 3 and the top for n = 4. A
-controller's fields read zero until its done bit reads 1. Each error bit is
+controller's fields read zero until its done bit reads 1, and done appears at
+Capture-DR within five ``tck`` periods of being set. Each error bit is
 synchronised into ``tck`` on its own, which is safe because it only rises
 until ``rst_n``, and it appears at Capture-DR within three ``tck`` periods of
 being set.
@@ -472,12 +478,17 @@ Running memory BIST
 
 The synchronised start follows the start bit by two or three ``clk``
 cycles. A run starts only on its rising edge, so a start bit that is already
-1 must be written 0 and then 1 again. The select bits are taken at the
-grant and ignored until the synchronised start falls. A start with no
-controller selected is granted and ends at once. Loading start = 0 before
-done cancels the run. The controllers then clear their macros, and
-``in_ready`` stays low for 320 ``clk`` cycles after the synchronised start
-has fallen while the clear runs.
+1 must be written 0 and then 1 again. The TAP loads the select bits only at
+an Update-DR that finds the start bit at 0, so a run uses the select loaded
+with its start. Select bits written while start is 1 are ignored, and
+``BIST_CTRL`` still captures the run's select with start 1. To change the
+select, write start = 0 and then the new select with start = 1. A start with
+no controller selected is granted and ends at once. On an idle block
+``in_ready`` is then high again at the 8th rising ``clk`` edge after the last
+one before the falling ``tck`` edge in Update-DR, or the 9th where the start
+synchroniser resolves late. Loading start = 0 before done cancels the run.
+The controllers then clear their macros, and ``in_ready`` stays low for 320
+``clk`` cycles after the synchronised start has fallen while the clear runs.
 
 Resets at the ports
 ===================
@@ -493,15 +504,22 @@ given in the Jyvaskyla-BKR specification, Resets.
    * - Event
      - At the ports
    * - ``rst_n`` falls
-     - ``in_ready`` and ``out_valid`` are low by the fourth rising ``clk``
-       edge after it, or by the second in ``test_mode``, where the reset
-       synchroniser is bypassed. They stay low during the reset. A word
-       accepted before that is lost with all others in flight.
+     - The last rising ``clk`` edge that can take a word is the 3rd after
+       the fall, the 4th where the reset synchroniser resolves the fall
+       late, or the 1st in ``test_mode``, where the synchroniser is
+       bypassed. ``in_ready`` is low after that edge and ``out_valid`` after
+       the next, and both stay low during the reset. A word taken at or
+       before that edge is lost with all others in flight.
    * - ``rst_n`` rises
-     - ``in_ready`` stays low for at least 320 ``clk`` cycles while the ring
-       is cleared, and then rises. A pixel before the first ``sos`` is
-       dropped and sets error bit 1. ``ERR_STATUS`` and ``BIST_STATUS`` read
-       zero.
+     - ``in_ready`` stays low while the ring is cleared and first rises on
+       the 324th rising ``clk`` edge after the rise, the 325th where the
+       synchroniser resolves the release late, or the 322nd in
+       ``test_mode``. A pixel before the first ``sos`` is dropped and sets
+       error bit 1. ``ERR_STATUS`` and ``BIST_STATUS`` read zero at a
+       Capture-DR on the third rising ``tck`` edge after the rise and at
+       every later one. An earlier capture shows each error bit as it was
+       before the reset or zero, and each controller's 14 bits either as
+       they were before the reset or zero, never a mixture.
    * - ``trst_n`` falls
      - The TAP enters Test-Logic-Reset with IDCODE selected, and ``tdo`` is
        0. The start bit clears and the select bits stay.
@@ -555,8 +573,8 @@ Where requests meet
        untouched. The stripe reader must start again with an ``sos`` pixel.
    * - ``rst_n`` alone during a BIST run
      - The run is abandoned and the ring is cleared. ``BIST_STATUS`` reads
-       zero, and a start bit left at 1 starts nothing until it is written 0
-       and then 1.
+       zero from the third rising ``tck`` edge after ``rst_n`` rises, and a
+       start bit left at 1 starts nothing until it is written 0 and then 1.
    * - ``trst_n`` alone during a BIST run, before done
      - The start bit clears, so the run is cancelled, done and fail clear and
        the ring is cleared. ``in_ready`` returns 320 cycles after the
@@ -717,13 +735,14 @@ is read at ``slot_col`` by the edge that starts cycle 9 (the ring read), and
 which sums are emitted. A slot with ``slot_col`` = 0 discards the previous
 slot's end impulse, and a flush slot still applies it.
 
-After ``rst_n`` has been high for one cycle, the partition clears its 16
-banks in 256 cycles, and no slot may start until the clear has ended. A
-rising edge of ``bist_start`` while the controller is idle starts a run, and
-done, fail, bank and address hold while ``bist_start`` stays high.
-``bist_start`` falling during a run aborts it and clears the banks, and
-falling after done returns the four outputs to zero. The top waits 320
-cycles after it lowers ``bist_start`` before it raises it again.
+After ``rst_n`` rises, the partition clears its 16 banks in 256 cycles.
+Counting the first cycle in which ``rst_n`` is high at the pin as cycle 0,
+``slot_start`` may first be 1 in cycle 250. A rising edge of ``bist_start``
+while the controller is idle starts a run, and done, fail, bank and address
+hold while ``bist_start`` stays high. ``bist_start`` falling during a run
+aborts it and clears the banks, and falling after done returns the four
+outputs to zero. The top waits 320 cycles after it lowers ``bist_start``
+before it raises it again.
 
 Scan
 ====

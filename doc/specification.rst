@@ -100,7 +100,9 @@ prefix sum.
        and forms the output word.
    * - ``bkr_tap``
      - ``u_tap``
-     - IEEE 1149.1 test access port on ``tck``.
+     - Test access port on ``tck``. It uses the state machine and scan
+       protocol of IEEE 1149.1 without boundary scan, so it does not serve
+       as a chip's compliant TAP.
    * - ``bkr_mbist``
      - ``u_mbist``, ``u_layer*.u_mbist``
      - Memory BIST and ring clear, one controller for each partition's banks
@@ -174,7 +176,7 @@ Each cubic is evaluated by Horner's rule on one shared multiplier:
 ``sat18`` clamps to the S1.16 range. The segment of an input X is the largest
 k in 0 to 7 with ``X >= START[k]`` (k = 0 if none), and its coordinate is
 ``u = min(65535, (X - START[k]) << (16 - E[k]))``, where the segment is 2^E[k]
-codes long and E[k] is 0 to 15.
+codes long and E[k] is 0 to 15, and u = 0 where X is below START[0].
 
 The defocus curve gives the disc radius. The segments lie on x, compared as
 signed values, and ``y = horner(DEF_COEF[k], u)`` is the radius divided by 8:
@@ -648,10 +650,11 @@ disc for all 16 Bayer phases. A measured figure is taken on a generated case.
    * - Ramp share, any of the 65,536 t codes
      - 1e-4
      - 6.1e-5
-   * - Flat fields of codes 7, 300 and 519 and the 300 to 332 gradient at
-       r = 6, shares 1.0, 0.5 and 0.3
+   * - Flat fields of codes 7, 300 and 519, and 300 to 332 rising along the
+       row over 42 or 43 columns, at r = 6, shares 1.0, 0.5 and 0.3
      - 2 codes
-     - 2 derived, 1.71 measured (1.50 at whole discs)
+     - 2 derived for the flat fields, 1.71 measured on the gradient's
+       13 rows (1.50 at whole discs)
    * - Flat field of any colour and share
      - 3 codes
      - 3 derived at r = 7
@@ -664,9 +667,12 @@ disc for all 16 Bayer phases. A measured figure is taken on a generated case.
 
 The bounds hold where the discs are whole. Where a stripe edge cuts them, the
 lanes hold less weight, so the test multiplies each error by the position's
-opacity (``Wtot / 8192``) before it compares. With plain rounding in place
-of the dither, the flat fields at r = 6 reach 13.64 codes, and the test
-rejects that.
+opacity (``Wtot / 8192``) before it compares. The 2-code budget holds only for
+the gradient named, which reaches 1.67 codes at whole discs on 16 rows. The
+same rise from 300 to 332 spread along all 256 columns of a 16-row stripe at
+share 0.5 gives 2.44 codes at whole discs, in the RTL and in the bit-exact
+model alike. With plain rounding in place of the dither, the flat fields at
+r = 6 reach 13.64 codes, and the test rejects that.
 
 At r = 7 a disc pixel weighs 8192/149 = 55 LSB, and a dark colour adds less
 than one LSB to its colour lane with each impulse. The count of each dither
@@ -777,11 +783,18 @@ nearest both means, and at the partition the two stood 11.6 ps apart at FF.
 Flat timing of both levels takes the reference from the registers of both, and
 put a top input's hold 8.4 ps below the top's own timing of it.
 
-TAP control crosses into ``clk`` through two-stage ``bkr_sync``
-synchronisers, and multi-bit BIST settings are held stable while the
-synchronised start is high. BIST status crosses back the same way, qualified
-by the synchronised done, and each of the parser's error bits crosses on its
-own. No other signal crosses between the clocks.
+TAP control crosses into ``clk`` through two-stage ``bkr_sync`` synchronisers.
+The TAP holds the multi-bit BIST select while the start bit is 1, loading it
+only at an Update-DR that finds the start bit 0, so the select is stable while
+the synchronised start is high. Each controller's done crosses back through a
+two-stage synchroniser, and the TAP shows the controller's status only after
+it has sampled done high at three rising ``tck`` edges in a row. The top holds
+those fields from the controller's done until the TAP's synchronised done,
+sent back into ``clk`` through a two-stage synchroniser, has fallen, and a
+controller's done rises only while both are low. A reset that drops done
+therefore leaves the fields unchanged until the TAP has seen done fall, and a
+capture shows a controller's whole status or zero. Each of the parser's error
+bits crosses on its own. No other signal crosses between the clocks.
 
 Clock gates (``ICGx1_ASAP7_75t_L`` in ``bkr_clock_gate``) sit on each bank,
 each configuration register and active table, each compositor and evaluator
@@ -792,8 +805,8 @@ simulation the wrapper stops the run when its enable or reset is unknown at a
 rising clock edge after its first reset has ended, so a four-state run checks
 every gate, including gates added later.
 
-Of the partition's 3,827 flops, 2,863 (74.8%) are behind a gate, and 6,108 of
-the top's 7,491 (81.5%). The register groups of over 64 flops without a gate
+Of the partition's 3,827 flops, 2,863 (74.8%) are behind a gate, and 6,120 of
+the top's 7,529 (81.3%). The register groups of over 64 flops without a gate
 are listed with their reasons in the release 1.1 notes. They stay ungated in
 release 1.1 because their estimated saving (3.1 mW, under 1% of the block's
 power) does not pay for an RTL change after the testbench was locked, and a
@@ -811,15 +824,16 @@ Jyvaskyla-BKR interface, Resets at the ports.
 synchronously, so ``clk`` must run while it is low. In ``test_mode`` the
 synchroniser is bypassed so that the tester controls the reset. The bypass
 (``bkr_reset_bypass``) takes the raw reset through a kit AND cell that
-``test_mode`` closes, so that outside test mode no logic reads ``rst_n``
-but the synchroniser. The
-synchronised reset passes one more register stage on its way to each unit of
-the top and to the partitions, and each partition captures it in a flop at
-its pin. A reset of ``rst_n`` alone clears the parser (its error bits and
-shadow set included), the evaluator, the sequencer with its row counter and
-row flags, the compositor, the output FIFO and all BIST controllers. The
-partitions then clear the ring banks. The TAP keeps its instruction and the
-BIST start bit and controller select.
+``test_mode`` closes, so that outside test mode no logic reads ``rst_n`` but
+the synchroniser. The synchronised reset passes one more register stage on its
+way to each unit of the top and to the partitions, and each partition captures
+it in a flop at its pin. The parser's ``in_ready`` is cleared from the
+synchronised reset itself, one register ahead of the parser, so no word is
+taken at the edge that resets the input buffer. A reset of ``rst_n`` alone
+clears the parser (its error bits and shadow set included), the evaluator, the
+sequencer with its row counter and row flags, the compositor, the output FIFO
+and all BIST controllers. The partitions then clear the ring banks. The TAP
+keeps its instruction and the BIST start bit and controller select.
 
 ``trst_n`` resets the TAP asynchronously. It selects IDCODE, returns the TAP
 controller to Test-Logic-Reset and clears the BIST start bit, and it leaves
@@ -1843,6 +1857,26 @@ Spare cells
 
 The spare clusters follow the released rules: 14 cells to each 60 um tile of
 the strips and channels that holds placed logic, about 1% of the top's cells.
+
+Hold repair
+-----------
+
+The hold ECO on the extracted wires keeps 16 ps at every endpoint, 30 ps on the
+paths from the partitions' output pins and 22 ps on the paths from the input
+ports, against the released top's 8 and 15 ps, and runs up to five rounds.
+Sign-off times the strips' long clock nets up to 22 ps later than the flow on
+the same extracted wires, which took a compositor path 11.4 ps and the sum
+paths up to 22.7 ps below the flow's reading. Flat timing of both levels takes
+the input ports' reference register from the registers of both, and read the
+paths from ``out_ready`` 15.4 to 18.0 ps below the flow. A hold buffer costs
+those paths about 21 ps of setup at SS, so a path short of the port margin
+alone gets one only while its setup slack, the port setup margin of 20 ps
+counted, is at least 31 ps: the setup margin of 10 ps and one buffer. Output
+ports stay out of the ECO's endpoints, as in the released top. Sign-off reads
+the strips' long M7 nets up to 18% slower than the flow's extraction (0.324 ns
+against 0.267 ns at the far end of a 175 um net), so before the hold rounds the
+ECO sizes up each buffer or inverter that drives a pin over 250 ps at SS on the
+extracted wires, one drive strength at a time.
 
 RTL freeze
 ==========
