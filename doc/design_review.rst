@@ -26,8 +26,10 @@ which recovers the area that the speed grade cost, and R62 to R66 record its cha
 stages, both clock trees and the scan structure; its RTL and constraints are release 1.4's. R67 to
 R71 come from a review of the plan for release 1.6, a derivative of the top for a narrow slot, and
 R72 to R76 record its changes to the flow's shared scripts, the tools' make include and the
-project's checks; the RTL, the constraints and the partition are release 1.5's. Later work that
-changes the architecture is reviewed the same way and added here.
+project's checks; the RTL, the constraints and the partition are release 1.5's. R77 to R81 come
+from a review of the top's RTL and release flow for release 1.7, which changes the top's reset
+at the input port and its two BIST crossings and lays out both tops once more; the partition is
+release 1.5's. Later work that changes the architecture is reviewed the same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -1055,8 +1057,13 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
      - ``ECO_BLOCK_HOLD_MARGIN`` gives paths from the partitions' output pins
        a margin of their own (30 ps at the narrow top), the narrow top's ECO
        keeps 16 ps elsewhere and runs five rounds, and output ports are left
-       out of the ECO's endpoints. The released levels give no block margin,
-       and their ECO runs as before. The margins cost 3,971 ECO buffers.
+       out of the ECO's endpoints. Flat timing across both levels then read
+       the paths from ``out_ready`` 15.4 to 18.0 ps below the flow and missed
+       hold by 1.5 ps at FF, so the narrow top's input port paths get 22 ps
+       (``ECO_PORT_HOLD_MARGIN``), and a path short of the port margin alone
+       gets a buffer only while its setup slack at SS pays for one
+       (``ECO_PORT_SETUP_GUARD``, 31 ps). The released levels give no block
+       margin and no guard, and their ECO runs as before.
      - The slack item of both narrow whole runs; flat timing of the narrow
        top at both grades; the released top rebuilt byte for byte
    * - R74
@@ -1085,6 +1092,75 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        top's would have added about 40 minutes to a clean run.
      - low
      - The four whole runs of the two tops run side by side after both
-       partition runs, sharing 12 cores.
+       partition runs, sharing 12 cores, and the checks after the runs go
+       in three lanes side by side: flat timing, the macro pin DRC
+       stand-in, and the rest.
      - The clean run of release 1.6 (run record "Clean sign-off, release
        1.6")
+   * - R77
+     - release 1.7 review
+     - Reset at the input port: with the block idle, rst_n falling between
+       rising edges 0 and 1 and a word offered in the cycle that ends with
+       edge 4, in_ready was still high at edge 4, which also reset the
+       parser's buffer, so the word was taken by logic in reset (edge 2 in
+       test_mode). ``in_ready`` was cleared by the parser's own reset
+       register.
+     - medium
+     - ``in_ready`` is cleared from the reset one register ahead of the
+       parser's, so the last edge that can take a word is the 3rd (the 1st
+       in test_mode). No other ready or accept register of the design falls
+       with the reset of the logic it guards.
+     - ``reset_word`` and ``reset_word_test_mode`` of the crossing bench
+       (``make crossing-bench``), which fail on release 1.6's RTL
+   * - R78
+     - release 1.7 review
+     - BIST select: BIST_CTRL loaded with 0x03 while a stripe is open and
+       then with 0x21, start still 1, changed the select while the request
+       waited for the grant, whose time the pixel stream sets. Each select
+       flop could take the old bit, the new one or go metastable, so a run
+       could test memories the host did not ask for, or none, and never end
+       for the host.
+     - high
+     - The TAP loads the select only at an Update-DR that finds the start bit
+       0, so the select holds while the start bit is 1, and a run uses the
+       select loaded with its start. The crossing's reason says so.
+     - ``bist_select`` of the crossing bench, which fails on release 1.6's
+       RTL
+   * - R79
+     - release 1.7 review
+     - BIST status across rst_n: after a failing run, with start left at 1,
+       rst_n cleared each controller's done, fail, bank and address on one
+       clk edge, while the TAP's synchronised done still read 1 for up to
+       two tck edges. A Capture-DR then read done 1 with fail 0, a pass for a
+       failing memory, and a field could be captured while it changed.
+     - high
+     - The top changes a controller's fields only while its done and the
+       TAP's synchronised done, sent back into clk, are both low, and done
+       rises only then. The TAP reads the fields only after sampling done
+       high at three tck edges in a row, so a done that a reset drops before
+       the TAP can send it back is never read. A capture shows each
+       controller's status from before the reset or zero, and both status
+       registers read zero from the third rising tck edge after rst_n rises.
+     - ``status_reset`` of the crossing bench (80 phases of rst_n against
+       the captures), which fails on release 1.6's RTL
+   * - R80
+     - release 1.7 review
+     - ``make signoff`` and continuous integration did not run the
+       four-state simulation, which the requirements list among the
+       project's own scripts, so no release run since 1.3 had run it.
+     - medium
+     - ``make xprop`` and ``make crossing-bench`` run in continuous
+       integration and in ``make signoff``.
+     - The clean run of release 1.7 (run record "Clean sign-off, release
+       1.7"); CI
+   * - R81
+     - release 1.7 review
+     - The narrow top's hold ECO changed after release 1.6's records (a port
+       margin and a setup guard), so the head built a narrow layout that no
+       whole sign-off run had checked, and the README, the size table and
+       the hand-off list described three different builds.
+     - medium
+     - Both tops are laid out once from the release 1.7 commit and signed
+       off in one clean ``make signoff``, and every figure, table, picture
+       and the hand-off list come from that build.
+     - The clean run of release 1.7

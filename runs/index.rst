@@ -518,8 +518,8 @@ fix that followed.
      - `Release 1.5 from a clean checkout <clean-signoff-1.5.rst>`_
    * - narrow derivative of release 1.6: floorplan, grid, clock and margin trials
      - bkr_top_narrow
-     - 60e8ed4 to 3ecf18b
-     - column of four partitions, checkerboard bumps, trunk over M7, a root for each strip, clock nets at the default spacing, channel registers in the pair channels, test trees built after the register tree, ECO hold margins 16 and 30 ps
+     - 60e8ed4 to ee6a91d
+     - column of four partitions, checkerboard bumps, trunk over M7, a root for each strip, clock nets at the default spacing, channel registers in the pair channels, test trees built after the register tree, ECO hold margins 16 and 30 ps, and 22 ps on input port paths with a setup guard
      - --
      - --
      - --
@@ -538,3 +538,47 @@ fix that followed.
      - 5,712 (tool)
      - 5,555
      - `Release 1.6 <release-1.6.rst>`_, `Release 1.6 from a clean checkout <clean-signoff-1.6.rst>`_
+   * - release 1.7 crossing bench on release 1.6's and release 1.7's RTL
+     - bkr_top (RTL)
+     - fb5bcf7
+     - four cases fail on release 1.6's RTL, each on its own rule, and pass on release 1.7's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Top revision, release 1.7 <top-revision-1.7.rst>`_
+   * - release 1.7 first clean run, stopped
+     - bkr_top_narrow
+     - 7adfc44
+     - electrical failed in both narrow whole runs on one pin at 0.324 ns against 0.32 ns at SS, every other item passed so far; stopped, the ECO sizes up such drivers
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - `Clean sign-off, release 1.7 <clean-signoff-1.7.rst>`_
+   * - release 1.7 whole sign-off runs, both tops and both grades, from a clean checkout
+     - bkr_top
+     - efb0177
+     - SIGNOFF OPEN on DRC (tool) at both grades; partition byte for byte release 1.5's and SIGNOFF PASS
+     - +83.9 / +42.2 (841.75 / 800 ps)
+     - 0
+     - +6.3
+     - 0
+     - 6,344 (tool)
+     - 5,157
+     - `Clean sign-off, release 1.7 <clean-signoff-1.7.rst>`_, `Top revision, release 1.7 <top-revision-1.7.rst>`_
+   * - release 1.7 whole sign-off runs, both grades, from a clean checkout
+     - bkr_top_narrow
+     - efb0177
+     - SIGNOFF OPEN on DRC (tool) at both grades
+     - +60.0 / +18.2 (841.75 / 800 ps)
+     - 0
+     - +10.5
+     - 0
+     - 6,177 (tool)
+     - 5,471
+     - `Clean sign-off, release 1.7 <clean-signoff-1.7.rst>`_

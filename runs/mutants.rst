@@ -40,6 +40,11 @@ so every such mutant stays a survivor and is answered here instead.
      - 28 of 30
      - 16 of 20
      - pass
+   * - release 1.7, top (reset and BIST crossings)
+     - fb5bcf7
+     - 28 of 30
+     - 18 of 20
+     - pass
 
 The first draw left seven control survivors. Three were the TAP and BIST: no run passed through
 Pause-DR, no run checked which bank is reported when several fail at once, and no run timed a BIST
@@ -56,6 +61,8 @@ discard stuck off, and survivor 108 sticks the ``stage[7]`` term of the evaluato
 are the reset terms of the bank's two clock gates, the A term of the macro enable, the macro
 enable outside BIST, the load condition of B's column and the macro write enable. Each is
 answered below.
+
+Release 1.7's draw at the top leaves the same four survivors, 3, 9, 104 and 108, answered below.
 
 Survivors
 =========

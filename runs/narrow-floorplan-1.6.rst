@@ -7,9 +7,10 @@ The narrow derivative stands the released partition four times in one column, 25
 the first placement to the layout of release 1.6, what each one decided, and the checks of the
 floorplan and grid scripts that were seen to stop on a bad input. Trials 1 to 9 were built from
 the working tree on commit 60e8ed4 with the change that their row names, trial 10 is the flow of
-commit e358553, and trials 11 to 14 are those of commits 04dff9b, 1b9c3a3, 88d83e5 and the
-release commit. The first nine were judged at placement or global route, and only trials 7 and 10
-to 14 were routed in detail. Every figure is at SS and 800 ps unless a row says otherwise.
+commit e358553, trials 11 to 14 are those of commits 04dff9b, 1b9c3a3, 88d83e5 and 3ecf18b, and
+trial 15 is the flow of commit ee6a91d, built after the release records. The first nine were
+judged at placement or global route, and only trials 7 and 10 to 15 were routed in detail. Every
+figure is at SS and 800 ps unless a row says otherwise.
 
 First placement
 ===============
@@ -114,7 +115,7 @@ paths from the partitions' sum pins to the east strip's sum registers missed hol
 
 The sum paths' capture clock crosses long nets of the east strip's tree, which sign-off times 22 ps
 later than the flow does on nets of the same extracted resistance and capacitance (clock arrival
-306.1 against 283.8 ps at FF). Trials 11 to 14 then changed the margins and the order that these figures ask for.
+306.1 against 283.8 ps at FF). Trials 11 to 15 then changed the margins and the order that these figures ask for.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +146,25 @@ later than the flow does on nets of the same extracted resistance and capacitanc
      - Build the test trees after the register tree
    * - 14
      - Test trees built once the register tree stands
-     - The release layout (figures in the release record)
-     -
+     - Every whole-run check but the DRC tool row passed at both grades. Flat timing across both
+       levels missed hold at FF by 1.5 ps on ``out_ready`` into ``u_compositor.out_data[0]`` and
+       by 0.9 ps into ``out_data[20]``, in every mode; the flow read these paths at +16.5 and
+       +17.0 ps before the ECO, and flat timing read the ten worst paths from ``out_ready`` 15.4
+       to 18.0 ps below the flow
+     - A port hold margin of 22 ps in the ECO, with a setup guard
+   * - 15
+     - ECO hold margin of 22 ps on the input ports' paths. With 25 ps and no guard, a trial put two
+       buffers on ``out_data[10]`` (+14.3 ps before the ECO), and its setup in the flow fell from
+       +29.7 to -12.6 ps against the port setup margin, about 21 ps for each buffer; so a path
+       short of the port margin alone gets a buffer only with 31 ps of setup slack at SS (the
+       setup margin of 10 ps and one buffer)
+     - 4,031 ECO buffers for 1,124 endpoints under 16 ps (60 more than trial 14); three port paths
+       left under 22 ps by the guard (``out_data[42]`` and ``[46]`` at +19.9 and +20.8 ps, setup
+       12.3 and 11.8 ps; ``in_data[33]`` into ``u_parser.head[33]`` at +19.9 ps). Setup in the
+       flow +8.3 ps against +8.5 ps. Flat timing of func at FF: hold +5.4 ps
+       (``out_data[42]``), setup +225.4 ps; at SS hold +20.5 ps, setup +66.3 ps
+     - Kept in the flow, and laid out again with release 1.7's RTL (run record "Top revision,
+       release 1.7")
 
 What limits the tree
 ====================

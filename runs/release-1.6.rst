@@ -415,8 +415,15 @@ placed derivative and fails on its final layout, whose 58.7% is over the check's
 Flat timing and macro pin timing
 ================================
 
-To be filled from the clean checkout's ``make flat-timing-narrow flat-timing-narrow-1250`` and
-``make macro-timing-narrow macro-timing-narrow-1250``.
+Flat timing of the derivative with the partition's netlist (``make flat-timing-narrow
+flat-timing-narrow-1250``, clean build of commit 3ecf18b) read setup +66.3 ps at 841.75 ps and
++24.5 ps at 800 ps (func at SS), and missed hold at FF by 1.5 ps on ``out_ready`` into
+``u_compositor.out_data[0]`` and by 0.9 ps into ``out_data[20]``, in every mode, with every other
+path met. Macro pin timing of the delay macros (``make macro-timing-narrow
+macro-timing-narrow-1250``) passed at both periods: hold at least +10.7 ps at FF, setup at least
++114.7 ps at 841.75 ps and +72.9 ps at 800 ps (func at SS). The fix of the flat hold miss, a port
+margin of 22 ps in the narrow top's hold ECO, came after this release (run record "Narrow
+floorplan, release 1.6", trial 15).
 
 Aims
 ====
