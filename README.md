@@ -182,7 +182,7 @@ derivative (figures from `make census`, runs/census-narrow-1.7.csv):
   its scan hold repair and latches on the design's flops are 156 against at most 108 (77). The
   latest sinks in the flow's timing of the final layout are the delay unit's read registers
   (`u_delay.read_word`, `read_flags`) beside the delay macros. The cause of their late leaf has not
-  been traced in this release, and the scan hold repair follows the larger spread between leaves.
+  been traced in this release, nor has the rise of the scan hold repair that came with it.
   The whole runs pass setup and hold at both grades on this tree.
 - Seven aims of the derivative are missed (runs/narrow-floorplan-1.6.rst has the attempts of
   release 1.6). The column puts the top's own logic in two strips 13.0 and 23.2 um wide and 526 um
@@ -191,8 +191,9 @@ derivative (figures from `make census`, runs/census-narrow-1.7.csv):
   from the input ports, which flat timing reads up to 18 ps below the flow), which takes the
   functional hold repair to 2,249 cells, the scan hold repair and latches to 2,078, the design
   cells to 34,251, the strips to 58.4% in the final layout and the SLVT share to 10.2%. The skew is
-  67.3 ps at SS against 47.0 ps. The slew, load and wire length buffers are 344 against 300, many
-  of them on the test ports' trees, whose wires are cut at 60 um.
+  67.3 ps at SS against 47.0 ps. The slew, load and wire length buffers are 344 against 300; the
+  test ports' trees, whose wires are cut at 60 um, hold a share of them that this release did not
+  count.
 - The derivative's outline is about half as wide as tall, which its slot sets; the requirements'
   two to one stays the released top's.
 - The flow's extraction reads long M7 nets up to 18% faster than sign-off's (0.267 against
