@@ -88,4 +88,5 @@ The lock check is not applicable in the cloned folder, which has no lock beside 
 repository's ``signoff lock`` passes. The four top runs wrote their rows of runs/signoff.csv
 (``--record``), so their record check is not applicable, and the partition's record check passed
 against the rows of release 1.5. Continuous integration (``.ci/run`` at efb0177, empty HOME) passed
-its 26 steps, in the run that took the memory that the top's first run needed.
+its 26 steps; it was that run, beside the four top runs, that took the memory. The checks after
+the runs took 67 minutes in their three lanes, from 19:43 to 20:50.
