@@ -650,8 +650,11 @@ disc for all 16 Bayer phases. A measured figure is taken on a generated case.
    * - Ramp share, any of the 65,536 t codes
      - 1e-4
      - 6.1e-5
-   * - Flat fields of codes 7, 300 and 519, and 300 to 332 rising along the
-       row over 42 or 43 columns, at r = 6, shares 1.0, 0.5 and 0.3
+   * - Flat fields of codes 7, 300 and 519 in columns 0 to 127, and 300 to
+       332 rising along the row in columns 128 to 170, 171 to 213 and 214 to
+       255, 13 rows, with FOCUS 1088, RAMP_SCALE 7933 and the bounds at
+       reset. The depths are 2448, 3072 and 3065 (r = 6, shares 1.0, 0.4999
+       and 0.3000) in that order in each half.
      - 2 codes
      - 2 derived for the flat fields, 1.71 measured on the gradient's
        13 rows (1.50 at whole discs)
@@ -668,11 +671,12 @@ disc for all 16 Bayer phases. A measured figure is taken on a generated case.
 The bounds hold where the discs are whole. Where a stripe edge cuts them, the
 lanes hold less weight, so the test multiplies each error by the position's
 opacity (``Wtot / 8192``) before it compares. The 2-code budget holds only for
-the gradient named, which reaches 1.67 codes at whole discs on 16 rows. The
-same rise from 300 to 332 spread along all 256 columns of a 16-row stripe at
-share 0.5 gives 2.44 codes at whole discs, in the RTL and in the bit-exact
-model alike. With plain rounding in place of the dither, the flat fields at
-r = 6 reach 13.64 codes, and the test rejects that.
+the case named, because the error depends on the exact share. On 16 rows the
+same case reaches 1.67 codes at whole discs. The same rise from 300 to 332
+spread along all 256 columns of a 16-row stripe at share 0.5 gives 2.44 codes
+at whole discs, in the RTL and in the bit-exact model alike. With plain
+rounding in place of the dither, the flat fields at r = 6 reach 13.64 codes,
+and the test rejects that.
 
 At r = 7 a disc pixel weighs 8192/149 = 55 LSB, and a dark colour adds less
 than one LSB to its colour lane with each impulse. The count of each dither
