@@ -128,6 +128,10 @@ export PORT_LEAF_REACH = 20
 # A leaf whose registers stand more than this many ps ahead of the mean at SS, and ahead at FF,
 # gets a delay buffer in front of it
 export EARLY_LEAF_LIMIT = 15
+# A branch whose registers stand more than this many ps after the mean at SS is hung on the
+# nearest net of the ungated tree, within reach in um, that brings it nearer the mean
+export LATE_BRANCH_LIMIT = 15
+export LATE_BRANCH_REACH = 100
 export PARTITION_MASTER = bkr_layer
 export PARTITION_CLOCK_PIN = clk
 export MACRO_MASTER = fakeram_256x64

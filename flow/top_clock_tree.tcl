@@ -231,7 +231,10 @@ proc ungated_tree {port} {
 # Give each delay macro a buffer of its own beside its clock pin
 # The buffer's input is tried on every net of the ungated tree within reach, with each size, and
 # the pair that brings the macro's clock nearest the mean of the own registers at SS is kept. A gated net would
-# change the logic, since the macros take clk itself.
+# change the logic, since the macros take clk itself. The buffer and its wire load the net that it
+# taps, so a try counts as far off as it moves the net's other loads at SS or FF. Judged on the
+# macro alone, one build hung two of these buffers on the leaves that clock the delay unit's read
+# and command gates, and their registers came 54 and 35 ps after the mean.
 set own_mean [mean_register_arrival $clock_port slow]
 set candidates [ungated_tree $clock_port]
 puts [format "ungated tree has %d nets, own registers at %.1f ps" [llength $candidates] $own_mean]
@@ -252,13 +255,22 @@ foreach macro $macros {
     if {$driver eq "" || [string match "*/$::env(MACRO_CLOCK_PIN)" $driver]} continue
     lassign [pin_location [[$block findInst [get_full_name [get_cells -of_objects [get_pins $driver]]]] findITerm Y]] x y
     if {abs($x - $pin_x) + abs($y - $pin_y) > $::env(CLOCK_MACRO_REACH)} continue
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set before [lmap load $loads {list [get_property $load arrival_max_rise] [get_property $load arrival_min_rise]}]
     connect_pin $net $name/A
     foreach size $::env(CLOCK_MACRO_BUFFERS) {
       replace_cell $name $size
       estimate_parasitics -placement
       set miss [expr {abs([clock_arrival $macro_pin slow] - $own_mean)}]
-      if {![llength $best] || $miss < [lindex $best 0]} {
-        set best [list $miss $net $size]
+      set shift 0.0
+      foreach load $loads times $before {
+        lassign $times slow fast
+        set shift [expr {max($shift, abs([get_property $load arrival_max_rise] - $slow),
+                                     abs([get_property $load arrival_min_rise] - $fast))}]
+      }
+      set cost [expr {max($miss, $shift)}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $net $size $miss $shift]
       }
     }
     disconnect_pin $net $name/A
@@ -266,12 +278,138 @@ foreach macro $macros {
   if {![llength $best]} {
     error "no net of the ungated tree within $::env(CLOCK_MACRO_REACH) um of [$macro getName]"
   }
-  lassign $best miss net size
+  lassign $best cost net size miss shift
   connect_pin $net $name/A
   replace_cell $name $size
   set_dont_touch [get_cells $name]
-  puts [format "%s on %s by %s, %.1f ps from the own registers' mean" [$macro getName] $net $size $miss]
+  puts [format "%s on %s by %s, %.1f ps from the own registers' mean, its other loads %.1f ps later" \
+    [$macro getName] $net $size $miss $shift]
 }
+estimate_parasitics -placement
+
+# Hang late branches of the tree on earlier nets
+# A branch whose registers stand more than LATE_BRANCH_LIMIT after the mean at SS, once the macros
+# hang on the tree, moves as a whole: its clock gate's clock pin, or the input of its ungated leaf
+# buffer, is tried on each net of the ungated tree within reach. The net kept brings the branch
+# nearest the mean at the worse of SS and FF, counting as far off as it moves the net's other
+# loads. Only the ungated tree is tried, since a gated net would change the logic.
+proc own_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CLOCK_PORT)]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master eq $::env(PARTITION_MASTER) || $master eq $::env(MACRO_MASTER)} continue
+    if {![llength [get_nets -quiet -of_objects $pin]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc pins_mean {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
+# Find the pin that moves a register's branch: the clock gate's clock pin above it, or else the
+# input of its leaf buffer
+proc branch_pin {pin} {
+  set net [get_nets -of_objects $pin]
+  set leaf ""
+  while 1 {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} break
+    set inst [$driver instance]
+    set name [get_full_name $inst]
+    if {![string match $::env(CLOCK_BUFFER_MASTERS) [get_property $inst ref_name]]} {
+      return $name/CLK
+    }
+    if {$leaf eq ""} { set leaf $name }
+    set net [get_nets -of_objects [get_pins $name/A]]
+  }
+  if {$leaf eq "" || [[sta::sta_to_db_inst [get_cells $leaf]] isDoNotTouch]} {
+    return ""
+  }
+  return $leaf/A
+}
+
+estimate_parasitics -placement
+set own_pins [own_register_pins]
+lassign [pins_mean $own_pins] late_slow_mean late_fast_mean
+set branch_registers [dict create]
+foreach pin $own_pins {
+  set branch [branch_pin $pin]
+  if {$branch ne ""} {
+    dict lappend branch_registers $branch $pin
+  }
+}
+set late_moved 0
+dict for {branch pins} $branch_registers {
+  lassign [pins_mean $pins] slow fast
+  set slow_offset [expr {$slow - $late_slow_mean}]
+  if {$slow_offset <= $::env(LATE_BRANCH_LIMIT)} continue
+  set fast_offset [expr {$fast - $late_fast_mean}]
+  set iterm [sta::sta_to_db_pin [get_pins $branch]]
+  set inst [$iterm getInst]
+  lassign [pin_location $iterm] x y
+  set old_net [$iterm getNet]
+  set own_output ""
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set own_output [[$other getNet] getName] }
+  }
+  set best [list [expr {max(abs($slow_offset), abs($fast_offset))}] [$old_net getName] $slow_offset $fast_offset]
+  foreach entry [ungated_tree $clock_port] {
+    lassign $entry net driver
+    if {$driver eq "" || $net eq [$old_net getName] || $net eq $own_output} continue
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]]
+    if {[$driver_inst isDoNotTouch]} continue
+    lassign [pin_location [$driver_inst findITerm Y]] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(LATE_BRANCH_REACH)} continue
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set times [lmap load $loads {list [get_property $load arrival_max_rise] [get_property $load arrival_min_rise]}]
+    $iterm disconnect
+    $iterm connect [$block findNet $net]
+    estimate_parasitics -placement
+    lassign [pins_mean $pins] slow fast
+    set tried [list [expr {$slow - $late_slow_mean}] [expr {$fast - $late_fast_mean}]]
+    set distance [expr {max(abs([lindex $tried 0]), abs([lindex $tried 1]))}]
+    foreach load $loads time $times {
+      set distance [expr {max($distance, abs([get_property $load arrival_max_rise] - [lindex $time 0]),
+                                         abs([get_property $load arrival_min_rise] - [lindex $time 1]))}]
+    }
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance $net {*}$tried]
+    }
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  lassign $best distance net slow_after fast_after
+  if {$net eq [$old_net getName]} {
+    puts [format "late branches: %s with %d registers %+.1f ps at SS, %+.1f at FF, no net within reach brings it nearer" \
+      $branch [llength $pins] $slow_offset $fast_offset]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $net]
+  incr late_moved
+  puts [format "late branches: %s with %d registers from %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f at FF" \
+    $branch [llength $pins] [$old_net getName] $net $slow_offset $slow_after $fast_offset $fast_after]
+
+  # Remove a clock buffer that the move left without loads
+  if {[llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match $::env(CLOCK_BUFFER_MASTERS) [[$driver getMaster] getName]] && ![$driver isDoNotTouch]} {
+      puts "late branches: [$old_net getName] left empty, [$driver getName] removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "late branches: $late_moved moved"
 estimate_parasitics -placement
 
 # Balance the register tree against the partitions' registers
@@ -842,6 +980,27 @@ puts "early leaves: $delayed_leaves delayed"
 # Hang the spare flops on their nearest leaves
 # They hang after the port registers' moves, which can empty a leaf.
 hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES) $::env(SPARE_LEAF_MARGIN)
+estimate_parasitics -placement
+
+# Size up the leaf buffers that the spare flops take over the leaf fanout
+# A spare flop in the latest region stays on the leaf where it is least late, and on the narrow top
+# one such leaf of the BIST gate, with 33 loads on a BUFx8, read 63.9 ps of clock slew at TT in
+# sign-off, over the 60 ps limit.
+set leaf_sizes $::env(CLOCK_BUFFERS)
+foreach flop $spare_flops {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] - 1 <= $::env(PORT_LEAF_FANOUT)} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver isDoNotTouch]} continue
+  set master [[$driver getMaster] getName]
+  set index [lsearch -exact $leaf_sizes $master]
+  if {$index < 0 || $index == [llength $leaf_sizes] - 1} continue
+  replace_cell [$driver getName] [lindex $leaf_sizes [expr {$index + 1}]]
+  puts "spare flops: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, [$driver getName] $master -> [lindex $leaf_sizes [expr {$index + 1}]]"
+}
 estimate_parasitics -placement
 
 # Report the tree at both corners
