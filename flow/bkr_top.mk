@@ -153,6 +153,9 @@ export ECO_HOLD_MARGIN = 8
 # and put in_data[2]'s hold 8.4 ps below the top's own timing of it
 export ECO_PORT_HOLD_MARGIN = 15
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+# Hold cells that the repair on the global routes left on scan hops, and that the extracted
+# wires time with the margin without them, are taken off
+export ECO_SCAN_HOLD_TRIM = 1
 export ECO_ROUNDS = 3
 # Setup endpoints under the margin may lose hold buffers that cost at most this much hold at FF
 # (9.5 to 9.7 ps for BUFx2 on the top's extracted wires).

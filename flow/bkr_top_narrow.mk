@@ -180,10 +180,9 @@ export CASE_PORTS = scan_en test_mode
 # -4.4 ps against the flow's +7.0 ps), so the narrow top keeps 16.
 export ECO_HOLD_MARGIN = 16
 # Flat timing across both levels takes the ports' reference register from the registers of both.
-# On the narrow top it read the paths from out_ready 15.4 to 18.0 ps below the flow's own timing
-# of them (out_data[0]: +16.5 ps here, -1.5 ps flat at FF, with 15 ps here), so the input ports'
-# paths get 22 ps.
-export ECO_PORT_HOLD_MARGIN = 22
+# On the narrow top it read the input ports' paths up to 21.5 ps below the flow's own timing of
+# them (in_data[45]: +22.5 ps here, +0.9 ps flat at FF), so those paths get 25 ps.
+export ECO_PORT_HOLD_MARGIN = 25
 # A hold buffer costs these paths about 21 ps of setup at SS, so a path short of the port margin
 # alone gets one only while its setup slack here, port setup margin counted, keeps the setup
 # margin after it: 10 + 21 ps.
@@ -193,6 +192,12 @@ export ECO_PORT_SETUP_GUARD = 31
 # 14.7 ps with the flow reading +8 ps, so those paths get a margin of their own.
 export ECO_BLOCK_HOLD_MARGIN = 30
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_L
+# Hold cells that the repair on the global routes left on scan hops, and that the extracted
+# wires time with the margin without them, are taken off
+export ECO_SCAN_HOLD_TRIM = 1
+# An endpoint whose paths under the margin all start on its own leaf keeps the released top's
+# 8 ps, since the long clock nets that the margin allows for then carry launch and capture alike
+export ECO_LEAF_HOLD_MARGIN = 8
 # Paths from the partitions' pins need up to three buffers each to reach their margin, and after
 # three rounds 45 were left under it.
 export ECO_ROUNDS = 5
@@ -204,6 +209,13 @@ export ECO_HOLD_BUFFER_DELAY = 12
 # wires read 0.267 ns, so drivers of pins over 250 ps here are sized up.
 export ECO_SLEW_LIMIT = 250
 export ECO_SLEW_CELLS = BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f INVx1 INVx2 INVx3 INVx4 INVx6 INVx8 INVx11
+# A driver that is no buffer or inverter gets this buffer beside it for its whole net
+export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_L
+# The repair before routing leaves SLVT cells on paths that the extracted wires time with ample
+# slack, 11.0% of the cells in one build against the 10% aim, so the ECO swaps each back to LVT
+# while the worst setup path through it keeps 30 ps at SS, the setup margin and 20 ps for the
+# long clock nets that sign-off times later than these wires.
+export ECO_VT_SLACK = 30
 
 # Routing
 # Signals stay on M2 to M7, and M8 and M9 carry only the grid.

@@ -20,12 +20,46 @@ set margin $::env(ECO_HOLD_MARGIN)
 # Sign-off times each corner in a session of its own and takes the register nearest that corner's
 # mean arrival as the ports' reference, while this session, with both corners, takes the one
 # nearest both means. At the partition the two stood 11.6 ps apart at FF.
+proc clock_net_of {cell} {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {![llength $pin]} { return "" }
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {[llength $net] ? [get_full_name $net] : ""}]
+}
+
+# Check that every path under the margin into a pin starts at a register on the pin's own leaf
+proc same_leaf {pin margin} {
+  set capture [clock_net_of [get_cells -of_objects $pin]]
+  if {$capture eq ""} { return 0 }
+  foreach path [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 20 \
+      -endpoint_path_count 20 -slack_max $margin] {
+    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {![llength $start] || [clock_net_of $start] ne $capture} { return 0 }
+  }
+  return 1
+}
+
+# Where the settings give ECO_LEAF_HOLD_MARGIN, an endpoint whose paths under the margin all start
+# on its own leaf keeps that smaller margin
+# Sign-off's later timing of long clock nets, which the larger margin allows for, falls on launch
+# and capture alike where both hang on one leaf.
 proc short_endpoints {margin} {
   extract_parasitics -for_timing
   set short {}
+  set leaf_margin [expr {[info exists ::env(ECO_LEAF_HOLD_MARGIN)] ? $::env(ECO_LEAF_HOLD_MARGIN) : $margin}]
+  set leaf_kept 0
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $margin -sort_by_slack] {
-    dict set short [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    set pin [get_property $end endpoint]
+    set slack [get_property $end slack]
+    if {$slack >= $leaf_margin && $leaf_margin < $margin && [same_leaf $pin $margin]} {
+      incr leaf_kept
+      continue
+    }
+    dict set short [get_full_name $pin] $slack
+  }
+  if {$leaf_kept} {
+    puts "eco: $leaf_kept endpoints on their launch's leaf keep $leaf_margin ps"
   }
   foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN) -sort_by_slack] {
@@ -35,7 +69,8 @@ proc short_endpoints {margin} {
     # Where the settings give a setup guard, a path short of the port margin alone gets a buffer
     # only while its setup slack at SS can pay for one
     if {[info exists ::env(ECO_PORT_SETUP_GUARD)] && $slack >= $margin && ![dict exists $short $name]} {
-      set late [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+      set paths [find_timing_paths -to $pin -path_delay max -corner slow]
+      set late [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : Inf}]
       if {$late < $::env(ECO_PORT_SETUP_GUARD)} {
         puts [format "eco: %-48s hold %6.1f ps, setup %6.1f ps, left under the port margin" $name $slack $late]
         continue
@@ -66,8 +101,40 @@ proc late_endpoints {margin} {
 set late [late_endpoints $::env(ECO_SETUP_MARGIN)]
 puts "eco: [llength $late] setup endpoints under $::env(ECO_SETUP_MARGIN) ps"
 set block [ord::get_db_block]
+
+# Find the surplus hold cells of the repair before routing on scan hops
+# Where the settings give ECO_SCAN_HOLD_TRIM, a hold cell whose loads are only scan inputs goes when
+# the worst hold through it keeps the margin after its delay at FF, at most one a hop. The repair
+# on the global routes left hold cells on scan hops that the extracted wires time with the margin
+# without them. The hold rounds below put a buffer back where one is still short.
+set trims {}
+if {[info exists ::env(ECO_SCAN_HOLD_TRIM)]} {
+  set hops {}
+  foreach cell [get_cells -quiet hold*] {
+    set name [get_full_name $cell]
+    set output [get_pins $name/Y]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set scan [llength $loads]
+    foreach load $loads {
+      if {[get_property $load lib_pin_name] ne "SI"} { set scan 0 }
+    }
+    if {!$scan} continue
+    set input [get_pins $name/A]
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    set paths [find_timing_paths -through $output -path_delay min -corner fast]
+    if {![llength $paths]} continue
+    set hop [get_full_name [get_property [lindex $paths 0] endpoint]]
+    if {[dict exists $hops $hop]} continue
+    if {[get_property [lindex $paths 0] slack] - $delay < $margin} continue
+    dict set hops $hop 1
+    lappend trims $name
+  }
+  puts "eco: [llength $trims] surplus hold cells on scan hops"
+}
+
 set filled 1
-if {[llength $short] || [llength $late]} {
+if {[llength $short] || [llength $late] || [llength $trims]} {
   remove_fillers
   set filled 0
 }
@@ -77,7 +144,7 @@ if {[llength $short] || [llength $late]} {
 # that the extracted wires time with ample hold, and at SS the path then misses setup. A buffer
 # goes when the worst hold through it keeps the margin after its delay at FF.
 set removed 0
-if {[llength $late]} {
+if {[llength $late] || [llength $trims]} {
   global_route -start_incremental
   set nets {}
   set candidates {}
@@ -108,11 +175,19 @@ if {[llength $late]} {
       incr removed
     }
   }
+  set trimmed 0
+  foreach buffer $trims {
+    if {![llength [get_cells -quiet $buffer]]} continue
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $buffer/A]]] 1
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]] 1
+    remove_buffers $buffer
+    incr trimmed
+  }
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "eco: $removed hold buffers taken off late paths, [dict size $nets] nets routed again"
+  puts "eco: $removed hold buffers taken off late paths, $trimmed off scan hops, [dict size $nets] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $::env(RESULTS_DIR)/11_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
@@ -159,8 +234,22 @@ if {[info exists ::env(ECO_SLEW_LIMIT)]} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
+    # Buffer the net beside a driver that is no buffer or inverter, where the settings give a cell
     if {![regexp {^((BUF|INV)x[0-9a-z]+)(_.*)$} $master -> size kind suffix]} {
-      puts "eco: $name at $slew ps, driver [get_full_name $cell] ($master) is not a buffer or inverter, left"
+      if {![info exists ::env(ECO_SLEW_BUFFER)]} {
+        puts "eco: $name at $slew ps, driver [get_full_name $cell] ($master) is not a buffer or inverter, left"
+        continue
+      }
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) \
+        -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [to_microns [$box xCenter]] [to_microns [$box yCenter]]] \
+        -buffer_name load_slew -net_name load_slew_net]
+      dict set nets [get_full_name $net] 1
+      dict set nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]] 1
+      incr sized
+      puts [format "eco: %-40s %6.1f ps, driver %s (%s), net buffered by %s" $name $slew [get_full_name $cell] \
+        $master [get_full_name $buffer]]
       continue
     }
     set stronger [lrange $::env(ECO_SLEW_CELLS) [expr {[lsearch $::env(ECO_SLEW_CELLS) $size] + 1}] end]
@@ -252,6 +341,54 @@ puts "eco: $added buffers in $round rounds, [llength $short] hold endpoints left
 if {[info exists ::env(ECO_SLEW_LIMIT)]} {
   extract_parasitics -for_timing
   puts "eco: [dict size [slow_pins]] pins left over the slew limit of $::env(ECO_SLEW_LIMIT) ps"
+}
+
+# Swap SLVT cells back to LVT where setup at SS keeps the settings' slack
+# Where the settings give ECO_VT_SLACK, each SLVT cell off the clock network takes its LVT twin, most
+# slack first, and keeps it while the worst setup path through it keeps that slack on the extracted
+# wires and its loads stay under the slew limit. The twins share their footprint and pins, so no wire changes, and each adds delay at FF,
+# which only helps hold. The swap comes after the hold buffers, whose delay the setup paths then
+# already carry.
+set swapped 0
+if {[info exists ::env(ECO_VT_SLACK)]} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [$inst isDoNotTouch]} continue
+    if {[[ord::get_db] findMaster ${base}_ASAP7_75t_L] eq "NULL"} continue
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} continue
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {![llength $outputs]} continue
+    set loads {}
+    foreach pin $outputs {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} { lappend loads {*}[get_pins -of_objects $net -filter "direction == input"] }
+    }
+    set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    if {$slack < $::env(ECO_VT_SLACK)} continue
+    lappend candidates [list $slack [$inst getName] $base $outputs $loads]
+  }
+  set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : Inf}]
+  set kept_slvt 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry before name base outputs loads
+    replace_cell $name ${base}_ASAP7_75t_L
+    set slack [tcl::mathfunc::min {*}[lmap pin $outputs {get_property $pin slack_max}]]
+    set slew [tcl::mathfunc::max 0 {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$slack < $::env(ECO_VT_SLACK) || $slew > $slew_limit} {
+      replace_cell $name ${base}_ASAP7_75t_SL
+      incr kept_slvt
+      continue
+    }
+    incr swapped
+  }
+  puts "eco: $swapped SLVT cells swapped to LVT, [llength $candidates] tried, $kept_slvt kept SLVT"
+  report_worst_slack -max -digits 1
 }
 
 # Fill the rows again
