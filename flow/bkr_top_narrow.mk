@@ -114,6 +114,8 @@ export CLOCK_SHADOW_DELAY_CELL = BUFx4_ASAP7_75t_L
 # whose registers are at least the margin, in ps, ahead of the latest
 export SPARE_LEAF_TRIES = 8
 export SPARE_LEAF_MARGIN = 10
+# A spare flop that no leaf keeps ahead of the latest register stays on a leaf of fewer loads
+export SPARE_LEAF_FANOUT = 30
 export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_BUFFER_GAP = 1.0
 export CLOCK_MACRO_REACH = 200

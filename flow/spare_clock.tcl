@@ -135,7 +135,23 @@ proc hang_spare_flops {flops corners tries margin} {
         lappend pending $flop
         continue
       }
-      lassign [lindex [lsort -real -index 1 [dict get $overs $name]] 0] best over
+      # Where the settings give SPARE_LEAF_FANOUT, the flop stays only on a leaf with fewer loads
+      # than that, if any of its tries has one. A spare flop on a leaf of 32 registers of the
+      # narrow top's BIST gate read 63.9 ps of clock slew at TT in sign-off, over the 60 ps limit.
+      set tried [dict get $overs $name]
+      if {[info exists ::env(SPARE_LEAF_FANOUT)]} {
+        set open {}
+        foreach entry $tried {
+          set net [$block findNet [lindex [dict get $choices $name] [lindex $entry 0] 1]]
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $flop} { incr loads }
+          }
+          if {$loads < $::env(SPARE_LEAF_FANOUT)} { lappend open $entry }
+        }
+        if {[llength $open]} { set tried $open }
+      }
+      lassign [lindex [lsort -real -index 1 $tried] 0] best over
       dict set choice $name $best
       set clock [$flop findITerm CLK]
       $clock disconnect

@@ -982,27 +982,6 @@ puts "early leaves: $delayed_leaves delayed"
 hang_spare_flops $spare_flops $balance_corners $::env(SPARE_LEAF_TRIES) $::env(SPARE_LEAF_MARGIN)
 estimate_parasitics -placement
 
-# Size up the leaf buffers that the spare flops take over the leaf fanout
-# A spare flop in the latest region stays on the leaf where it is least late, and on the narrow top
-# one such leaf of the BIST gate, with 33 loads on a BUFx8, read 63.9 ps of clock slew at TT in
-# sign-off, over the 60 ps limit.
-set leaf_sizes $::env(CLOCK_BUFFERS)
-foreach flop $spare_flops {
-  set net [[$flop findITerm CLK] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] - 1 <= $::env(PORT_LEAF_FANOUT)} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "" || [$driver isDoNotTouch]} continue
-  set master [[$driver getMaster] getName]
-  set index [lsearch -exact $leaf_sizes $master]
-  if {$index < 0 || $index == [llength $leaf_sizes] - 1} continue
-  replace_cell [$driver getName] [lindex $leaf_sizes [expr {$index + 1}]]
-  puts "spare flops: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, [$driver getName] $master -> [lindex $leaf_sizes [expr {$index + 1}]]"
-}
-estimate_parasitics -placement
-
 # Report the tree at both corners
 report_clock_tree $::env(RESULTS_DIR)/7_clock_tree_clock.txt $clock_port {slow fast}
 
