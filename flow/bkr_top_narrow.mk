@@ -186,9 +186,12 @@ export ECO_HOLD_MARGIN = 16
 # them (in_data[45]: +22.5 ps here, +0.9 ps flat at FF), so those paths get 25 ps.
 export ECO_PORT_HOLD_MARGIN = 25
 # A hold buffer costs these paths about 21 ps of setup at SS, so a path short of the port margin
-# alone gets one only while its setup slack here, port setup margin counted, keeps the setup
-# margin after it: 10 + 21 ps.
-export ECO_PORT_SETUP_GUARD = 31
+# alone gets one only while its setup slack here, port setup margin counted, is at least 18 ps.
+# With 31 ps, the setup margin and one buffer, nine paths from in_data kept 17 to 19 ps of hold
+# here and read down to -1.7 ps in flat timing at FF. A buffer may now take such a path 3 ps into
+# the 20 ps port setup margin, whose 8 ps for the global routes are already spent on these
+# extracted wires.
+export ECO_PORT_SETUP_GUARD = 18
 # Sign-off timed the east strip's long clock nets up to 22 ps later than the flow's own timing of
 # the same extracted wires, and 57 paths from the partitions' sum pins missed hold at FF by up to
 # 14.7 ps with the flow reading +8 ps, so those paths get a margin of their own.
