@@ -182,9 +182,9 @@ export CASE_PORTS = scan_en test_mode
 # -4.4 ps against the flow's +7.0 ps), so the narrow top keeps 16.
 export ECO_HOLD_MARGIN = 16
 # Flat timing across both levels takes the ports' reference register from the registers of both.
-# On the narrow top it read the input ports' paths up to 21.5 ps below the flow's own timing of
-# them (in_data[45]: +22.5 ps here, +0.9 ps flat at FF), so those paths get 25 ps.
-export ECO_PORT_HOLD_MARGIN = 25
+# On the narrow top it read the input ports' paths up to 26.7 ps below the flow's own timing of
+# them (in_data[45]: +25.4 ps here, -1.3 ps flat at FF), so those paths get 30 ps.
+export ECO_PORT_HOLD_MARGIN = 30
 # A hold buffer costs these paths about 21 ps of setup at SS, so a path short of the port margin
 # alone gets one only while its setup slack here, port setup margin counted, is at least 18 ps.
 # With 31 ps, the setup margin and one buffer, nine paths from in_data kept 17 to 19 ps of hold
