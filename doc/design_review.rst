@@ -29,7 +29,10 @@ R72 to R76 record its changes to the flow's shared scripts, the tools' make incl
 project's checks; the RTL, the constraints and the partition are release 1.5's. R77 to R81 come
 from a review of the top's RTL and release flow for release 1.7, which changes the top's reset
 at the input port and its two BIST crossings and lays out both tops once more; the partition is
-release 1.5's. Later work that changes the architecture is reviewed the same way and added here.
+release 1.5's. R82 to R85 come from a review of release 1.7's layouts for release 1.8, which lays
+out both tops again with changes to the top's clock tree and hold ECO scripts; the RTL, the
+constraints and the partition are release 1.7's. Later work that changes the architecture is
+reviewed the same way and added here.
 
 In the last column a name in code type is a run of the testbench, "the model
 test" is ``python3 model/test_model.py`` (also ``make model-test``), with the
@@ -1164,3 +1167,47 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
        off in one clean ``make signoff``, and every figure, table, picture
        and the hand-off list come from that build.
      - The clean run of release 1.7
+   * - R82
+     - release 1.8 review
+     - The top's clock tree step gave each delay macro's own clock buffer the
+       tap that brought the macro nearest the registers' mean, judged on the
+       macro alone. Two buffers loaded the leaves of the delay unit's read
+       and command gates, whose registers came 54 and 35 ps after the mean,
+       and the top's skew rose from 47.0 to 70.7 ps.
+     - high
+     - A tap counts as far off as it moves the tapped net's other loads, and
+       a branch more than 15 ps after the mean moves as a whole to an earlier
+       net of the ungated tree.
+     - The clean run of release 1.8; the census of its layouts beside release
+       1.7's (run record "Top layouts again, release 1.8")
+   * - R83
+     - release 1.8 review
+     - The narrow top's hold ECO kept 16 ps on every endpoint, for long clock
+       nets that sign-off times later than the flow, also where launch and
+       capture hang on one leaf and share those nets. About 2,000 scan hops
+       took a hold buffer each.
+     - medium
+     - An endpoint whose paths under 16 ps all start on its own leaf keeps
+       the released top's 8 ps.
+     - The clean run of release 1.8: whole runs and flat timing at FF of the
+       narrow top at both grades
+   * - R84
+     - release 1.8 review
+     - The repair before routing left the narrow top 10.2% SLVT against the
+       10% aim, most of it on paths that the extracted wires time with ample
+       setup.
+     - low
+     - The ECO swaps each SLVT cell off the clock network back to LVT while
+       the worst setup path through it keeps 30 ps at SS and its loads stay
+       under the slew limit.
+     - The clean run of release 1.8: whole runs at both grades,
+       ``scripts/vt_mix.py --stages``
+   * - R85
+     - release 1.8 review
+     - The released top's scan hold repair rose from 77 to 156 with release
+       1.7's layout. About 100 of its scan path cells sit on hops between the
+       parser's shadow registers of different clock gates, whose clock paths
+       part below each gate's delay buffer, against 25 in release 1.5.
+     - medium
+     - Not mended in this release (README, What is open).
+     - The census of release 1.8's layouts

@@ -28,7 +28,7 @@ marked for refresh.
 Outline and pins
 ================
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 The die is 523.044 x 258.12 um with its origin at the south-west corner (the
 top's final layout, ``make route-top``). Signal pins sit on the die edge, on M4
@@ -102,7 +102,8 @@ ranges, the stream pins to the middle half of the west and east edges
 (y = 64.5 to 193.6 um) and the test pins to the south end of the vertical
 channel. The pin placer chooses the order of the bits inside those ranges, so a
 new layout of the top can move a bit. In release 1.7 the stream pins, the TAP
-pins, ``test_mode`` and five scan pins stand elsewhere than in release 1.6.
+pins, ``test_mode`` and five scan pins stood elsewhere than in release 1.6, and
+release 1.8 keeps release 1.7's positions.
 Take the positions from the pin list of the layout you receive, not from these
 notes. A metal-only change keeps the outline, the pins and their order, and
 its frozen check confirms that they match the base's.
@@ -192,17 +193,17 @@ reader's and the upsampler's own delays. At the fast grade the block keeps
 41.75 ps less inside each port (Jyvaskyla-BKR specification, Top port
 budgets).
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
-The top's whole sign-off runs of release 1.7 (``make signoff-top`` and
+The top's whole sign-off runs of release 1.8 (``make signoff-top`` and
 ``make signoff-top-1250``, build/signoff/top_full and
-build/signoff/top_full_1250 at commit efb0177, figures in runs/signoff.csv)
+build/signoff/top_full_1250 at commit 5332b0d, figures in runs/signoff.csv)
 measured the clock and the slacks below. Both runs time the same layout, so
 the clock arrival and every hold slack are the same at both grades, and only
-setup changes with the period. At both grades and every corner the worst setup
-path runs from ``out_ready`` into the compositor's output register. The worst
-hold path at FF runs from the parser's shadow ramp coefficient register into
-the evaluator's.
+setup changes with the period. At SS the worst setup path runs from
+``out_ready`` into the compositor's store. The worst hold path at FF runs from
+a partition's sum output register at the top (``second_sum_data``) into the
+compositor's colour register.
 
 .. list-table::
    :header-rows: 1
@@ -213,36 +214,36 @@ the evaluator's.
      - TT
      - FF
    * - Register clock arrival after the ``clk`` pin (mean)
-     - 418 ps
-     - 316 ps
-     - 260 ps
+     - 437 ps
+     - 330 ps
+     - 270 ps
    * - ``tck`` arrival after the ``tck`` pin (mean)
      - 76 ps
      - 56 ps
      - 45 ps
    * - Worst setup slack, func and mbist, standard grade (841.75 ps)
-     - +83.9 ps
-     - +178.5 ps
-     - +223.6 ps
+     - +76.2 ps
+     - +171.6 ps
+     - +221.0 ps
    * - Worst setup slack, func and mbist, fast grade (800 ps)
-     - +42.2 ps
-     - +136.8 ps
-     - +181.9 ps
+     - +34.4 ps
+     - +129.8 ps
+     - +179.2 ps
    * - Worst hold slack, every mode
-     - +20.0 ps
-     - +13.1 ps
-     - +6.3 ps
+     - +15.9 ps
+     - +8.9 ps
+     - +5.4 ps
 
-At SS the clock reaches the registers 417.7 ps after the ``clk`` pin, 13.0 ps
-earlier than in release 1.6 (430.7 ps), so balance your clock to the stripe
+At SS the clock reaches the registers 436.6 ps after the ``clk`` pin, 18.9 ps
+later than in release 1.7 (417.7 ps), so balance your clock to the stripe
 reader and the upsampler on the insertion delay of the release you receive.
 
 The sign-off runs time each partition through its own timing view. A flat run
 of both final netlists on their extracted wires (``make flat-timing`` and
 ``make flat-timing-1250``, build/flat and build/flat_1250 of the clean checkout
-of commit efb0177) finds the same worst setup paths, inside the partitions:
-+82.1 ps at 841.75 ps and +40.3 ps at 800 ps at SS. Its worst hold slack is
-+6.3 ps at FF, on the sign-off runs' worst hold path in the top. The flat run
+of commit 5332b0d) finds its worst setup paths inside the partitions: +82.1 ps
+at 841.75 ps and +40.3 ps at 800 ps at SS. Its worst hold slack is +4.9 ps at
+FF, on the path from ``in_data[45]`` into the parser's head register. The flat run
 counts the port budgets from the register nearest the mean clock arrival of
 both levels, a partition register that the clock reaches earlier than the
 top's reference in the sign-off runs, so it reads the paths from the input
@@ -253,10 +254,10 @@ ports for that reason, and 8 ps on every other path.
 Paths that end on an SRAM macro are timed with the macros' setup and hold
 checks taken 10% larger (``make macro-timing`` and ``make macro-timing-1250``,
 build/macro_timing and build/macro_timing_1250 of the clean checkout of commit
-efb0177). The least hold on a macro pin is +14.0 ps at FF in the top, on a
-delay macro's write data, and +15.5 ps in a partition, on bank 14's address.
-Setup on a macro pin has at least +128.9 ps at the standard grade and
-+87.2 ps at the fast grade, at SS in the top, on a delay macro's write data.
+5332b0d). The least hold on a macro pin is +17.0 ps at FF in the top, on a
+delay macro's chip enable, and +15.5 ps in a partition, on bank 14's address.
+Setup on a macro pin has at least +162.6 ps at the standard grade and
++120.8 ps at the fast grade, at SS in the top.
 Inside a partition the clock reaches each ring macro 63.8 to 78.2 ps before its
 bank's flops at SS, inside the window of 40 to 80 ps that the partition's clock
 check sets (``make clock-layer`` on the layouts of commit 80d1bfe). At FF the
@@ -331,7 +332,7 @@ The block comes in two speed grades from one layout. The standard grade runs
 1.25 GHz (800 ps), 156.25 Mpixel/s. Both run shift at 250 MHz and ``tck`` at
 50 MHz. The layout is closed at 800 ps and signed off at both periods, so a
 part that passes the fast grade's test runs at either. The figures in these
-notes come from the release 1.7 layouts and their sign-off runs at both grades,
+notes come from the release 1.8 layouts and their sign-off runs at both grades,
 and each figure that depends on the period is given for both.
 
 Time the block with the mode files of the grade you use. A fast grade's file
@@ -532,7 +533,7 @@ in row y, column x is formed in the slot that scatters row y + 8, column x,
 because the discs of up to 7 rows below must have been added first. Set the
 upsampler's fixed line delay to 8 rows.
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 With ``out_ready`` high, the word of a pixel is taken 16,446 cycles after the
 edge that took the pixel once the input buffer is full, which is 8 rows of
@@ -562,7 +563,7 @@ for each. Configuration words can come in consecutive cycles, except behind a
 pixel, which can hold them for up to 8 cycles. You may offer words at any
 time, and ``in_ready`` paces them. The testbench's workload run in
 the top's whole sign-off runs (build/signoff/top_full and
-build/signoff/top_full_1250, at commit efb0177) measured 7.9994 cycles a pixel
+build/signoff/top_full_1250, at commit 5332b0d) measured 7.9994 cycles a pixel
 in and 8.0000 out at both grades over three back-to-back stripes, from the
 first to the last input pixel taken with ``out_ready`` high, and failed above
 8.0. A reader pause before an ``sos`` costs at most its own length unless it
@@ -651,7 +652,7 @@ pass that writes zero everywhere, so the ring is clear when it reports done.
 #. Load ``BIST_CTRL`` with start = 0. Done and fail clear, and a new start is
    accepted 320 ``clk`` cycles after the synchronised start has fallen.
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 A run takes 5,376 controller cycles, two March C- passes of 2,560 cycles (10
 operations on each of 256 words) and the clear pass of 256. At the ports, from
@@ -660,9 +661,9 @@ the first rising edge with ``in_ready`` high again, it takes 5,390 cycles with
 any partition controller selected and 5,387 with the delay controller alone,
 one more where the start synchroniser resolves late. At 1.188 GHz that is
 4.54 us, and 4.31 us at the fast grade's 1.25 GHz. The testbench's ``bist`` run
-checks the count. In the top's whole sign-off runs of release 1.7 at both
+checks the count. In the top's whole sign-off runs of release 1.8 at both
 grades (build/signoff/top_full and build/signoff/top_full_1250, at commit
-efb0177) it read 5,390 and 5,387 on the RTL and on the synthesized and final
+5332b0d) it read 5,390 and 5,387 on the RTL and on the synthesized and final
 netlists. Loading start = 0 before done cancels the run, the controllers clear
 their macros and ``in_ready`` returns 320 cycles after the synchronised start
 falls.
@@ -679,13 +680,13 @@ the flow put on a scan path, and a chain with an odd number of flops and
 inverters together gives its pattern back inverted. Take each chain's polarity
 from the table below, not from its length.
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 The chains below were traced from ``scan_out`` back to ``scan_in`` in the
-final netlists of the partition and the top of release 1.7 (``make
-scan-report`` on the layouts of commit efb0177). ``make scan-layer
+final netlists of the partition and the top of release 1.8 (``make
+scan-report`` on the layouts of commit 5332b0d). ``make scan-layer
 scan-top`` shifted through every one of them in simulation on the final
-layouts (build/scanshift of the clean checkout of commit efb0177). The lengths
+layouts (build/scanshift of the clean checkout of commit 5332b0d). The lengths
 include the spare flops, 30 in each partition and 58 at the top, each of them
 on a chain.
 
@@ -769,13 +770,13 @@ spare flops lengthen them, so patterns of an earlier release do not fit.
 Power
 =====
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 The figures below come from the whole sign-off runs of the partition and the
-top of release 1.7 at both grades (power at TT in func mode, ``make
+top of release 1.8 at both grades (power at TT in func mode, ``make
 signoff-layer``, ``make signoff-layer-1250``, ``make signoff-top`` and ``make
 signoff-top-1250``, build/signoff/layer_full, layer_full_1250, top_full and
-top_full_1250 at commit efb0177, runs/signoff.csv). The workload is
+top_full_1250 at commit 5332b0d, runs/signoff.csv). The workload is
 the testbench's ``workload`` run: three back-to-back stripes of 16 rows at
 full rate with ``out_ready`` high, every pixel within 40 depth codes of a
 layer bound so that it splits between two layers, every pixel at the largest
@@ -815,29 +816,29 @@ and 0.53 mW at 1.25 GHz).
      - 39.7 mW
      - 30.6 mW (8 delay macros)
      - 1.11 mW
-     - 3.54 mW
+     - 3.50 mW
    * - the top's own cells and delay macros
      - 1.25 GHz
-     - 41.8 mW
+     - 41.7 mW
      - 32.2 mW
      - 1.11 mW
-     - 3.72 mW
+     - 3.69 mW
    * - the whole block
      - 1.188 GHz
-     - 360.4 mW
+     - 360.3 mW
      - 320.7 mW
      - 9.5 mW
-     - 13.6 mW
+     - 13.5 mW
    * - the whole block
      - 1.25 GHz
      - 379.2 mW
      - 337.6 mW
      - 9.5 mW
-     - 14.3 mW
+     - 14.2 mW
 
 The top's own figures are the top's run less four times the partition's run of
-the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.2 mW less
-than in release 1.6 (360.5 mW). The spare cells draw 26 uW in each partition
+the same grade, with ``BYPASS`` at 0. At 1.188 GHz the block draws 0.1 mW less
+than in release 1.7 (360.4 mW). The spare cells draw 26 uW in each partition
 and 63 uW at the top at 1.188 GHz, and 27 uW and 66 uW at 1.25 GHz, nearly all
 of it clock power in the spare flops, and their leakage is below 1 uW at
 either level.
@@ -872,31 +873,31 @@ fast grade's drops are about 5% larger.
        clock buffer near the north edge
    * - top
      - VDD
-     - 0.53% / 0.56%
-     - 0.66% / 0.70%
+     - 0.52% / 0.55%
+     - 0.65% / 0.69%
      - a buffer of the top's own clock tree in the vertical channel between
        the partition columns, south of the middle
    * - top
      - VSS
-     - 1.28% / 1.35%
-     - 1.60% / 1.68%
-     - the clock buffer of a delay macro, between the delay macros on the
-       east edge near the north-east corner, where M8 is fed from one side
+     - 1.27% / 1.33%
+     - 1.58% / 1.67%
+     - a delay macro's supply pins on the east edge near the south-east
+       corner
    * - both levels
      - VDD
      -
-     - 1.38% / 1.45%
+     - 1.37% / 1.44%
      - limit 3%
    * - both levels
      - VSS
      -
-     - 2.33% / 2.45%
+     - 2.31% / 2.43%
      - limit 3%
 
 Power grid and bumps
 --------------------
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 The block brings its own grid from the bumps to the cell rails, and you
 connect power only through the bumps on M9. Signal routing stops at M7 in the
@@ -1034,7 +1035,7 @@ The bounds of one ``clk`` period follow the grade in func and mbist. In shift
 Spare cells and metal-only changes
 ==================================
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 Both levels carry spare cells, so that a later fix needs new metal and via
 masks only. The spares stand in clusters of 14 cells (two scan flops, NAND2,
@@ -1060,7 +1061,7 @@ scan chains (Scan).
        configuration decode and two beside the compositor's output register
      - 406 (58)
 
-Every spare of both levels is free in release 1.7, whose bypass is built from
+Every spare of both levels is free in release 1.8, whose bypass is built from
 the RTL as in release 1.3. The top has one cluster more than in release 1.6,
 because one more tile of the pitch holds logic.
 
@@ -1128,7 +1129,7 @@ step.
 Narrow derivative
 =================
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 The narrow derivative of the block fits a slot at most 270 um wide. It is the
 same ``bkr_top`` module, laid out with release 1.7's RTL, with the same ports,
@@ -1199,36 +1200,39 @@ y = 12.98 + 50j um, and the rails alternate along every column and between
 neighbouring columns: 28 pads on VDD and 27 on VSS. The six M9 straps under
 each column alternate rails too, and each pad lands on the three straps of its
 own rail, which your package's redistribution must respect. The hand-off's
-``bkr_top_narrow/bkr_top.bumps.csv`` lists every pad. The drop figures of the
-derivative are in the release note of release 1.7.
+``bkr_top_narrow/bkr_top.bumps.csv`` lists every pad. The derivative's own
+drop at the workload is 1.02% / 1.07% on VDD and 0.73% / 0.77% on VSS at
+1.188 / 1.25 GHz, and the sum of both levels at 1.25 x peak 1.99% / 2.09% on
+VDD and 1.64% / 1.73% on VSS.
 
-The derivative's whole sign-off runs read setup +60.0 ps at 841.75 ps and
-+18.2 ps at 800 ps, and hold +10.5 ps at FF. Flat timing with the partition's
-netlist reads its worst hold at +10.5 ps at FF, on ``second_sum_data[144]``
-into ``u_compositor.color[112]``. Flat timing counts the port budgets from a
-register of either level and read the paths from ``out_ready`` up to 18 ps
-below the flow's own timing of them, so the derivative's hold repair on the
-extracted wires keeps 22 ps on the paths from the input ports, against 15 ps
-at the released top. Its ECO also sizes up the drivers of pins whose extracted
-slew is over 250 ps, because sign-off reads long M7 nets up to 18% slower than
-the flow's extraction.
+The derivative's whole sign-off runs read setup +50.8 ps at 841.75 ps and
++9.0 ps at 800 ps, and hold +8.9 ps at FF. Flat timing with the partition's
+netlist reads its worst hold at +2.7 ps at FF in shift mode, on ``scan_in[16]``
+into ``bist_status[11]``, and +3.3 ps in func mode, on ``in_data[45]`` into
+``u_parser.second[45]``. Flat timing counts the port budgets from a register
+of either level and read the paths from the input ports up to 26.7 ps below
+the flow's own timing of them, so the derivative's hold repair on the
+extracted wires keeps 30 ps on those paths, against 15 ps at the released top.
+Its ECO also sizes up or buffers the drivers of pins whose extracted slew is
+over 250 ps, because sign-off reads long M7 nets up to 18% slower than the
+flow's extraction, and swaps SLVT cells back to LVT where setup keeps 30 ps.
 
 Open items
 ==========
 
-.. figure-from: efb0177 (release 1.7 layouts, clean build)
+.. figure-from: 5332b0d (release 1.8 layouts, clean build)
 
 The partition's whole sign-off runs give SIGNOFF PASS at both grades. The
 runs of both tops give SIGNOFF OPEN on one row alone at both grades, the DRC
 tool row of each grade's configuration, which stands in ``signoff/pending``.
 No other check of either top fails (build/signoff/layer_full,
 layer_full_1250, top_full, top_full_1250, narrow_full and narrow_full_1250 at
-commit efb0177).
+commit 5332b0d).
 
 The two runs of each top check the same layout with the same deck, and give
-the same markers. The deck ran on 276 of the 1,378 windows and found 6,344
-markers of two rules at the top, 6,316 of M4.W.3 and 28 of M4.S.2, and 6,177
-at the narrow top, 6,153 of M4.W.3 and 24 of M4.S.2. Every one lies inside a
+the same markers. The deck ran on 276 of the 1,378 windows and found 6,374
+markers of two rules at the top, 6,346 of M4.W.3 and 28 of M4.S.2, and 6,163
+at the narrow top, 6,139 of M4.W.3 and 24 of M4.S.2. Every one lies inside a
 ring macro's outline in a partition, and none is on the top's own delay
 macros or anywhere else. The sign-off command draws a black-box macro's LEF
 pins only where the checked level places it, so at the top each M4 via and
@@ -1237,21 +1241,21 @@ which draws the pins, finds none. This is taken as a fault of the tool. The
 project's own check, ``make drc-macro-pins`` (``make drc-macro-pins-narrow``
 for the narrow top), draws the ring macros' pins into a copy of the top's GDS
 and runs the flow's deck on all 64 ring macro windows. It finds no marker
-beyond the rules that stock blocks break in either top of release 1.7
+beyond the rules that stock blocks break in either top of release 1.8
 (build/macro_pin_drc and build/macro_pin_drc_narrow of the clean checkout of
-commit efb0177).
+commit 5332b0d).
 
 The limits below remain, and you should weigh them when you use the block.
 
 * Every path through an SRAM macro rests on its timing view, which is typical
   only. Such paths carry twice the cell derate, and the macros' setup and hold
   checks are taken 10% larger, so their slacks hold a margin for the missing
-  corners. The top's worst hold path, +6.3 ps at FF, runs between registers
+  corners. The top's worst hold path, +5.4 ps at FF, runs between registers
   and touches no macro.
-* The top's functional hold repair is 660 cells, within release 1.1's aim of
-  under 749 (545 in release 1.6). The partition's fell from 196 cells in
+* The top's functional hold repair is 757 cells, over release 1.1's aim of
+  under 749 (660 in release 1.7). The partition's fell from 196 cells in
   release 1.4 to 171. These counts and the next come from ``make census`` on
-  the layouts of commit efb0177.
+  the layouts of commit 5332b0d.
 * The partition's scan paths carry 69 hold cells and 4 lockup latches (110 and
   4 in release 1.4). 15 of them stand on the spare flops' hops, so the
   design's own flops carry 58 hold cells and lockup latches, within the limit

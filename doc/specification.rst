@@ -780,7 +780,10 @@ at every corner. The flow's repair, its hold ECO and sign-off all read these
 derates from the constraints.
 
 The hold ECO on the extracted wires keeps 8 ps at every endpoint, 20 ps on the
-partition's paths from its input ports and 15 ps on the top's. Sign-off times
+partition's paths from its input ports and 15 ps on the top's. At the top it
+first takes off a hold cell of the repair before routing whose loads are only
+scan inputs, where the worst hold through it keeps the margin after its delay.
+Sign-off times
 each corner alone and takes the register nearest that corner's mean arrival as
 the ports' reference, while the flow, with both corners loaded, takes the one
 nearest both means, and at the partition the two stood 11.6 ps apart at FF.
@@ -1264,6 +1267,18 @@ is delayed twice.
 After the balance, a register at a data port that the tree clocks far from the
 mean arrival moves to a leaf nearer the mean below the same clock gate or root.
 Where the new leaf puts it further from the mean, it goes back to its old leaf.
+
+Each delay macro takes ``clk`` from a buffer of its own beside its clock pin,
+whose input taps the net of the ungated tree that brings the macro nearest the
+registers' mean at SS. A tap counts as far off as it moves the tapped net's
+other loads at SS or FF, because the buffer's input and wire slow that net.
+Judged on the macro alone, two of these buffers once loaded the leaves of the
+delay unit's read and command gates, whose registers then came 54 and 35 ps
+after the mean. After the macros, a branch whose registers stand more than
+15 ps after the mean at SS moves as a whole, by its clock gate's clock pin or
+its leaf buffer's input, to the net of the ungated tree within 100 um that
+brings it nearest the mean, scored the same way. A spare flop that no leaf
+keeps ahead of the latest register stays on a leaf of fewer than 30 loads.
 
 The partition's tree is built with a skew limit of 25 ps. The builder keeps
 35 to 39 ps of its limit back for routing, so at 20 ps it had no room, and its
@@ -1866,21 +1881,29 @@ Hold repair
 -----------
 
 The hold ECO on the extracted wires keeps 16 ps at every endpoint, 30 ps on the
-paths from the partitions' output pins and 22 ps on the paths from the input
+paths from the partitions' output pins and 30 ps on the paths from the input
 ports, against the released top's 8 and 15 ps, and runs up to five rounds.
 Sign-off times the strips' long clock nets up to 22 ps later than the flow on
 the same extracted wires, which took a compositor path 11.4 ps and the sum
-paths up to 22.7 ps below the flow's reading. Flat timing of both levels takes
-the input ports' reference register from the registers of both, and read the
-paths from ``out_ready`` 15.4 to 18.0 ps below the flow. A hold buffer costs
+paths up to 22.7 ps below the flow's reading. An endpoint whose paths under
+16 ps all start on its own leaf keeps the released top's 8 ps, since launch and
+capture then share those nets, and most scan hops are such endpoints. Flat
+timing of both levels takes the input ports' reference register from the
+registers of both, and read the input ports' paths up to 26.7 ps below the
+flow on the release 1.8 tree. A hold buffer costs
 those paths about 21 ps of setup at SS, so a path short of the port margin
 alone gets one only while its setup slack, the port setup margin of 20 ps
-counted, is at least 31 ps: the setup margin of 10 ps and one buffer. Output
+counted, is at least 18 ps. The buffer may then take 3 ps of that margin, whose
+8 ps for the global routes are already spent on the extracted wires. Output
 ports stay out of the ECO's endpoints, as in the released top. Sign-off reads
 the strips' long M7 nets up to 18% slower than the flow's extraction (0.324 ns
 against 0.267 ns at the far end of a 175 um net), so before the hold rounds the
 ECO sizes up each buffer or inverter that drives a pin over 250 ps at SS on the
-extracted wires, one drive strength at a time.
+extracted wires, one drive strength at a time, and puts a BUFx4 beside any other
+driver of such a pin for its whole net. After the hold rounds, each SLVT cell
+off the clock network takes its LVT twin while the worst setup path through it
+keeps 30 ps at SS and its loads stay under 250 ps, which keeps the SLVT share
+under the 10% aim. The twins share footprint and pins, so no wire changes.
 
 RTL freeze
 ==========

@@ -582,3 +582,36 @@ fix that followed.
      - 6,177 (tool)
      - 5,471
      - `Clean sign-off, release 1.7 <clean-signoff-1.7.rst>`_
+   * - release 1.8 trials, sign-off timing runs (``--only timing``) of development builds
+     - bkr_top, bkr_top_narrow
+     - f2f2f92 to 5332b0d, with trials not kept
+     - released top's skew 41.3 to 60.1 ps, narrow 63.7 to 71.1 ps; narrow flat hold at FF -1.7 and -1.3 ps before 5332b0d; one narrow build failed the clock slew at TT (63.9 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `Top layouts again, release 1.8 <relayout-1.8.rst>`_
+   * - release 1.8 whole sign-off runs, both tops and both grades, from a clean checkout
+     - bkr_top
+     - 5332b0d
+     - SIGNOFF OPEN on DRC (tool) at both grades; partition byte for byte release 1.5's and SIGNOFF PASS
+     - +76.2 / +34.4 (841.75 / 800 ps)
+     - 0
+     - +5.4
+     - 0
+     - 6,374 (tool)
+     - 5,158
+     - `Clean sign-off, release 1.8 <clean-signoff-1.8.rst>`_, `Top layouts again, release 1.8 <relayout-1.8.rst>`_
+   * - release 1.8 whole sign-off runs, both grades, from a clean checkout
+     - bkr_top_narrow
+     - 5332b0d
+     - SIGNOFF OPEN on DRC (tool) at both grades; the fast-grade run ran again after the out-of-memory killer ended it
+     - +50.8 / +9.0 (841.75 / 800 ps)
+     - 0
+     - +8.9
+     - 0
+     - 6,163 (tool)
+     - 5,331
+     - `Clean sign-off, release 1.8 <clean-signoff-1.8.rst>`_, `Top layouts again, release 1.8 <relayout-1.8.rst>`_
