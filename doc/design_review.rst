@@ -1205,9 +1205,9 @@ floorplan check" is ``make check-layer`` and ``make check-top``.
    * - R85
      - release 1.8 review
      - The released top's scan hold repair rose from 77 to 156 with release
-       1.7's layout. About 100 of its scan path cells sit on hops between the
-       parser's shadow registers of different clock gates, whose clock paths
-       part below each gate's delay buffer, against 25 in release 1.5.
+       1.7's layout. About 100 of the scan hops that carry a cell end on one
+       of the parser's shadow registers, against 25 in release 1.5, and the
+       shadow gates' clock paths part below each gate's delay buffer.
      - medium
      - Not mended in this release (README, What is open).
      - The census of release 1.8's layouts

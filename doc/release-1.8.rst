@@ -111,10 +111,10 @@ revision and release 1.7's own:
 What is open
 ============
 
-Two of the five figures are not restored. The released top's scan hold repair is 163
-against 108: most of its cells sit on scan hops between the parser's shadow registers of different
-shadow gates, and neither trial that tightened the gates or the chain bands kept the skew and the
-functional hold repair. The narrow derivative's skew is 69.3 ps against 64.7 ps, set by the
+Two of the five figures are not restored. The released top's scan hold repair is 163 against
+108: 93 of the 199 scan hops that carry a cell run from one of the parser's shadow registers to
+another, and neither trial that tightened the shadow gates or the chain bands kept the skew and
+the functional hold repair. The narrow derivative's skew is 69.3 ps against 64.7 ps, set by the
 shadow registers and the BIST gate's registers late and the compositor's gated registers early,
 with its strips' long clock nets and the hold ECO's moves adding to the tree stage's spread.
 Three aims of release 1.5 that release 1.7's top met are missed: mean latency 436.6 ps against

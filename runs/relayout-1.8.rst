@@ -141,9 +141,10 @@ The released top's scan hold repair
 The released top's scan hold repair and latches on the design's flops stay over the aim:
 163 against at most 108 (77 before the revision, 156 in release 1.7). Most of the cells
 come from the hold repair on the global routes, and on the extracted wires only 6 of them keep the
-8 ps margin without their delay, which the ECO now takes off. About 100 of release 1.7's scan path
-cells sat on hops between the parser's shadow registers of different shadow gates, against 25 in
-release 1.5 (a count of the cells between each flop's scan input and the flop that drives it).
+8 ps margin without their delay, which the ECO now takes off. In release 1.7's layout about 100 of
+the scan hops that carry a cell ended on one of the parser's shadow registers, against 25 in
+release 1.5 (a count of the cells between each flop's scan input and the flop that drives it). In
+release 1.8's layout 93 of the 199 hops that carry a cell run from one shadow register to another.
 Each shadow gate has a delay buffer in front of its clock pin, sized to bring its registers to the
 shadow registers' mean. In release 1.7's tree and in this one the sizes left many gates further
 from that mean than in release 1.5 (a median of 2.9 ps, 90% within 7.3 ps and at most 14.5 ps in

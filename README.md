@@ -181,13 +181,13 @@ derivative (figures from `make census`, runs/census-narrow-1.8.csv):
   pins, find none. The rows were tried again with sign-off version 1.6d. `make drc-macro-pins` and
   `make drc-macro-pins-narrow` draw the pins into a copy of each top's GDS and run the flow's deck
   on every window that holds a ring macro pin (runs/macro-pin-drc.rst).
-- The released top's scan hold repair and latches on the design's flops are 163 against
-  at most 108 (77 before release 1.7's revision, 156 in release 1.7). Most of them sit on scan
-  hops between the parser's shadow registers of different shadow gates, whose clock paths part
-  below each gate's delay buffer; the delays leave many gates up to 14.5 ps from their mean, and
-  the chains, ordered in bands of 6 ps, step from one gate's registers to a later one's. Trials
-  that tightened the gates or the bands gave up the skew or the functional hold repair
-  (runs/relayout-1.8.rst). The whole runs pass hold at both grades.
+- The released top's scan hold repair and latches on the design's flops are 163 against at most
+  108 (77 before release 1.7's revision, 156 in release 1.7). Of the 199 scan hops that carry a
+  cell, 93 run from one of the parser's shadow registers to another. Each shadow gate has its own
+  delay buffer, below which the clock paths of two gates part, and the delays leave many gates up
+  to 14.5 ps from their mean, so the chains, ordered in bands of 6 ps, step from one gate's
+  registers to a later one's. Trials that tightened the gates or the bands gave up the skew or
+  the functional hold repair (runs/relayout-1.8.rst). The whole runs pass hold at both grades.
 - Three aims of release 1.5 that release 1.7's layout met are missed by the release 1.8 top: its
   mean latency is 436.6 ps against at most 430.9 ps (417.7 ps in release 1.7), its functional
   hold repair 757 against under 749 (660), and its design cells 30,344 against at most 30,274
